@@ -1,0 +1,513 @@
+Tau slice specification
+=======================
+
+The tau slice finds hadronic tau candidates in one phi sector of the Level-1
+trigger correlator. The correlator ASIC carries six slices, one per phi
+sector. For every bunch crossing a slice receives up to 24 tracks on its west
+edge and a calorimeter cluster map on its north edge. It keeps the
+highest-pT tracks as seeds, counts the tracks inside each seed's cone and
+vertex window, adds the neutral energy of the map around each seed, and sends
+the four best candidates east.
+
+A crossing starts every 25 compute cycles at most once. The last candidate
+word of a crossing leaves the block 44 cycles after its first track word, a
+fixed latency that is 4 cycles inside the trigger's bound of 48. There is no
+backpressure anywhere.
+
+The block is one flat level, ``tau_slice``, hardened on ASAP7 at 1.002 GHz.
+It contains eight ``fakeram7_64x256`` SRAMs and about 50,000 standard cells.
+The size parameter ``LANES`` sets the number of cone lanes and the number of
+seeds per crossing. Its accepted range is 6 to 10 and the value used in the
+hardened block is given in `Size`_.
+
+Conventions
+-----------
+
+Cycle numbers count compute clock (``clk``) periods. Cycle 0 of a crossing is
+the cycle in which its ``trk_start`` is on the port. A value on an input port
+in cycle *n* is sampled by the rising edge that ends cycle *n*. An output
+that is "on the port in cycle *n*" is driven by a register loaded at the edge
+that ends cycle *n* - 1 and holds its value for the whole of cycle *n*. In
+the same way a register "holds" a result in cycle *n* when it was loaded at
+the edge that ends cycle *n* - 1.
+
+Coordinates are two's-complement fixed point in quarter-crystal units. A
+calorimeter tower is 4 x 4 crystals, so a tower is 16 units wide in eta and in
+phi. The slice covers 16 eta rows (eta 0 to 255) and 8 phi columns (phi 0 to
+127) of towers.
+
+``x >>> k`` is an arithmetic shift right, which rounds toward minus infinity.
+Products are truncated this way, never rounded. ``sat11(x)`` limits a value to
+the range -1024 to +1023 and ``sat16(x)`` an unsigned sum to 0 to 65535.
+
+Data formats
+------------
+
+Track word
+~~~~~~~~~~
+
+Each track word on ``trk_word0`` or ``trk_word1`` is 96 bits wide.
+
+======  =========  ===========================================================
+Bits    Field      Meaning
+======  =========  ===========================================================
+15:0    pt         Transverse momentum, unsigned
+30:16   curv       Curvature, 15-bit signed. Its sign gives the charge
+42:31   phi0       Phi at the beam line, 12-bit signed
+54:43   eta0       Eta at the beam line, 12-bit signed
+66:55   z0         Longitudinal impact parameter, 12-bit signed
+95:67   reserved   Ignored by the block
+======  =========  ===========================================================
+
+A track has charge -1 when ``curv`` is negative and +1 otherwise.
+
+Tower word
+~~~~~~~~~~
+
+A map word is one eta row of eight towers. Tower (phi column) *c* occupies
+bits ``32c+31`` to ``32c`` of ``map_word``. Each 32-bit tower word holds two
+crystal clusters, cluster 0 in bits 15:0 and cluster 1 in bits 31:16.
+
+======  ==========  ==========================================================
+Bits    Field       Meaning
+======  ==========  ==========================================================
+11:0    et          Cluster transverse energy, unsigned
+13:12   crystal_eta Crystal row of the cluster inside its tower, 0 to 3
+15:14   crystal_phi Crystal column of the cluster inside its tower, 0 to 3
+======  ==========  ==========================================================
+
+A cluster in tower row *r* and column *c* sits at the centre of its crystal:
+eta = 16r + 4 crystal_eta + 2 and phi = 16c + 4 crystal_phi + 2.
+
+Candidate word
+~~~~~~~~~~~~~~
+
+======  ============  ========================================================
+Bits    Field         Meaning
+======  ============  ========================================================
+15:0    pt_total      sat16(charged pT sum + neutral ET sum)
+26:16   eta           Seed eta at the calorimeter face, 11-bit signed
+37:27   phi           Seed phi at the calorimeter face, 11-bit signed
+49:38   z0            Seed z0, 12-bit signed
+50      three_prong   1 for a three-prong candidate, 0 for a one-prong one
+51      negative      1 when the candidate's charge sum is negative
+56:52   crossing      ``trk_bx[4:0]`` of the crossing
+63:57   reserved      Always 0
+======  ============  ========================================================
+
+Crossing schedule
+-----------------
+
+An accepted ``trk_start`` in cycle 0 opens a crossing. Its track words are on
+the port in cycles 0 to 11, two per cycle. Every step below runs at a fixed
+cycle whatever the number of tracks, so the schedule is the same for every
+crossing. The last column gives the cycle in which the step's register holds
+its result for the crossing's last track pair.
+
+=====================================================  =======  ==========
+Step                                                   Cycles   Last cycle
+=====================================================  =======  ==========
+Track input register                                   1        12
+Extrapolation, two multiplier stages                   2        14
+Threshold compare and pair pre-sort                    1        15
+Seed insert, single-cycle loop                         1        16
+Seeds final, taken by the lanes and the gather         1        17
+Second stream from the track store, two tracks a cycle 12       28
+Broadcast trunk register and lane input register       2        30
+Cone test: difference, square, sum and compare         3        33
+Vertex arbitration                                     1        34
+Lane accumulate                                        1        35
+Neutral sums complete                                  1        36
+Classify and add the neutral sum                       1        37
+Sort, top four of ``LANES``                            3        40
+Candidate words on ``cand_``                           4        44
+=====================================================  =======  ==========
+
+The seed list holds the result of inserting track pair *k* (words in cycle
+*k*) in cycle *k* + 5, so the seeds are final in cycle 16. Pair *k* is read
+from the track store again in cycle 17 + *k* and reaches the trunk register
+in cycle 18 + *k*, the lane input registers in 19 + *k*, the claim registers
+in 22 + *k*, the grant registers in 23 + *k* and the lane totals in 24 + *k*.
+
+Crossing *N* + 1 can start in cycle 25 of crossing *N*, so two crossings
+overlap. The track store has two banks that alternate by crossing, because
+crossing *N* + 1 is written (cycles 29 to 40 of crossing *N*) while crossing
+*N* is still read (cycles 17 to 28). The lanes and the gather hold their copy
+of the seeds from cycle 17, so the seed list is free for the next crossing,
+whose first insert is held in cycle 30.
+
+Track input and extrapolation
+-----------------------------
+
+Track words are accepted only in cycles 0 to 11 of an accepted crossing, and
+``trk_valid[i]`` marks ``trk_word<i>`` as present. Track word *i* of cycle
+*k* has the track index 2k + i. A word outside that window is ignored, so a
+crossing never holds more than 24 tracks.
+
+Each track is extrapolated to the calorimeter face with two true multipliers.
+The coefficient tables are indexed by the eta bin
+``bin = min(max(eta0 >>> 5, 0), 7)``.
+
+.. code-block:: text
+
+   phi = sat11(phi0 + ((curv * KPHI[bin]) >>> 8))
+   eta = sat11(eta0 + ((z0 * KZ[bin]) >>> 7))
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+bin    0     1     2     3     4     5     6     7
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+KPHI   40    48    56    64    72    80    88    96
+KZ     -48   -36   -24   -12   12    24    36    48
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+
+KPHI is unsigned and KZ signed, both 8 bits. The saturation keeps a track that
+bends out of the slice representable and stops a far track from wrapping into
+it (phi0 = -2000 gives phi = -1024, not +48).
+
+A track is a seed candidate when it is present and its pT is greater than
+``SEED_THRESHOLD``. The multipliers take their operands from registers that
+load only for present track words, so a missing track leaves them quiet.
+
+Seed list
+---------
+
+The seed list holds ``LANES`` entries sorted by pT, highest first. Each entry
+holds pT, eta, phi and z0 of a seed candidate. In each insert cycle the two
+tracks of a pair, pre-sorted in the cycle before, are compared with every
+entry, and each entry keeps its value or shifts down by one or two places.
+
+Equal pT values are ordered by track index, so the earlier track ranks
+higher. The final list is therefore the first ``LANES`` seed candidates in the
+order of descending pT and then ascending track index. Fewer candidates leave
+the lower entries empty.
+
+The list is emptied in the first insert cycle (cycle 5) of every accepted
+crossing, whether or not that crossing has any tracks. Its clock gate enable
+is the registered first-insert bit ORed with the registered insert window
+ANDed with the registered pair-valid bit, so no gate enable depends on the
+compare result.
+
+Entry *i* of the final list is the seed of lane *i*. Lane 0 holds the
+highest-pT seed.
+
+Track store and broadcast
+-------------------------
+
+The store keeps, for each of the 24 track positions of a crossing, the
+extrapolated eta and phi, pT, z0, charge and a present bit. Pair *k* is read
+in cycle 17 + *k* and passes through a trunk register at the centre of the
+lane array and a lane input register in each lane. A lane input register loads
+only while its lane holds a seed and the track is present, which is the
+operand isolation for an empty lane.
+
+Cone-match lanes and vertex arbitration
+---------------------------------------
+
+Lane *i* claims a track when the lane holds a seed, the track is present, and
+
+* ``|d_eta| <= 255`` and ``|d_phi| <= 255``, where ``d_eta`` and ``d_phi`` are
+  the track's eta and phi minus the seed's,
+* ``d_eta^2 + d_phi^2 <= CHARGED_R2``, and
+* ``|z0_track - z0_seed| <= Z0_WINDOW``.
+
+Beyond 255 a difference is outside every cone, so the squarers take 8-bit
+magnitudes.
+
+A track claimed by several lanes is granted to the lowest-numbered of them,
+which is the seed with the highest pT (ties fall to the earlier track, as in
+the seed list). A seed's own track is claimed by its own lane unless a
+higher-ranked seed also claims it.
+
+Each lane accumulates over its granted tracks the track count, the charge sum
+and the pT sum, ``sat16`` at every addition.
+
+Neutral gather and map memory
+-----------------------------
+
+Memory organisation
+~~~~~~~~~~~~~~~~~~~
+
+Eight SRAMs of 64 words by 256 bits hold the maps of 32 crossings. SRAM *k*
+holds eta rows *k* and *k* + 8, at address ``{trk_bx[4:0], row[3]}``, so a
+crossing's map occupies slot ``bx[4:0]``. The three rows *r* - 1, *r* and
+*r* + 1 of a seed's window always lie in three different SRAMs and are read
+in one cycle.
+
+Crossing numbers
+~~~~~~~~~~~~~~~~
+
+``trk_bx`` and ``map_bx`` carry the low 12 bits of a crossing count that
+advances by one for every bunch crossing and never restarts at the orbit
+boundary. A bunch number would not do, because 3564 bunches per orbit is not
+a multiple of 32 and two crossings only 12 apart would share a slot. The low
+five bits select the slot. The full 12 bits tell a late map from an early one.
+
+Map arrival rules
+~~~~~~~~~~~~~~~~~
+
+A map arrives as 16 words on consecutive cycles with ``map_row`` 0 to 15 in
+order. Two maps start at least 25 cycles apart. A map's first word arrives no
+earlier than 30 crossings before its crossing's ``trk_start`` and its last
+word no later than that ``trk_start``.
+
+The block compares each map word with the latest accepted crossing. The lead
+of a word is ``(map_bx - ref) mod 4096``. ``ref`` is the ``trk_bx`` of a
+``trk_start`` accepted in the same cycle, or else the ``trk_bx`` of the latest
+accepted crossing. A word is accepted when its lead is 1 to 30, or when its
+lead is 0 and a ``trk_start`` is accepted in the same cycle. Any other word is
+dropped, is not written, and increments ``DROPPED_MAP_WORDS``. While no
+crossing has been accepted since the last compute reset, every map word is
+accepted.
+
+An accepted word is always written to its SRAM, because a map write cannot
+wait.
+
+Slot complete flags
+~~~~~~~~~~~~~~~~~~~
+
+Each slot has a complete flag.
+
+* An accepted row 0 word clears its slot's flag and opens a sequence.
+* An accepted word that continues the open sequence (same ``map_bx``, the next
+  row, the cycle after the previous word) extends it. Row 15 then sets the
+  slot's flag and closes the sequence.
+* Any other accepted word clears the flag of its own slot and closes any open
+  sequence.
+* A cycle without an accepted map word closes any open sequence.
+* Crossing control clears the flag of a crossing's slot in cycle 36 of every
+  accepted crossing, with or without seeds. A lost map 32 crossings later
+  therefore reads zero neutral ET, never the old map.
+* A compute reset clears every flag.
+
+A crossing whose slot flag is clear in cycle 16 reads zero neutral ET for
+every seed. A row 15 on the port in cycle *m* sets the flag in cycle *m* + 2,
+so a map whose last word comes with its ``trk_start`` is in time.
+
+Read scheduling
+~~~~~~~~~~~~~~~
+
+From cycle 17 the gather picks one seed a cycle, out of order. In each cycle
+it picks the lowest-numbered pending seed none of whose three SRAMs is
+blocked in that cycle. A seed picked in cycle *i* has its read address
+registered in cycle *i*, reads its SRAMs at the edge that ends cycle *i*, and
+its neutral sum is held from cycle *i* + 4 (read address register, SRAM read,
+tower select register, cluster tests, sum). A map word with ``map_valid``
+high on the port in cycle *m*, outside the reset window, blocks the SRAM of
+its row in cycle *m* + 2, whether or not it is accepted. An accepted word is
+written at the edge that ends cycle *m* + 2.
+
+Map rows arrive in order, so a write burst blocks a given triple of adjacent
+SRAMs in at most 6 cycles of any 16. ``LANES`` seeds are then picked by
+cycle ``LANES`` + 22 and their sums are held from cycle ``LANES`` + 26, which
+is cycle 36 at ``LANES`` = 10. An exhaustive search over every seed row, every burst start
+and every burst spacing of 25 cycles or more gives the same bound:
+
+======  =================  =============
+LANES   Last pick (cycle)  Sum held from
+======  =================  =============
+6       28                 32
+7       29                 33
+8       30                 34
+9       31                 35
+10      32                 36
+======  =================  =============
+
+A seed whose sum is not held by cycle 36 reads zero neutral ET and
+increments ``GATHER_MISSES``. Within the map arrival rules this cannot
+happen for any ``LANES`` from 6 to 10.
+
+Neutral sum
+~~~~~~~~~~~
+
+The window of a seed is tower column ``c = phi_seed >>> 4`` in tower rows
+``r - 1``, ``r`` and ``r + 1``, where ``r = eta_seed >>> 4``. A tower whose
+row lies outside 0 to 15 or whose column lies outside 0 to 7 contributes
+zero. The test uses the full signed coordinate, so a seed that bent out of
+the slice never reads a tower from the far edge.
+
+Each of the six clusters of the window is inside the neutral cone when
+``(eta_cluster - eta_seed)^2 + (phi_cluster - phi_seed)^2 <= NEUTRAL_R2``.
+The neutral sum is the sum of the ET of the clusters inside. It cannot exceed
+6 x 4095, so it never saturates.
+
+Tower selection is done beside each SRAM. An 8:1 mux picks the seed's tower
+from the 256-bit read word and registers it, so only 32 bits per SRAM travel
+to the gather.
+
+Output sorter
+-------------
+
+Each lane is classified in cycle 36, from the lane totals and the neutral
+sums, and the result is held in cycle 37.
+
+* A lane with exactly one granted track is a one-prong candidate.
+* A lane with exactly three granted tracks and a charge sum of +1 or -1 is a
+  three-prong candidate.
+* Any other lane gives no candidate.
+
+A candidate's ``pt_total`` is ``sat16`` of its charged pT sum plus its neutral
+sum. The candidates are sorted by ``pt_total``, highest first, and equal
+values are ordered by lane number. The first four are sent.
+
+The crossing owns four output slots, in cycles 41, 42, 43 and 44. Slot *s*
+carries candidate *s* with ``cand_valid`` high. A slot without a candidate has
+``cand_valid`` low. ``cand_word`` changes only with ``cand_valid`` high and
+holds its last value otherwise, so an empty crossing shows no activity on
+``cand_``. After a compute reset ``cand_word`` is undefined until the first
+candidate.
+
+Settings and the register port
+------------------------------
+
+Register map
+~~~~~~~~~~~~
+
+=======  ===================  ======  =======  ================================
+Address  Name                 Access  Default  Meaning
+=======  ===================  ======  =======  ================================
+0x0      SEED_THRESHOLD       RW      64       Seed candidates need pT above it
+0x1      CHARGED_R2           RW      1600     Squared charged cone radius
+0x2      NEUTRAL_R2           RW      1024     Squared neutral cone radius
+0x3      Z0_WINDOW            RW      64       z0 window half-width, bits 11:0
+0x4      GATE_OVERRIDE        RW      0        Unit clock gate overrides, bits 5:0
+0x8      DROPPED_MAP_WORDS    RO      0        Map words dropped as late or early
+0x9      GATHER_MISSES        RO      0        Seeds that missed the sum deadline
+0xA      IGNORED_STARTS       RO      0        ``trk_start`` ignored as too close
+=======  ===================  ======  =======  ================================
+
+Bits that a register does not hold read as 0. Other addresses read as 0 and
+ignore writes, and so do writes to the read-only registers. The three status
+counters count in the compute domain, saturate at 65535, and are cleared by a
+compute reset. A read returns the value of the latest settings transfer, which
+is at most about 100 ns old.
+
+``GATE_OVERRIDE`` holds one bit for each unit's clock gate: bit 0 track input,
+bit 1 track store, bit 2 seed list, bit 3 cone lanes and vertex arbitration,
+bit 4 neutral gather, bit 5 output sorter. A set bit opens only that unit's
+own gate. The load enables inside the unit, which hold state, stay in force,
+so an override costs power and never changes a result.
+
+Port protocol
+~~~~~~~~~~~~~
+
+The requester drives ``reg_req`` high together with ``reg_write``,
+``reg_addr`` and ``reg_wdata`` and holds them until it sees ``reg_ack``. A
+request on the port in ``reg_clk`` cycle *t* while ``reg_ack`` is low is
+accepted, and ``reg_ack`` is high in cycle *t* + 1 for one cycle with
+``reg_rdata``. For a write, ``reg_rdata`` returns the register's new value.
+``reg_ack`` is always low in the cycle after an acknowledge, so a requester
+that keeps ``reg_req`` high gets one acknowledge every two cycles.
+``reg_rdata`` changes only with ``reg_ack`` high.
+
+Settings transfer
+~~~~~~~~~~~~~~~~~
+
+The compute domain asks for a snapshot of all settings with a four-phase
+request and acknowledge through two-flop synchronizers, and runs the
+handshake continuously. The register side holds the snapshot stable while its
+acknowledge is high. In the same handshake the register side takes a copy of
+the three status counters, which the compute side holds stable while its
+request is high.
+
+A new snapshot is applied only at an accepted ``trk_start``, where it feeds
+the threshold compare. A second copy moves with the crossing into the lanes
+and the gather in cycle 17, together with the seeds, so one crossing never
+mixes settings although two crossings overlap.
+
+Every crossing uses all its settings from one snapshot, and that snapshot is
+the register domain's settings at some moment in the 128 compute cycles
+before the crossing's ``trk_start``. A written setting therefore takes effect
+from the first crossing whose ``trk_start`` is at least 128 compute cycles
+after the write, and an earlier crossing uses either the old or the new
+value. A snapshot taken just before the write needs one more round trip of
+about 75 ns to carry it, so 128 cycles leaves a margin. While the register
+domain is in reset no snapshot is taken, so a crossing whose window overlaps
+a register reset may also use the settings of the 128 cycles before that
+reset began.
+
+Register accesses that meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port has one requester, so two accesses never meet on an
+address. A write during a settings transfer goes into the next snapshot, since
+the snapshot register is separate from the registers that the port writes.
+
+Resets
+------
+
+``rst_n`` resets the compute domain and ``reg_rst_n`` the register domain.
+Both are active low, asserted asynchronously, and released synchronously to
+their own clock, so each has an input budget and is timed into its reset
+synchronizer. Each domain synchronizes its reset with two flops. Only control
+flops are reset. The clock gate wrapper passes the clock while its domain's
+synchronized reset is asserted, so every reset flop behind a gate sees its
+reset.
+
+Compute reset alone
+~~~~~~~~~~~~~~~~~~~
+
+Let cycle 0 be the first ``clk`` cycle at whose end ``rst_n`` is sampled high.
+
+* While ``rst_n`` is low, and from the first ``clk`` edge after it falls,
+  ``cand_valid`` is low. Every crossing in flight is dropped and no word of it
+  appears later.
+* The map slot flags, the status counters and the compute copies of the
+  settings return to their defaults.
+* The track and map ports ignore everything on them in cycles 0 to 127. A
+  ``trk_start`` in cycle 128 is the first that can be accepted, and map words
+  are accepted from cycle 128.
+* The settings handshake restarts and finishes within 128 cycles, so the first
+  accepted crossing uses the register domain's current settings.
+* The register domain carries on. Register accesses are acknowledged
+  throughout.
+
+Register reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+Let cycle 0 be the first ``reg_clk`` cycle at whose end ``reg_rst_n`` is
+sampled high.
+
+* While ``reg_rst_n`` is low the port never acknowledges, and ``reg_ack`` is
+  low from the first ``reg_clk`` edge after it falls.
+* Every setting returns to its default. A request on the port in cycle 2 or
+  later is accepted.
+* The compute domain keeps the last snapshot it took. The handshake recovers
+  because each side returns to idle and the request starts again. Crossings
+  that start at least 128 compute cycles after cycle 0 use the defaults.
+* Crossings in flight and the maps are not affected.
+
+Crossing start rules
+~~~~~~~~~~~~~~~~~~~~
+
+A ``trk_start`` less than 25 cycles after the previous accepted one is
+ignored, together with its track words, and increments ``IGNORED_STARTS``. A
+``trk_start`` inside the reset window is ignored without counting. The
+crossing number ``trk_bx`` is taken as given.
+
+Clock gating and power
+----------------------
+
+Every unit sits behind a clock gate of its own, whose enable is the unit's
+registered activity window ORed with its ``GATE_OVERRIDE`` bit. Inside the
+units, every register group loads through a gated clock whose enable is built
+only from registered valid bits and window bits. An empty crossing therefore
+clocks nothing but crossing control, the synchronizers, the settings handshake
+and the map write path. At least 98% of the flops are behind a clock gate.
+
+Scan
+----
+
+Full scan uses eight chains in the compute domain, on ``scan_in[7:0]`` and
+``scan_out[7:0]``, stitched by location, and one chain in the register
+domain on ``scan_in[8]`` and ``scan_out[8]``. Chains do not mix clocks and no
+chain ends on a synchronizer's first stage. ``scan_en`` drives every scan
+flop's enable and every clock gate's test enable. The scan flop of ASAP7 has
+only an inverted output, so the chains invert. In the RTL the scan ports exist
+and ``scan_out`` is tied low. Shift runs at 100 MHz on both clocks.
+
+Size
+----
+
+``LANES`` is set from the trial synthesis to the value that comes nearest
+50,000 logic cells. The figure and the run that gave it are in the run
+records.
