@@ -279,8 +279,11 @@ Each slot has a complete flag.
   therefore reads zero neutral ET, never the old map.
 * A compute reset clears every flag.
 
-A crossing whose slot flag is clear in cycle 16 reads zero neutral ET for
-every seed. A row 15 on the port in cycle *m* sets the flag in cycle *m* + 2,
+Each flag also keeps bits 11:5 of the ``map_bx`` that set it. A crossing
+reads its map only when its slot's flag is set and the kept bits equal its
+own ``trk_bx[11:5]``. Otherwise, in cycle 16, it reads zero neutral ET for
+every seed. The kept bits stop a map whose own crossing never started (its
+``trk_start`` was ignored or lost) from serving the crossing 32 later. A row 15 on the port in cycle *m* sets the flag in cycle *m* + 2,
 so a map whose last word comes with its ``trk_start`` is in time.
 
 Read scheduling
@@ -375,11 +378,13 @@ Address  Name                 Access  Default  Meaning
 0xA      IGNORED_STARTS       RO      0        ``trk_start`` ignored as too close
 =======  ===================  ======  =======  ================================
 
-Bits that a register does not hold read as 0. Other addresses read as 0 and
+SEED_THRESHOLD, CHARGED_R2 and NEUTRAL_R2 hold bits 15:0. Bits that a
+register does not hold read as 0. Other addresses read as 0 and
 ignore writes, and so do writes to the read-only registers. The three status
 counters count in the compute domain, saturate at 65535, and are cleared by a
 compute reset. A read returns the value of the latest settings transfer, which
-is at most about 100 ns old.
+is at most about 100 ns old. The register domain's copy of the counters is
+cleared by a register reset and renewed by the next transfer.
 
 ``GATE_OVERRIDE`` holds one bit for each unit's clock gate: bit 0 track input,
 bit 1 track store, bit 2 seed list, bit 3 cone lanes and vertex arbitration,
@@ -438,7 +443,8 @@ Resets
 ``rst_n`` resets the compute domain and ``reg_rst_n`` the register domain.
 Both are active low, asserted asynchronously, and released synchronously to
 their own clock, so each has an input budget and is timed into its reset
-synchronizer. Each domain synchronizes its reset with two flops. Only control
+synchronizer: 400 ps of the ``clk`` period for ``rst_n`` and, like every
+``reg_`` port, 3.2 ns of the ``reg_clk`` period for ``reg_rst_n``. Each domain synchronizes its reset with two flops. Only control
 flops are reset. The clock gate wrapper passes the clock while its domain's
 synchronized reset is asserted, so every reset flop behind a gate sees its
 reset.

@@ -1,0 +1,196 @@
+Tau slice design review
+=======================
+
+The plan was reviewed by readers who had only the requirements and the plan,
+and each row below is covered by the test or run named in it. Rows 13 to 17
+come from a second review. A result reads "not run yet" until its test or run
+has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 27 23 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 1
+     - Reset flops behind a clock gate see no clock edge while reset is
+       asserted. Crossing control resets first and closes every gate, so
+       ``cand_valid`` is unknown after power-up and stale slot flags survive
+       a compute reset in mid-traffic.
+     - Serious
+     - The clock gate wrapper passes the clock while its domain's
+       synchronized reset is asserted.
+     - Four-state Icarus run, no control output unknown after reset.
+       ``test=reset_compute``, a slot complete before the reset reads zero
+       neutral ET after it.
+     - not run yet
+   * - 2
+     - Row 15 alone sets a slot's complete flag, so a partial map counts as
+       complete. A compute reset that ends in mid-map leaves rows 8 to 15
+       over an old map, and rows 2 to 5 lost upstream or a late map do the
+       same.
+     - Serious
+     - The flag is set only by rows 0 to 15 of one ``map_bx`` on consecutive
+       cycles. Any other accepted word clears it, late and early words are
+       dropped and counted, and a compute reset clears every flag.
+     - ``test=maps`` with a partial map, a broken sequence and a late map.
+       ``test=reset_compute`` with a map cut by the reset.
+     - not run yet
+   * - 3
+     - The neutral gather misses its deadline at ``LANES`` = 10. Ten seeds in
+       one eta row, with a legal map burst blocking their SRAM triple twice,
+       leave the tenth seed's sum one cycle late.
+     - Serious
+     - Seeds are picked around the write bursts, one pipeline cycle was
+       added, and the last candidate word moved to cycle 44. The
+       specification derives the bound for ``LANES`` 6 to 10 in *Read
+       scheduling*.
+     - ``test=gather_worst``, worst burst alignment at the chosen ``LANES``
+       with no miss.
+     - not run yet
+   * - 4
+     - A seed bent out of the slice reads towers from the far edge. At phi -5
+       (column -1) the 3-bit column select picks column 7, and a seed in row
+       16 reads row 0.
+     - Serious
+     - A window tower outside rows 0 to 15 or columns 0 to 7 contributes
+       zero, judged on the full signed coordinate.
+     - ``test=edges``, seeds out of the slice at every edge.
+     - not run yet
+   * - 5
+     - One settings copy switched at ``trk_start`` changes the radii under
+       the crossing in flight. A snapshot applied at the next start splits
+       crossing *N*'s cone and cluster tests between old and new radii.
+     - Serious
+     - Settings travel with the crossing. The copy applied at ``trk_start``
+       feeds the threshold, and a second copy moves into the lanes and the
+       gather with the seeds.
+     - ``test=registers``, a radius write whose snapshot lands between two
+       starts. ``test=random``.
+     - not run yet
+   * - 6
+     - The crossing number aliases at the orbit boundary. An orbit of 3564
+       bunches is not a multiple of 32, so bunches 3552 and 0 share slot 0
+       only 12 crossings apart.
+     - Serious
+     - ``trk_bx`` and ``map_bx`` carry the low bits of a crossing count that
+       never restarts.
+     - ``test=maps``, a count wrap from 4095 to 0 on both ports.
+     - not run yet
+   * - 7
+     - Gating and threshold-voltage allowances use up the empty-crossing
+       power budget. At about 1 µW per clocked flop at SS, the 90% gating
+       floor and a seed list clocked in empty crossings give idle clocking of
+       about 34% of full load, and SLVT at 32% leaks about 0.8 mW at SS and
+       100 C.
+     - Serious (estimate)
+     - Every gate enable is built from registered valid and window bits, at
+       least 98% of flops are gated, SLVT goes only on paths that the run
+       records name, and the empty workload is the abort gap with all-zero
+       maps still arriving.
+     - Power estimate of ``test=workload``, ``test=pileup`` and
+       ``test=empty`` at placement of the trial netlist, runs/, then the
+       final power reports.
+     - not run yet
+   * - 8
+     - The SRAM pin map was wrong and a 14 µm channel is too narrow. The pins
+       run the whole macro height, and about 690 wires reach the channel
+       mouth against about 820 tracks, 85% before pin access.
+     - Serious
+     - The floorplan uses the real pin map and 20 µm channels, keeps the map
+       pins clear of the channel columns, and plans the upper row's clock
+       tap.
+     - Global route congestion map of the trial floorplan, runs/.
+     - not run yet
+   * - 9
+     - The SRAM block width and row stubs are wrong. Four 33.25 µm macros and
+       two 14 µm channels make 161 µm, not 167 µm, and a 6 µm gap leaves 2 µm
+       row stubs under the 14 µm tap rule.
+     - Minor
+     - The middle macros abut back to back, and the block is 173 µm wide
+       with 20 µm channels.
+     - Floorplan check script in CI, rows and keep-outs.
+     - not run yet
+   * - 10
+     - Far tracks wrap into the slice. A phi0 of -2000 narrowed to 11 bits
+       becomes +48 in column 3, a phantom seed.
+     - Minor
+     - Extrapolated eta and phi saturate at -1024 and +1023.
+     - ``test=edges``, out-of-range coordinates. The reference model's own
+       saturation check.
+     - not run yet
+   * - 11
+     - The seed list is reused while its crossing still needs it. Crossing
+       *N* + 1 inserts while the gather still picks crossing *N*'s seeds.
+     - Minor
+     - The lanes and the gather take their own copy of the seeds in cycle
+       17, before the next crossing's first insert.
+     - ``test=workload``, back-to-back crossings at full load.
+     - not run yet
+   * - 12
+     - The unit estimates do not reach 50,000 cells. They sum to 43,500 at
+       ``LANES`` = 8.
+     - Minor
+     - The trial synthesis sets ``LANES`` within 6 to 10 to the value nearest
+       50,000 cells.
+     - Cell count at the first synthesis, runs/.
+     - not run yet
+   * - 13
+     - Nothing clears the seed list when a crossing has no seed candidates,
+       so the old seeds are used again and their cones catch the new
+       crossing's soft tracks.
+     - Serious
+     - The list is emptied at the first insert of every accepted crossing,
+       and the lanes load their seed valid bit every crossing.
+     - ``test=edges``, a crossing without seed candidates right after a full
+       one.
+     - not run yet
+   * - 14
+     - A map slot stays complete after a crossing without seeds, so a lost
+       map 32 crossings later is replaced by old data.
+     - Serious
+     - Crossing control clears the slot's flag in cycle 36 of every accepted
+       crossing.
+     - ``test=maps``, a lost map after a seedless crossing whose map was
+       complete.
+     - not run yet
+   * - 15
+     - Five-bit crossing numbers cannot tell a late map from an early one. A
+       map 5 crossings late aliases a lead of 27 and overwrites the map
+       stored for that crossing.
+     - Serious
+     - ``trk_bx`` and ``map_bx`` are 12 bits wide, and the lead rule uses the
+       full difference.
+     - ``test=maps``, a map 5 crossings late is dropped and counted and the
+       stored map keeps its data.
+     - not run yet
+   * - 16
+     - A clock gate override can change results, because a closed gate also
+       holds state.
+     - Serious
+     - An override opens only its unit's own gate, and the load enables
+       inside the unit stay in force.
+     - ``test=override``, the workload with every override set gives
+       identical results.
+     - not run yet
+   * - 17
+     - The 128-cycle window after a reset is counted from an asynchronous
+       release, so a ``trk_start`` at the end of the window may or may not
+       be accepted.
+     - Serious
+     - ``rst_n`` and ``reg_rst_n`` are released synchronously to their
+       clocks with input budgets, and are timed into the reset synchronizers
+       for recovery and removal.
+     - ``test=reset_compute``, a ``trk_start`` in cycle 127 is ignored and
+       one in cycle 128 accepted. Recovery and removal slack at sign-off in
+       ``func``.
+     - not run yet
+
+Three points that the plan left open are settled in the Tau slice
+specification: a ``trk_start`` closer than 25 cycles to the previous one, more
+than 24 track words, and equal pT. Their outcome at the ports is given in the
+Tau slice interface, under *Where requests meet*.
