@@ -1,0 +1,73 @@
+// Map SRAM channel
+
+module map_channel (
+  input  logic         clk,
+  input  logic         gather_clk,
+  input  logic         reset_n,
+  input  logic         write_load,
+  input  logic         write_accept,
+  input  logic [5:0]   write_address,
+  input  logic [255:0] write_data,
+  input  logic         read_window,
+  input  logic         read,
+  input  logic [5:0]   read_address,
+  input  logic         select_load,
+  input  logic [2:0]   select_column,
+  input  logic         tower_load,
+  input  logic [255:0] sram_read_data,
+  output logic         sram_chip_enable,
+  output logic         sram_write_enable,
+  output logic [5:0]   sram_address,
+  output logic [255:0] sram_write_data,
+  output logic [31:0]  tower
+);
+
+  logic       write_request;
+  logic [5:0] write_address_q;
+  logic       read_request;
+  logic [5:0] read_address_q;
+  logic [2:0] column;
+  logic       column_valid;
+
+  // Write data and address registers
+  always_ff @(posedge clk)
+    if (write_load) begin
+      sram_write_data <= write_data;
+      write_address_q <= write_address;
+    end
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      write_request <= 1'b0;
+    else if (write_request || write_load)
+      write_request <= write_accept;
+
+  // Read address register
+  always_ff @(posedge clk)
+    if (read_window)
+      read_address_q <= read_address;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      read_request <= 1'b0;
+    else if (read_request || read_window)
+      read_request <= read;
+
+  // The scheduler never reads a bank in the cycle that writes it, so the controls simply merge.
+  assign sram_chip_enable = write_request || read_request;
+  assign sram_write_enable = write_request;
+  assign sram_address = write_request ? write_address_q : read_address_q;
+
+  // Tower select register
+  always_ff @(posedge gather_clk)
+    if (select_load) begin
+      column <= select_column;
+      column_valid <= read_request;
+    end
+
+  // Select the seed's tower from the read word
+  always_ff @(posedge gather_clk)
+    if (tower_load)
+      tower <= column_valid ? sram_read_data[32*column +: 32] : 32'd0;
+
+endmodule

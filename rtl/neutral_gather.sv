@@ -1,0 +1,496 @@
+// Neutral gather
+
+module neutral_gather #(
+  parameter int LANES = 8
+) (
+  input  logic                clk,
+  input  logic                reset_n,
+  input  logic                scan_en,
+  input  logic                gate_override,
+  input  logic                map_valid,
+  input  logic [11:0]         map_bx,
+  input  logic [3:0]          map_row,
+  input  logic [255:0]        map_word,
+  input  logic                port_open_q,
+  input  logic                start_accepted_q,
+  input  logic [11:0]         start_bx_q,
+  input  logic [11:0]         last_bx,
+  input  logic                crossing_seen,
+  input  logic                seed_pick,
+  input  logic [4:0]          crossing_slot,
+  input  logic                slot_clear,
+  input  logic [4:0]          clear_slot,
+  input  logic [LANES-1:0]    seed_valid,
+  input  logic [LANES*11-1:0] seed_eta,
+  input  logic [LANES*11-1:0] seed_phi,
+  input  logic [15:0]         neutral_r2,
+  output logic [LANES*16-1:0] neutral_sum,
+  output logic [15:0]         dropped_map_words,
+  output logic [15:0]         gather_misses
+);
+
+  typedef struct packed {
+    logic [3:0] row;
+    logic [2:0] row_valid;
+    logic [2:0] column;
+    logic       column_valid;
+    logic [3:0] eta_offset;
+    logic [3:0] phi_offset;
+  } seed_window_t;
+
+  // Describe the tower window of a seed. Rows r - 1, r and r + 1 are row_valid bits 0, 1 and 2.
+  function automatic seed_window_t window_of(logic [10:0] eta, logic [10:0] phi);
+    logic [6:0] row;
+    row = eta[10:4];
+    window_of.row = row[3:0];
+    window_of.row_valid[0] = (row[6:4] == 3'd0 && row[3:0] != 4'd0) || row == 7'd16;
+    window_of.row_valid[1] = row[6:4] == 3'd0;
+    window_of.row_valid[2] = (row[6:4] == 3'd0 && row[3:0] != 4'd15) || row == 7'h7f;
+    window_of.column = phi[6:4];
+    window_of.column_valid = phi[10:7] == 4'd0;
+    window_of.eta_offset = eta[3:0];
+    window_of.phi_offset = phi[3:0];
+  endfunction
+
+  // Mark the three SRAMs of the window rows, whether or not the rows lie inside the slice
+  function automatic logic [7:0] banks_of(logic [2:0] row);
+    for (int bank = 0; bank < 8; bank++) begin
+      banks_of[bank] = row == 3'(bank + 1) || row == 3'(bank) || row == 3'(bank + 7);
+    end
+  endfunction
+
+  // Mark the SRAMs that hold a window row inside the slice
+  function automatic logic [7:0] banks_read(logic [3:0] row, logic [2:0] row_valid, logic column_valid);
+    for (int bank = 0; bank < 8; bank++) begin
+      banks_read[bank] = column_valid && ((row[2:0] == 3'(bank + 1) && row_valid[0])
+                                          || (row[2:0] == 3'(bank) && row_valid[1])
+                                          || (row[2:0] == 3'(bank + 7) && row_valid[2]));
+    end
+  endfunction
+
+  // Give each SRAM the row bit 3 of the window row that it holds
+  function automatic logic [7:0] banks_row_bit(logic [3:0] row);
+    banks_row_bit = {8{row[3]}};
+    banks_row_bit[7] = row[3] ^ (row[2:0] == 3'd0);
+    banks_row_bit[0] = row[3] ^ (row[2:0] == 3'd7);
+  endfunction
+
+  logic [7:0]   map_bank;
+  logic [11:0]  map_bx_q;
+  logic [3:0]   map_row_q;
+  logic [255:0] map_word_q;
+  logic         map_live;
+  logic [7:0]   busy_bank;
+  logic [11:0]  start_lead;
+  logic [11:0]  last_lead;
+  logic         map_accept;
+  logic         map_drop;
+  logic         drop_q;
+  logic         sequence_open;
+  logic [11:0]  sequence_bx;
+  logic [3:0]   sequence_row;
+  logic         map_continues;
+  logic         map_completes;
+  logic [31:0]  slot_complete;
+
+  // Map input register, with the valid bit kept as the one-hot SRAM of the row
+  always_ff @(posedge clk)
+    if (!reset_n)
+      map_bank <= 8'd0;
+    else if (map_valid || map_bank != 8'd0)
+      map_bank <= map_valid ? 8'd1 << map_row[2:0] : 8'd0;
+
+  // The data loads on the pin's own valid, which comes from the unpacker's output register.
+  always_ff @(posedge clk)
+    if (map_valid) begin
+      map_bx_q <= map_bx;
+      map_row_q <= map_row;
+      map_word_q <= map_word;
+    end
+
+  assign map_live = map_bank != 8'd0 && port_open_q;
+  assign busy_bank = port_open_q ? map_bank : 8'd0;
+
+  // Lead rule
+  assign start_lead = map_bx_q - start_bx_q;
+  assign last_lead = map_bx_q - last_bx;
+  assign map_accept = map_live && (!crossing_seen
+                                   || (start_accepted_q && start_lead <= 12'd30)
+                                   || (!start_accepted_q && last_lead >= 12'd1 && last_lead <= 12'd30));
+  assign map_drop = map_live && !map_accept;
+
+  // Dropped word counter
+  always_ff @(posedge clk)
+    if (!reset_n)
+      drop_q <= 1'b0;
+    else if (drop_q || map_live)
+      drop_q <= map_drop;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      dropped_map_words <= 16'd0;
+    else if (drop_q && dropped_map_words != 16'hffff)
+      dropped_map_words <= dropped_map_words + 16'd1;
+
+  // Row sequence of one map
+  assign map_continues = sequence_open && map_bx_q == sequence_bx && map_row_q == sequence_row + 4'd1;
+  assign map_completes = map_continues && map_row_q == 4'd15;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      sequence_open <= 1'b0;
+    else if (sequence_open || map_live)
+      sequence_open <= map_accept && (map_row_q == 4'd0 || (map_continues && map_row_q != 4'd15));
+
+  always_ff @(posedge clk)
+    if (map_live) begin
+      sequence_bx <= map_bx_q;
+      sequence_row <= map_row_q;
+    end
+
+  // Slot complete flags
+  for (genvar slot = 0; slot < 32; slot++) begin : gen_slot
+    logic map_hit;
+    logic clear_hit;
+
+    assign map_hit = map_live && map_bx_q[4:0] == 5'(slot);
+    assign clear_hit = slot_clear && clear_slot == 5'(slot);
+
+    // Let an accepted word win over the crossing's clear, so a map completed in cycle 36 is kept.
+    always_ff @(posedge clk)
+      if (!reset_n)
+        slot_complete[slot] <= 1'b0;
+      else if (map_hit || clear_hit)
+        slot_complete[slot] <= map_hit && map_accept ? map_completes : slot_complete[slot] && !clear_hit;
+  end
+
+  logic        gather_clk;
+  logic        gather_active;
+  logic        gather_window;
+  logic [5:0]  crossing_cycle;
+  logic        pick_window;
+  logic        decide;
+  logic        miss_check;
+  logic        miss_add;
+  logic [3:0]  pending_count;
+  logic [3:0]  miss_count;
+  logic [16:0] miss_total;
+
+  // Gather clock gate
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (seed_pick || gather_active || gate_override),
+    .test_enable(scan_en),
+    .reset_n    (reset_n),
+    .gated_clk  (gather_clk)
+  );
+
+  // Gather window, cycles 17 to 35
+  always_ff @(posedge gather_clk)
+    if (!reset_n) begin
+      gather_active <= 1'b0;
+      pick_window <= 1'b0;
+      miss_check <= 1'b0;
+      crossing_cycle <= 6'd0;
+    end
+    else if (seed_pick) begin
+      gather_active <= 1'b1;
+      pick_window <= 1'b1;
+      miss_check <= 1'b0;
+      crossing_cycle <= 6'd17;
+    end
+    else if (gather_active) begin
+      gather_active <= crossing_cycle != 6'd35;
+      pick_window <= crossing_cycle < 6'd31;
+      miss_check <= crossing_cycle == 6'd31;
+      crossing_cycle <= crossing_cycle + 6'd1;
+    end
+
+  assign gather_window = seed_pick || gather_active;
+  assign decide = seed_pick || pick_window;
+
+  logic                     crossing_complete;
+  logic [10:0]              radius_limit;
+  seed_window_t [LANES-1:0] incoming;
+  seed_window_t [LANES-1:0] held;
+  seed_window_t [LANES-1:0] current;
+  logic [LANES-1:0]         pending;
+  logic [LANES-1:0]         eligible;
+  logic [LANES-1:0]         grant;
+  logic [LANES-1:0][7:0]    seed_read;
+  logic [LANES-1:0][7:0]    seed_row_bit;
+  logic [7:0]               picked_read;
+  logic [7:0]               picked_row_bit;
+
+  // Crossing settings and slot flag
+  always_ff @(posedge gather_clk)
+    if (seed_pick) begin
+      crossing_complete <= slot_complete[crossing_slot];
+      radius_limit <= neutral_r2[15:11] != 5'd0 ? 11'h7ff : neutral_r2[10:0];
+    end
+
+  // Seed windows
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    logic incoming_blocked;
+    logic held_blocked;
+
+    assign incoming[lane] = window_of(seed_eta[11*lane +: 11], seed_phi[11*lane +: 11]);
+
+    // Latch the seed with the list
+    always_ff @(posedge gather_clk)
+      if (seed_pick && seed_valid[lane])
+        held[lane] <= incoming[lane];
+
+    // Block a seed whose three SRAMs include the one written next
+    assign incoming_blocked = (banks_of(incoming[lane].row[2:0]) & busy_bank) != 8'd0;
+    assign held_blocked = (banks_of(held[lane].row[2:0]) & busy_bank) != 8'd0;
+
+    // The first pick is made in cycle 16 straight from the seed list.
+    assign eligible[lane] = seed_pick ? seed_valid[lane] && !incoming_blocked
+                                      : pick_window && pending[lane] && !held_blocked;
+    assign current[lane] = seed_pick ? incoming[lane] : held[lane];
+    assign seed_read[lane] = banks_read(current[lane].row, current[lane].row_valid, current[lane].column_valid);
+    assign seed_row_bit[lane] = banks_row_bit(current[lane].row);
+  end
+
+  // Pick the lowest eligible seed
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_grant
+    if (lane == 0) begin : gen_first
+      assign grant[lane] = eligible[lane];
+    end
+    else begin : gen_later
+      assign grant[lane] = eligible[lane] && eligible[lane-1:0] == '0;
+    end
+  end
+
+  for (genvar bank = 0; bank < 8; bank++) begin : gen_picked
+    logic [LANES-1:0] read_by_lane;
+    logic [LANES-1:0] row_bit_by_lane;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+      assign read_by_lane[lane] = seed_read[lane][bank];
+      assign row_bit_by_lane[lane] = seed_row_bit[lane][bank];
+    end
+
+    assign picked_read[bank] = (grant & read_by_lane) != '0;
+    assign picked_row_bit[bank] = (grant & row_bit_by_lane) != '0;
+  end
+
+  // Pending seeds
+  always_ff @(posedge gather_clk)
+    if (!reset_n)
+      pending <= '0;
+    else if (decide)
+      pending <= (seed_pick ? seed_valid : pending) & ~grant;
+
+  // Count the seeds still pending after the last pick
+  always_comb begin
+    pending_count = 4'd0;
+    for (int lane = 0; lane < LANES; lane++)
+      pending_count = pending_count + 4'(pending[lane]);
+  end
+
+  always_ff @(posedge gather_clk)
+    if (miss_check)
+      miss_count <= pending_count;
+
+  always_ff @(posedge gather_clk)
+    if (!reset_n)
+      miss_add <= 1'b0;
+    else if (gather_window)
+      miss_add <= miss_check;
+
+  assign miss_total = {1'b0, gather_misses} + 17'(miss_count);
+
+  always_ff @(posedge gather_clk)
+    if (!reset_n)
+      gather_misses <= 16'd0;
+    else if (miss_add)
+      gather_misses <= miss_total[16] ? 16'hffff : miss_total[15:0];
+
+  logic             pick_valid;
+  logic [LANES-1:0] pick_lane;
+  seed_window_t     picked;
+  logic [7:0][31:0] tower;
+
+  // Pick register
+  always_ff @(posedge gather_clk)
+    if (decide)
+      pick_lane <= grant;
+
+  // Take the picked seed's fields from the latched copy, which is valid from cycle 17
+  always_comb begin
+    picked = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (pick_lane[lane])
+        picked |= held[lane];
+  end
+
+  // SRAM banks and their channels
+  for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
+    logic         write_accept;
+    logic         chip_enable;
+    logic         write_enable;
+    logic [5:0]   address;
+    logic [255:0] write_data;
+    logic [255:0] read_data;
+
+    assign write_accept = busy_bank[bank] && map_accept;
+
+    map_channel u_map_channel (
+      .clk              (clk),
+      .gather_clk       (gather_clk),
+      .reset_n          (reset_n),
+      .write_load       (busy_bank[bank]),
+      .write_accept     (write_accept),
+      .write_address    ({map_bx_q[4:0], map_row_q[3]}),
+      .write_data       (map_word_q),
+      .read_window      (decide),
+      .read             (picked_read[bank]),
+      .read_address     ({crossing_slot, picked_row_bit[bank]}),
+      .select_load      (pick_valid),
+      .select_column    (picked.column),
+      .tower_load       (limit_valid),
+      .sram_read_data   (read_data),
+      .sram_chip_enable (chip_enable),
+      .sram_write_enable(write_enable),
+      .sram_address     (address),
+      .sram_write_data  (write_data),
+      .tower            (tower[bank])
+    );
+
+    map_sram u_map_sram (
+      .clk         (clk),
+      .chip_enable (chip_enable),
+      .write_enable(write_enable),
+      .address     (address),
+      .write_data  (write_data),
+      .read_data   (read_data)
+    );
+
+    // Check that no SRAM reads and writes in one cycle
+    assert property (@(posedge clk) disable iff (!reset_n) !(write_accept && picked_read[bank]));
+  end
+
+  logic             limit_valid;
+  logic [LANES-1:0] limit_lane;
+  logic [2:0]       limit_row;
+  logic [3:0]       limit_eta_offset;
+  logic [3:0][11:0] limit;
+  logic [3:0][11:0] limit_next;
+
+  // Radius limit for each crystal column, negative when the column alone is outside
+  for (genvar crystal = 0; crystal < 4; crystal++) begin : gen_crystal_phi
+    logic [5:0] phi_distance;
+    logic [3:0] phi_magnitude;
+    logic [7:0] phi_square;
+
+    assign phi_distance = 6'(4 * crystal + 2) - 6'(picked.phi_offset);
+    assign phi_magnitude = phi_distance[5] ? 4'(-phi_distance) : 4'(phi_distance);
+    assign phi_square = phi_magnitude * phi_magnitude;
+    assign limit_next[crystal] = {1'b0, radius_limit} - {4'd0, phi_square};
+  end
+
+  always_ff @(posedge gather_clk)
+    if (pick_valid) begin
+      limit <= limit_next;
+      limit_lane <= pick_lane;
+      limit_row <= picked.row[2:0];
+      limit_eta_offset <= picked.eta_offset;
+    end
+
+  logic             cone_valid;
+  logic [LANES-1:0] cone_lane;
+  logic [2:0][7:0]  cone_bank;
+  logic [2:0][7:0]  cone_bank_next;
+  logic [11:0][3:0] cone_table;
+  logic [11:0][3:0] cone_table_next;
+
+  // Cone table over crystal rows of the window and crystal columns
+  for (genvar position = 0; position < 12; position++) begin : gen_crystal_eta
+    logic [6:0] eta_distance;
+    logic [4:0] eta_magnitude;
+    logic [9:0] eta_square;
+
+    assign eta_distance = 7'(4 * position - 14) - 7'(limit_eta_offset);
+    assign eta_magnitude = eta_distance[6] ? 5'(-eta_distance) : 5'(eta_distance);
+    assign eta_square = eta_magnitude * eta_magnitude;
+
+    for (genvar crystal = 0; crystal < 4; crystal++) begin : gen_crystal_phi
+      assign cone_table_next[position][crystal] = !limit[crystal][11] && {1'b0, eta_square} <= limit[crystal][10:0];
+    end
+  end
+
+  // Select the SRAM of each window row
+  for (genvar offset = 0; offset < 3; offset++) begin : gen_bank_select
+    assign cone_bank_next[offset] = 8'd1 << 3'(limit_row + 3'(offset) + 3'd7);
+  end
+
+  always_ff @(posedge gather_clk)
+    if (limit_valid) begin
+      cone_table <= cone_table_next;
+      cone_bank <= cone_bank_next;
+      cone_lane <= limit_lane;
+    end
+
+  logic             cluster_valid;
+  logic [LANES-1:0] cluster_lane;
+  logic [5:0][11:0] cluster_energy;
+  logic [5:0][11:0] cluster_energy_next;
+
+  // Cluster tests
+  for (genvar offset = 0; offset < 3; offset++) begin : gen_window_row
+    logic [31:0] row_tower;
+
+    always_comb begin
+      row_tower = 32'd0;
+      for (int bank = 0; bank < 8; bank++)
+        if (cone_bank[offset][bank])
+          row_tower |= tower[bank];
+    end
+
+    for (genvar cluster = 0; cluster < 2; cluster++) begin : gen_cluster
+      logic [15:0] cluster_word;
+      logic        in_cone;
+
+      assign cluster_word = row_tower[16*cluster +: 16];
+      assign in_cone = cone_table[4 * offset + int'(cluster_word[13:12])][cluster_word[15:14]];
+      assign cluster_energy_next[2*offset + cluster] = in_cone ? cluster_word[11:0] : 12'd0;
+    end
+  end
+
+  always_ff @(posedge gather_clk)
+    if (cone_valid) begin
+      cluster_energy <= cluster_energy_next;
+      cluster_lane <= cone_lane;
+    end
+
+  logic [15:0] window_sum;
+
+  // Neutral sum
+  assign window_sum = 16'(cluster_energy[0]) + 16'(cluster_energy[1]) + 16'(cluster_energy[2])
+                      + 16'(cluster_energy[3]) + 16'(cluster_energy[4]) + 16'(cluster_energy[5]);
+
+  // An incomplete slot never loads a sum, so its lanes keep the zero of cycle 16.
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_sum
+    always_ff @(posedge gather_clk)
+      if (seed_pick || (cluster_valid && cluster_lane[lane] && crossing_complete))
+        neutral_sum[16*lane +: 16] <= seed_pick ? 16'd0 : window_sum;
+  end
+
+  // Pipeline valid bits
+  always_ff @(posedge gather_clk)
+    if (!reset_n) begin
+      pick_valid <= 1'b0;
+      limit_valid <= 1'b0;
+      cone_valid <= 1'b0;
+      cluster_valid <= 1'b0;
+    end
+    else if (gather_window) begin
+      pick_valid <= grant != '0;
+      limit_valid <= pick_valid;
+      cone_valid <= limit_valid;
+      cluster_valid <= cone_valid;
+    end
+
+endmodule

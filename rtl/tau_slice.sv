@@ -1,0 +1,342 @@
+// Tau slice
+
+module tau_slice #(
+  parameter int LANES = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         reg_clk,
+  input  logic         reg_rst_n,
+  input  logic         trk_start,
+  input  logic [11:0]  trk_bx,
+  input  logic [1:0]   trk_valid,
+  input  logic [95:0]  trk_word0,
+  input  logic [95:0]  trk_word1,
+  input  logic         map_valid,
+  input  logic [11:0]  map_bx,
+  input  logic [3:0]   map_row,
+  input  logic [255:0] map_word,
+  output logic         cand_valid,
+  output logic [63:0]  cand_word,
+  input  logic         reg_req,
+  input  logic         reg_write,
+  input  logic [3:0]   reg_addr,
+  input  logic [15:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic [15:0]  reg_rdata,
+  input  logic         scan_en,
+  input  logic [8:0]   scan_in,
+  output logic [8:0]   scan_out
+);
+
+  logic                reset_n;
+  logic                reg_reset_n;
+
+  logic                start_accept;
+  logic                word_window;
+  logic                write_window;
+  logic [3:0]          write_pair;
+  logic                write_bank;
+  logic                first_insert;
+  logic                insert_window;
+  logic                seed_load;
+  logic [4:0]          pick_slot;
+  logic                read_window;
+  logic [3:0]          read_pair;
+  logic                read_bank;
+  logic [4:0]          crossing_slot;
+  logic                slot_clear;
+  logic                port_open;
+  logic                start_accepted;
+  logic [11:0]         start_bx;
+  logic [11:0]         last_bx;
+  logic                crossing_seen;
+  logic [15:0]         ignored_starts;
+
+  logic [15:0]         seed_threshold;
+  logic [15:0]         charged_r2;
+  logic [15:0]         neutral_r2;
+  logic [11:0]         z0_window;
+  logic [5:0]          gate_override;
+
+  logic [1:0]          store_valid;
+  logic [21:0]         store_eta;
+  logic [21:0]         store_phi;
+  logic [31:0]         store_pt;
+  logic [23:0]         store_z0;
+  logic [1:0]          store_negative;
+  logic [1:0]          candidate_valid;
+  logic [31:0]         candidate_pt;
+  logic [21:0]         candidate_eta;
+  logic [21:0]         candidate_phi;
+  logic [23:0]         candidate_z0;
+
+  logic [LANES-1:0]    list_valid;
+  logic [LANES*11-1:0] list_eta;
+  logic [LANES*11-1:0] list_phi;
+  logic [LANES*12-1:0] list_z0;
+
+  logic [1:0]          stream_valid;
+  logic [21:0]         stream_eta;
+  logic [21:0]         stream_phi;
+  logic [23:0]         stream_z0;
+  logic [31:0]         stream_pt;
+  logic [1:0]          stream_negative;
+
+  logic [2*LANES-1:0]  claim;
+  logic [2*LANES-1:0]  grant;
+  logic [31:0]         accumulate_pt;
+  logic [1:0]          accumulate_negative;
+  logic [LANES-1:0]    seed_valid;
+  logic [LANES*11-1:0] seed_eta;
+  logic [LANES*11-1:0] seed_phi;
+  logic [LANES*12-1:0] seed_z0;
+  logic [LANES*5-1:0]  track_count;
+  logic [LANES*6-1:0]  charge_sum;
+  logic [LANES*16-1:0] pt_sum;
+
+  logic [LANES*16-1:0] neutral_sum;
+  logic [15:0]         dropped_map_words;
+  logic [15:0]         gather_misses;
+
+  // Scan chains are stitched after synthesis
+  assign scan_out = '0;
+
+  // Reset synchronizers
+  reset_synchronizer u_reset_synchronizer (
+    .clk        (clk),
+    .reset_in_n (rst_n),
+    .reset_out_n(reset_n)
+  );
+
+  reset_synchronizer u_reg_reset_synchronizer (
+    .clk        (reg_clk),
+    .reset_in_n (reg_rst_n),
+    .reset_out_n(reg_reset_n)
+  );
+
+  // Crossing control
+  crossing_control u_crossing_control (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .trk_start     (trk_start),
+    .trk_bx        (trk_bx),
+    .start_accept  (start_accept),
+    .word_window   (word_window),
+    .write_window  (write_window),
+    .write_pair    (write_pair),
+    .write_bank    (write_bank),
+    .first_insert  (first_insert),
+    .insert_window (insert_window),
+    .seed_load     (seed_load),
+    .pick_slot     (pick_slot),
+    .read_window   (read_window),
+    .read_pair     (read_pair),
+    .read_bank     (read_bank),
+    .crossing_slot (crossing_slot),
+    .slot_clear    (slot_clear),
+    .port_open     (port_open),
+    .start_accepted(start_accepted),
+    .start_bx      (start_bx),
+    .last_bx       (last_bx),
+    .crossing_seen (crossing_seen),
+    .ignored_starts(ignored_starts)
+  );
+
+  // Register port and settings
+  register_port u_register_port (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .reg_clk          (reg_clk),
+    .reg_reset_n      (reg_reset_n),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .start_accepted   (start_accepted),
+    .dropped_map_words(dropped_map_words),
+    .gather_misses    (gather_misses),
+    .ignored_starts   (ignored_starts),
+    .seed_threshold   (seed_threshold),
+    .charged_r2       (charged_r2),
+    .neutral_r2       (neutral_r2),
+    .z0_window        (z0_window),
+    .gate_override    (gate_override)
+  );
+
+  // Track input and extrapolation
+  track_input u_track_input (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .gate_override  (gate_override[0]),
+    .start_accept   (start_accept),
+    .word_window    (word_window),
+    .trk_valid      (trk_valid),
+    .trk_word0      (trk_word0),
+    .trk_word1      (trk_word1),
+    .seed_threshold (seed_threshold),
+    .store_valid    (store_valid),
+    .store_eta      (store_eta),
+    .store_phi      (store_phi),
+    .store_pt       (store_pt),
+    .store_z0       (store_z0),
+    .store_negative (store_negative),
+    .candidate_valid(candidate_valid),
+    .candidate_pt   (candidate_pt),
+    .candidate_eta  (candidate_eta),
+    .candidate_phi  (candidate_phi),
+    .candidate_z0   (candidate_z0)
+  );
+
+  // Track store and broadcast trunk
+  track_store u_track_store (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .gate_override  (gate_override[1]),
+    .write_window   (write_window),
+    .write_pair     (write_pair),
+    .write_bank     (write_bank),
+    .store_valid    (store_valid),
+    .store_eta      (store_eta),
+    .store_phi      (store_phi),
+    .store_pt       (store_pt),
+    .store_z0       (store_z0),
+    .store_negative (store_negative),
+    .read_window    (read_window),
+    .read_pair      (read_pair),
+    .read_bank      (read_bank),
+    .stream_valid   (stream_valid),
+    .stream_eta     (stream_eta),
+    .stream_phi     (stream_phi),
+    .stream_z0      (stream_z0),
+    .stream_pt      (stream_pt),
+    .stream_negative(stream_negative)
+  );
+
+  // Seed list
+  seed_list #(
+    .LANES(LANES)
+  ) u_seed_list (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .gate_override  (gate_override[2]),
+    .first_insert   (first_insert),
+    .insert_window  (insert_window),
+    .candidate_valid(candidate_valid),
+    .candidate_pt   (candidate_pt),
+    .candidate_eta  (candidate_eta),
+    .candidate_phi  (candidate_phi),
+    .candidate_z0   (candidate_z0),
+    .seed_valid     (list_valid),
+    .seed_eta       (list_eta),
+    .seed_phi       (list_phi),
+    .seed_z0        (list_z0)
+  );
+
+  // Cone-match lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    cone_lane u_cone_lane (
+      .clk                (clk),
+      .reset_n            (reset_n),
+      .scan_en            (scan_en),
+      .gate_override      (gate_override[3]),
+      .seed_load          (seed_load),
+      .seed_valid_in      (list_valid[lane]),
+      .seed_eta_in        (list_eta[11*lane +: 11]),
+      .seed_phi_in        (list_phi[11*lane +: 11]),
+      .seed_z0_in         (list_z0[12*lane +: 12]),
+      .charged_r2         (charged_r2),
+      .z0_window          (z0_window),
+      .stream_valid       (stream_valid),
+      .stream_eta         (stream_eta),
+      .stream_phi         (stream_phi),
+      .stream_z0          (stream_z0),
+      .grant              (grant[2*lane +: 2]),
+      .accumulate_pt      (accumulate_pt),
+      .accumulate_negative(accumulate_negative),
+      .claim              (claim[2*lane +: 2]),
+      .seed_valid         (seed_valid[lane]),
+      .seed_eta           (seed_eta[11*lane +: 11]),
+      .seed_phi           (seed_phi[11*lane +: 11]),
+      .seed_z0            (seed_z0[12*lane +: 12]),
+      .track_count        (track_count[5*lane +: 5]),
+      .charge_sum         (charge_sum[6*lane +: 6]),
+      .pt_sum             (pt_sum[16*lane +: 16])
+    );
+  end
+
+  // Vertex arbitration
+  vertex_arbiter #(
+    .LANES(LANES)
+  ) u_vertex_arbiter (
+    .clk                (clk),
+    .reset_n            (reset_n),
+    .scan_en            (scan_en),
+    .gate_override      (gate_override[3]),
+    .claim              (claim),
+    .stream_valid       (stream_valid),
+    .stream_pt          (stream_pt),
+    .stream_negative    (stream_negative),
+    .grant              (grant),
+    .accumulate_pt      (accumulate_pt),
+    .accumulate_negative(accumulate_negative)
+  );
+
+  // Neutral gather and map memory
+  neutral_gather #(
+    .LANES(LANES)
+  ) u_neutral_gather (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .scan_en          (scan_en),
+    .gate_override    (gate_override[4]),
+    .map_valid        (map_valid),
+    .map_bx           (map_bx),
+    .map_row          (map_row),
+    .map_word         (map_word),
+    .port_open_q      (port_open),
+    .start_accepted_q (start_accepted),
+    .start_bx_q       (start_bx),
+    .last_bx          (last_bx),
+    .crossing_seen    (crossing_seen),
+    .seed_pick        (seed_load),
+    .crossing_slot    (pick_slot),
+    .slot_clear       (slot_clear),
+    .clear_slot       (crossing_slot),
+    .seed_valid       (list_valid),
+    .seed_eta         (list_eta),
+    .seed_phi         (list_phi),
+    .neutral_r2       (neutral_r2),
+    .neutral_sum      (neutral_sum),
+    .dropped_map_words(dropped_map_words),
+    .gather_misses    (gather_misses)
+  );
+
+  // Output sorter
+  output_sorter #(
+    .LANES(LANES)
+  ) u_output_sorter (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .gate_override(gate_override[5]),
+    .classify     (slot_clear),
+    .seed_valid   (seed_valid),
+    .seed_eta     (seed_eta),
+    .seed_phi     (seed_phi),
+    .seed_z0      (seed_z0),
+    .track_count  (track_count),
+    .charge_sum   (charge_sum),
+    .pt_sum       (pt_sum),
+    .neutral_sum  (neutral_sum),
+    .crossing_slot(crossing_slot),
+    .cand_valid   (cand_valid),
+    .cand_word    (cand_word)
+  );
+
+endmodule
