@@ -1,0 +1,32 @@
+# Tau slice detailed placement
+
+read_db $::env(BUILD)/3_1_global_place.odb
+source $::env(PROJECT_DIR)/flow/setup.tcl
+read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
+
+# Free the scan ports, which the functional mode holds by case analysis, so that repair buffers the scan enable
+# tree and sees the shift paths
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_in[*]}]
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout
+repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report before timing repair
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+
+# Repair setup by sizing, Vt swap and buffering
+repair_timing -setup -skip_last_gasp -max_utilization 70
+detailed_placement
+check_placement -verbose
+
+write_db $::env(BUILD)/3_2_detail_place.odb
+write_def $::env(BUILD)/3_2_detail_place.def

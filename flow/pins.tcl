@@ -1,0 +1,60 @@
+# Tau slice pins
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+
+# Map bus over the SRAM columns, clear of the two channels
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+set merged {}
+foreach span [lsort -real -index 0 [lsort -unique $spans]] {
+  lassign $span left right
+  if {[llength $merged] && $left <= [lindex $merged end 1] + 0.01} {
+    lset merged end 1 [expr {max($right, [lindex $merged end 1])}]
+  } else {
+    lappend merged $span
+  }
+}
+if {[llength $merged] != 3} {
+  error "expected the SRAM block to form three columns between two channels, found [llength $merged]"
+}
+
+# Keep 1 um from each channel edge
+proc north_region {span} {
+  lassign $span left right
+  return [format "top:%.3f-%.3f" [expr {$left + 1}] [expr {$right - 1}]]
+}
+set towers_west {}
+set towers_middle {}
+set towers_east {}
+for {set bit 0} {$bit < 256} {incr bit} {
+  if {$bit < 64} {
+    lappend towers_west "map_word\[$bit\]"
+  } elseif {$bit < 192} {
+    lappend towers_middle "map_word\[$bit\]"
+  } else {
+    lappend towers_east "map_word\[$bit\]"
+  }
+}
+set_io_pin_constraint -pin_names $towers_west -region [north_region [lindex $merged 0]]
+set_io_pin_constraint -pin_names [concat $towers_middle [get_ports {map_valid map_bx* map_row*}]] \
+  -region [north_region [lindex $merged 1]]
+set_io_pin_constraint -pin_names $towers_east -region [north_region [lindex $merged 2]]
+
+# Track input west, candidates east
+set_io_pin_constraint -pin_names [get_ports {trk_*}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {cand_*}] -region right:*
+
+# Register port, scan, clocks and resets south centre
+set centre [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [get_ports {reg_* scan_* clk rst_n}] \
+  -region [format "bottom:%.3f-%.3f" [expr {$centre - 40}] [expr {$centre + 40}]]
+
+place_pins -hor_layers M4 -ver_layers M5
