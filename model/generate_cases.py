@@ -22,6 +22,7 @@ FIRST_START = RESET_LINES + model.RESET_WINDOW
 SPACING = model.CROSSING_SPACING
 MAP_WORDS = 16
 LAST_SLOT = model.FIRST_SLOT_CYCLE + model.OUTPUT_SLOTS - 1
+BANK_COVERAGE_R2 = 24
 
 
 def read_lanes():
@@ -259,10 +260,10 @@ class Case:
     def read(self, reg_cycle, name):
         return self.op(OP_READ, reg_cycle, ADDRESS[name] if isinstance(name, str) else name)
 
-    def read_counters(self, last_start):
-        """Read the status counters once the crossing starting in the given cycle has been quiet long enough."""
+    def read_counters(self, last_start, more=()):
+        """Read the status counters, then more addresses, once the given crossing has been quiet long enough."""
         reg_cycle = reg_cycle_at(last_start + model.COUNT_CYCLE + model.COUNTER_QUIET + 10)
-        for name in model.COUNTERS:
+        for name in model.COUNTERS + tuple(more):
             reg_cycle = self.read(reg_cycle, name)
         return compute_cycle_at(reg_cycle) + 2
 
@@ -736,10 +737,18 @@ def maps(lanes):
     plans[34].need_map = False
     for index in (14, 16, 18, 39):
         plans[index].need_map = False
-    case.add_plans(plans)
+
+    # Complete map of a crossing whose start comes too close and is ignored, and the lost map 32 crossings later
+    ignored = plans[4]
+    ignored.image = busy_map(rng, plans[36].tracks)
+    plans[36].need_map = False
+    accepted = [plan for plan in plans if plan is not ignored]
+    case.add_plans(accepted)
+    case.start(start[3] + 12, ignored.bx, ignored.tracks)
 
     # Special bursts, each in the period of the crossing given
     pinned = {}
+    pinned[3] = lambda: case.send_map(start[3], ignored.bx, ignored.image.rows())
     pinned[5] = lambda: case.send_map(start[5], plans[35].bx, plans[35].image.rows())
     pinned[8] = lambda: case.send_map(start[8], plans[39].bx, plans[39].image.rows())
     pinned[9] = lambda: case.send_map(start[9] + 10, plans[10].bx, plans[10].image.rows())
@@ -767,15 +776,16 @@ def maps(lanes):
 
     bursts = [cycle for cycle in burst_cycles(FIRST_START, plans[-1].start + SPACING)
               if not (first <= cycle and (cycle - first) // SPACING in pinned)]
-    MapSchedule(plans, FIRST_START).run(case, bursts, rng, noise_map(rng))
+    MapSchedule(accepted, FIRST_START).run(case, bursts, rng, noise_map(rng))
     end = case.read_counters(plans[-1].start)
     result = case.finish(end)
 
+    check(result.counters["IGNORED_STARTS"] == 1, "the start too close is not counted")
     check(result.counters["DROPPED_MAP_WORDS"] == 50, f"{result.counters['DROPPED_MAP_WORDS']} map words dropped")
     check(result.counters["GATHER_MISSES"] == 0, "maps test misses seeds")
-    for index in (14, 16, 18, 34, 39):
+    for index in (14, 16, 18, 34, 36, 39):
         outcome = outcome_of(result, start[index])[0]
-        image = plans[2].image if index == 34 else plans[index].image
+        image = {34: plans[2].image, 36: ignored.image}.get(index, plans[index].image)
         wrong = [neutral_from_image(image, seed) for seed in outcome.seeds]
         check(not any(outcome.neutrals) and any(wrong), f"crossing {index} of the maps test shows no lost map")
     for index in (10, 35, 40):
@@ -783,6 +793,13 @@ def maps(lanes):
     outcome = outcome_of(result, start[40])[0]
     check([neutral_from_image(alias, seed) for seed in outcome.seeds] != list(outcome.neutrals),
           "aliased late map would not change the result")
+
+    # Show that only the kept crossing bits stop the ignored crossing's map
+    ops = [RegisterOp(op.kind, op.reg_cycle, op.addr, op.data) for op in case.ops]
+    untagged = model.simulate(case.lines, ops, lanes, slot_tags=False)
+    differ = [record.start for record, other in zip(result.records, untagged.records)
+              if record.encode() != other.encode()]
+    check(differ == [start[36]], f"without the kept crossing bits the maps test differs in crossings {differ}")
     return case
 
 
@@ -816,12 +833,20 @@ def worst_alignment(lanes):
 
 
 def row_of_seeds(rng, lanes, row, image):
-    """One seed a lane in one eta row, kept apart by z0, the last-picked lanes with the largest neutral sums."""
+    """One seed a lane in one eta row and its own column, kept apart by z0.
+
+    Lane 0, picked first, and the last three lanes get the largest neutral sums, so that all four show in the
+    output. Every other cluster of the map has a small random ET, so a stale SRAM word changes a sum.
+    """
     tracks = []
-    width = 120 // lanes
+    order = rng.sample(range(model.PHI_COLUMNS), model.PHI_COLUMNS)
+    high = [0] + list(range(lanes - 3, lanes))
+    low = [lane for lane in range(lanes) if lane not in high]
+    columns = dict(zip(high, order))
+    columns.update({lane: order[4 + position % 4] for position, lane in enumerate(low)})
     pts = sorted(rng.sample(range(100, 400), lanes), reverse=True)
     for lane in range(lanes):
-        phi = 4 + lane * width + rng.randint(0, width - 8)
+        phi = 16 * columns[lane] + rng.randint(2, 13)
         z0 = -80 * (lanes // 2) + 80 * lane
         track = None
         for eta in rng.sample(range(16 * row + 1, 16 * row + 15), 14):
@@ -835,10 +860,13 @@ def row_of_seeds(rng, lanes, row, image):
                 break
         tracks.append(track)
         eta, phi = extrapolate(track)
-        high = lane >= lanes - 4
-        for _ in range(2):
-            d_eta, d_phi = offset(rng, 0, 12 if high else 30)
-            image.add(eta + d_eta, phi + d_phi, rng.randint(1000, 4000) if high else rng.randint(5, 80))
+        if lane in high:
+            placed = 0
+            while placed < 2:
+                d_eta, d_phi = offset(rng, 0, 12)
+                if (phi + d_phi) >> 4 == columns[lane]:
+                    placed += image.add(eta + d_eta, phi + d_phi, rng.randint(1000, 4000))
+    image.fill(rng, 1, 150)
     return place(tracks, None, rng)
 
 
@@ -863,7 +891,7 @@ def gather_worst(lanes):
     case.add_plans(plans + missing)
     bursts = [cycle for cycle in burst_cycles(first + first_word - warmup * period, last + first_word, period)
               if cycle >= FIRST_START]
-    MapSchedule(plans + missing, FIRST_START).run(case, bursts, rng)
+    MapSchedule(plans + missing, FIRST_START).run(case, bursts, rng, noise_map(rng))
 
     # Out-of-order words that keep the seeds' SRAMs busy, dropped as too early
     triple_rows = [word for word in range(MAP_WORDS) if word % 8 in {(row - 1) % 8, row % 8, (row + 1) % 8}]
@@ -874,7 +902,14 @@ def gather_worst(lanes):
                 case.map_word(plan.start + cycle - 2, plan.bx + model.MAX_LEAD + 1, rng.choice(triple_rows),
                               rng.getrandbits(256))
     case.read(reg_cycle_at(last + 50), "GATHER_MISSES")
-    end = case.read_counters(missing[-1].start)
+
+    # Starts too close, so that all three status counters end non-zero and distinct
+    for plan in [plans[-1]] + missing:
+        case.start(plan.start + 12, plan.bx + 1, make(0)[0], words=1)
+
+    # Read the counters, then every read-only and unmapped address again
+    others = [address for address in range(16) if address not in REGISTERS or REGISTERS[address].access == "RO"]
+    end = case.read_counters(missing[-1].start, others)
     result = case.finish(end)
 
     reads = [op for op in result.ops if op.kind == OP_READ and op.addr == ADDRESS["GATHER_MISSES"]]
@@ -891,6 +926,26 @@ def gather_worst(lanes):
         if outcome.neutrals[last_lane] and any((word["eta"], word["phi"]) == (seed.eta, seed.phi) for word in words):
             shown += 1
     check(shown >= len(plans) // 2, f"the last-picked seed shows in only {shown} crossings")
+
+    # A first pick that ignored the block would read a stale word from the SRAM being written
+    stale_shown = 0
+    for previous, plan in zip(plans, plans[1:]):
+        outcome = outcome_of(result, plan.start)[0]
+        written = case.lines[plan.start + model.FIRST_PICK_CYCLE - 2]
+        seed = outcome.seeds[0]
+        if not written.map_valid or written.map_row % model.SRAMS not in model.seed_srams(seed):
+            continue
+        current_rows = plan.image.rows()
+        previous_rows = previous.image.rows()
+        rows = [previous_rows[row] if row % model.SRAMS == written.map_row % model.SRAMS else current_rows[row]
+                for row in range(model.ETA_ROWS)]
+        stale = model.neutral_sum(seed, lambda row: rows[row], DEFAULT_SETTINGS.neutral_r2)
+        words = [model.decode_candidate(word) for word in outcome.words]
+        if stale != outcome.neutrals[0] and any((word["eta"], word["phi"]) == (seed.eta, seed.phi) for word in words):
+            stale_shown += 1
+    check(stale_shown == len(plans) - 1, f"a stale first read shows in only {stale_shown} crossings")
+    counters = list(result.counters.values())
+    check(all(counters) and len(set(counters)) == 3, f"status counters {counters} not non-zero and distinct")
     expected_misses = len(missing) * (lanes - len(free))
     check(result.counters["GATHER_MISSES"] == expected_misses, f"{result.counters['GATHER_MISSES']} misses")
     for plan in missing:
@@ -1068,15 +1123,109 @@ def edges(lanes):
     return case
 
 
+def complement(image):
+    """Map whose cluster words are the bitwise complement of the given map's."""
+    inverse = MapImage()
+    for row in range(model.ETA_ROWS):
+        for column in range(model.PHI_COLUMNS):
+            inverse.towers[row][column] = [(4095 - et, 3 - crystal_eta, 3 - crystal_phi)
+                                           for et, crystal_eta, crystal_phi in image.towers[row][column]]
+    return inverse
+
+
+def bank_coverage_plans(rng, first, bx):
+    """Crossings whose visible neutral sums read every bit of every SRAM word position as 0 and as 1.
+
+    Four seeds a crossing sit at tower centres, apart in z0, and the 64 seeds of a pass take every pair of
+    SRAM and column once. With a neutral cone of BANK_COVERAGE_R2 only the two clusters of the seed's own
+    tower count, and with crystal fields of 1 or 2 every crystal bit moves its cluster out of the cone. The
+    second pass repeats the seeds over the complement of the first pass's maps, so every bit is read once as
+    0 and once as 1.
+    """
+    units = [(bank + model.SRAMS * rng.randrange(2), column) for bank in range(model.SRAMS)
+             for column in range(model.PHI_COLUMNS)]
+    rng.shuffle(units)
+    groups = [units[index:index + 4] for index in range(0, len(units), 4)]
+    images = []
+    for group in groups:
+        image = MapImage()
+        for row in range(model.ETA_ROWS):
+            for column in range(model.PHI_COLUMNS):
+                image.towers[row][column] = [(rng.randint(1, 4094), rng.randint(1, 2), rng.randint(1, 2))
+                                             for _ in range(2)]
+        images.append(image)
+    images += [complement(image) for image in images]
+    plans = []
+    for index, image in enumerate(images):
+        group = groups[index % len(groups)]
+        pts = rng.sample(range(100, 1000), len(group))
+        tracks = []
+        for (row, column), pt in zip(group, pts):
+            tracks.append(vertex_apart(16 * row + 8, 16 * column + 8, pt, tracks))
+        plans.append(Plan(first + SPACING * index, bx + index, place(tracks, None, rng), image))
+    return plans
+
+
+def bank_bits_reached(result, plans, neutral_r2):
+    """(SRAM, word bit, value) of every map bit whose stuck value would change a candidate word."""
+    reached = set()
+    for plan in plans:
+        outcomes = outcome_of(result, plan.start)
+        check(len(outcomes) == 1, f"bank coverage crossing in cycle {plan.start} is ambiguous")
+        outcome = outcomes[0]
+        rows = plan.image.rows()
+        shown = {(word["eta"], word["phi"]) for word in map(model.decode_candidate, outcome.words)}
+        check(all(word & 0xFFFF < 65535 for word in outcome.words), "bank coverage sum saturates")
+        for seed in outcome.seeds:
+            if (seed.eta, seed.phi) not in shown:
+                continue
+            for row, column in model.window_towers(seed):
+                for index in range(2):
+                    position = 32 * column + 16 * index
+                    cluster = (rows[row] >> position) & 0xFFFF
+
+                    # Check the cone with the cluster as read and with each bit inverted
+                    def inside(value):
+                        et, crystal_eta, crystal_phi = model.cluster_fields(value, 0)
+                        d_eta = 16 * row + 4 * crystal_eta + 2 - seed.eta
+                        d_phi = 16 * column + 4 * crystal_phi + 2 - seed.phi
+                        return d_eta * d_eta + d_phi * d_phi <= neutral_r2
+
+                    et = cluster & 0xFFF
+                    for bit in range(16):
+                        inverted = cluster ^ (1 << bit)
+                        if bit < 12:
+                            changes = inside(cluster)
+                        else:
+                            changes = et and inside(cluster) != inside(inverted)
+                        if changes:
+                            reached.add((row % model.SRAMS, position + bit, (cluster >> bit) & 1))
+    return reached
+
+
+def vertex_apart(eta, phi, pt, others):
+    """Track that reaches (eta, phi) exactly, with a z0 outside the default window of every other track."""
+    gap = 2 * DEFAULT_SETTINGS.z0_window
+    for z0 in sorted(range(-600, 601, 10), key=abs):
+        if all(abs(z0 - other.z0) > gap for other in others):
+            try:
+                return track_at(eta, phi, pt, 1, z0)
+            except ValueError:
+                continue
+    raise ValueError(f"no track reaches eta {eta}, phi {phi} apart from the others in z0")
+
+
 def random_test(lanes):
     case = Case("random", lanes, 11)
     rng = case.rng
     case.garbage = True
     warmup = 5
-    cycle = FIRST_START + SPACING * warmup
+    coverage = bank_coverage_plans(rng, FIRST_START + SPACING * warmup, 2970)
+    case.write(3, "NEUTRAL_R2", BANK_COVERAGE_R2)
+    cycle = coverage[-1].start + SPACING
     plans = []
-    bx = 3000
-    while cycle < 3300:
+    bx = coverage[-1].bx + 1
+    while cycle < coverage[-1].start + 2600:
         count = rng.choice((0, 2, 5, 8, 12, 16, 20, 24))
         seeds = rng.randint(0, min(count, lanes + 2))
         tracks = busy_tracks(rng, lanes, total=count, seeds=seeds) if count else [None] * model.TRACKS
@@ -1084,7 +1233,7 @@ def random_test(lanes):
         plans.append(Plan(cycle, bx, tracks, image, need_map=rng.random() > 0.1))
         bx += 1
         cycle += SPACING + rng.choice((0, 0, 0, 0, 1, 3, 7, 20))
-    case.add_plans(plans)
+    case.add_plans(coverage + plans)
 
     # Starts too close to the previous crossing
     extra = 0
@@ -1099,7 +1248,7 @@ def random_test(lanes):
     while cycle < plans[-1].start:
         bursts.append(cycle)
         cycle += SPACING + rng.choice((0, 0, 0, 1, 2, 5))
-    MapSchedule(plans, FIRST_START).run(case, bursts, rng, noise_map(rng))
+    MapSchedule(coverage + plans, FIRST_START).run(case, bursts, rng, noise_map(rng))
 
     # Stray map words, late, early or out of sequence
     for cycle in range(plans[0].start, plans[-1].start, 97):
@@ -1109,8 +1258,8 @@ def random_test(lanes):
             lead = rng.choice((-5, -1, 0, 3, 31, 40, 200))
             case.map_word(cycle, reference.bx + lead, rng.randrange(16), rng.getrandbits(256))
 
-    # Settings changes, at most one in any crossing's window
-    reg_cycle = 3
+    # Settings changes after the bank coverage crossings, at most one in any crossing's window
+    reg_cycle = reg_cycle_at(coverage[-1].start + 10)
     limit = reg_cycle_at(plans[-1].start)
     names = ("SEED_THRESHOLD", "CHARGED_R2", "NEUTRAL_R2", "Z0_WINDOW", "GATE_OVERRIDE")
     ranges = {"SEED_THRESHOLD": (20, 400), "CHARGED_R2": (100, 6000), "NEUTRAL_R2": (100, 6000),
@@ -1127,6 +1276,8 @@ def random_test(lanes):
     check(result.counters["IGNORED_STARTS"] == extra, "random ignored starts not counted")
     check(result.counters["GATHER_MISSES"] == 0, "random test misses seeds")
     check(result.counters["DROPPED_MAP_WORDS"] > 0, "random test drops no map word")
+    reached = bank_bits_reached(result, coverage, BANK_COVERAGE_R2)
+    check(len(reached) == model.SRAMS * 256 * 2, f"neutral sums read {len(reached)} of the SRAMs' bit values")
     return case
 
 

@@ -468,8 +468,9 @@ class Crossing:
 class ComputeDomain:
     """First pass over the stimulus: port rules, map memory, flags and counter events."""
 
-    def __init__(self, lines):
+    def __init__(self, lines, slot_tags=True):
         self.lines = lines
+        self.slot_tags = slot_tags
         self.crossings = []
         self.blocked = {}
         self.writes = {}
@@ -480,14 +481,15 @@ class ComputeDomain:
         self.run()
 
     def schedule(self, pending, cycle, slot, value, source):
+        """Set a slot's flag with its kept crossing bits (value), or clear it (value None)."""
         pending.setdefault(cycle, []).append((slot, value, source))
-        if value:
+        if value is not None:
             self.flag_sets.setdefault(slot, []).append(cycle)
         elif isinstance(source, Crossing):
             self.flag_clears.setdefault(slot, []).append(cycle)
 
     def run(self):
-        flags = [False] * SLOTS
+        flags = [None] * SLOTS
         pending = {}
         in_reset = True
         release = 0
@@ -508,16 +510,17 @@ class ComputeDomain:
             for slot, (value, source) in updates.items():
                 flags[slot] = value
 
-            # Sample the slot flag of a crossing in its cycle 16
+            # Sample the slot flag and its kept bits in the crossing's cycle 16
             crossing = sampling.pop(cycle, None)
             if crossing is not None:
-                crossing.flag = flags[crossing.bx % SLOTS]
+                kept = flags[crossing.bx % SLOTS]
+                crossing.flag = kept is not None and (kept == crossing.bx >> 5 or not self.slot_tags)
 
             # Compute reset
             if not line.rst_n:
                 if not in_reset:
                     self.reset(cycle, pending)
-                    flags = [False] * SLOTS
+                    flags = [None] * SLOTS
                     sampling = {}
                     current = None
                     last_start = None
@@ -542,7 +545,7 @@ class ComputeDomain:
                     current = Crossing(cycle, line.trk_bx)
                     self.crossings.append(current)
                     sampling[cycle + FLAG_SAMPLE_CYCLE] = current
-                    self.schedule(pending, cycle + FLAG_CLEAR_CYCLE + 1, line.trk_bx % SLOTS, False, current)
+                    self.schedule(pending, cycle + FLAG_CLEAR_CYCLE + 1, line.trk_bx % SLOTS, None, current)
                 else:
                     self.events.append((cycle + 2, "IGNORED_STARTS", 1))
 
@@ -564,16 +567,16 @@ class ComputeDomain:
                     key = (row % SRAMS, sram_address(line.map_bx, row))
                     self.writes.setdefault(key, []).append((cycle + 2, line.map_word))
                     if row == 0:
-                        self.schedule(pending, cycle + 2, slot, False, "row 0")
+                        self.schedule(pending, cycle + 2, slot, None, "row 0")
                         sequence = (line.map_bx, 1)
                     elif sequence == (line.map_bx, row):
                         if row == 15:
-                            self.schedule(pending, cycle + 2, slot, True, "row 15")
+                            self.schedule(pending, cycle + 2, slot, line.map_bx >> 5, "row 15")
                             sequence = None
                         else:
                             sequence = (line.map_bx, row + 1)
                     else:
-                        self.schedule(pending, cycle + 2, slot, False, "out of sequence")
+                        self.schedule(pending, cycle + 2, slot, None, "out of sequence")
                         sequence = None
                 else:
                     self.events.append((cycle + 2, "DROPPED_MAP_WORDS", 1))
@@ -590,7 +593,7 @@ class ComputeDomain:
         for due in sorted(pending):
             if due > cycle:
                 for slot, value, source in pending.pop(due):
-                    if value:
+                    if value is not None:
                         raise ModelError(f"row 15 of slot {slot} completes too close to the reset in cycle {cycle}")
         self.events.append((cycle, "reset", 0))
 
@@ -683,10 +686,10 @@ def counter_quiet(events, name, cycle, uncertain, register_resets):
     return True
 
 
-def simulate(lines, ops, lanes):
+def simulate(lines, ops, lanes, slot_tags=True):
     """Expected crossing records and register expectations for one test."""
     registers = RegisterDomain(ops)
-    compute = ComputeDomain(lines)
+    compute = ComputeDomain(lines, slot_tags)
     records = []
     outcomes = []
     uncertain = None

@@ -118,3 +118,24 @@ def test_map_with_its_last_word_at_the_start_is_in_time():
     lines[160].map_valid = 0
     result = model.simulate(lines, ops, 8)
     assert [model.decode_candidate(word)["pt_total"] for word in result.records[0].alternatives[0]] == [100]
+
+
+def test_map_of_a_crossing_never_started_does_not_serve_the_crossing_32_later():
+    lines = [model.StimulusLine(rst_n=0) for _ in range(10)] + [model.StimulusLine() for _ in range(250)]
+    tower = model.encode_cluster(55, 2, 2)
+    for row in range(16):
+        line = lines[145 + row]
+        line.map_valid, line.map_bx, line.map_row = 1, 5, row
+        line.map_word = tower << 32 * 2 if row == 2 else 0
+    start = lines[180]
+    start.trk_start, start.trk_bx, start.trk_valid = 1, 37, 1
+    start.trk_word0 = Track(100, 0, 40, 40, 0).encode()
+    ops = [model.RegisterOp(model.OP_RELEASE, 1), model.RegisterOp(model.OP_END, 2)]
+
+    # Slot 5 is complete, but its kept bits 11:5 are 0 and the crossing's are 1
+    result = model.simulate(lines, ops, 8)
+    assert [model.decode_candidate(word)["pt_total"] for word in result.records[0].alternatives[0]] == [100]
+
+    # Without the kept bits the crossing would read the old map
+    result = model.simulate(lines, ops, 8, slot_tags=False)
+    assert [model.decode_candidate(word)["pt_total"] for word in result.records[0].alternatives[0]] == [155]

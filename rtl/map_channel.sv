@@ -5,7 +5,7 @@ module map_channel (
   input  logic         gather_clk,
   input  logic         reset_n,
   input  logic         write_load,
-  input  logic         write_accept,
+  input  logic         write_accepted,
   input  logic [5:0]   write_address,
   input  logic [255:0] write_data,
   input  logic         read_window,
@@ -40,7 +40,7 @@ module map_channel (
     if (!reset_n)
       write_request <= 1'b0;
     else if (write_request || write_load)
-      write_request <= write_accept;
+      write_request <= write_load;
 
   // Read address register
   always_ff @(posedge clk)
@@ -53,17 +53,20 @@ module map_channel (
     else if (read_request || read_window)
       read_request <= read;
 
-  // The scheduler never reads a bank in the cycle that writes it, so the controls simply merge.
-  assign sram_chip_enable = write_request || read_request;
-  assign sram_write_enable = write_request;
+  // The scheduler never reads a bank that holds a map word, accepted or not, so the controls simply merge.
+  // The lead rule's verdict arrives from the gather's own register in the write cycle, off the decision path.
+  assign sram_write_enable = write_request && write_accepted;
+  assign sram_chip_enable = sram_write_enable || read_request;
   assign sram_address = write_request ? write_address_q : read_address_q;
 
-  // Tower select register
+  // Tower select register, loaded only for a read of this SRAM, so that each channel keeps its own copy
   always_ff @(posedge gather_clk)
-    if (select_load) begin
+    if (select_load && read_request)
       column <= select_column;
+
+  always_ff @(posedge gather_clk)
+    if (select_load)
       column_valid <= read_request;
-    end
 
   // Select the seed's tower from the read word
   always_ff @(posedge gather_clk)

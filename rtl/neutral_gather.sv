@@ -60,11 +60,11 @@ module neutral_gather #(
   endfunction
 
   // Mark the SRAMs that hold a window row inside the slice
-  function automatic logic [7:0] banks_read(logic [3:0] row, logic [2:0] row_valid, logic column_valid);
+  function automatic logic [7:0] banks_read(logic [2:0] row, logic [2:0] row_valid, logic column_valid);
     for (int bank = 0; bank < 8; bank++) begin
-      banks_read[bank] = column_valid && ((row[2:0] == 3'(bank + 1) && row_valid[0])
-                                          || (row[2:0] == 3'(bank) && row_valid[1])
-                                          || (row[2:0] == 3'(bank + 7) && row_valid[2]));
+      banks_read[bank] = column_valid && ((row == 3'(bank + 1) && row_valid[0])
+                                          || (row == 3'(bank) && row_valid[1])
+                                          || (row == 3'(bank + 7) && row_valid[2]));
     end
   endfunction
 
@@ -75,23 +75,26 @@ module neutral_gather #(
     banks_row_bit[0] = row[3] ^ (row[2:0] == 3'd7);
   endfunction
 
-  logic [7:0]   map_bank;
-  logic [11:0]  map_bx_q;
-  logic [3:0]   map_row_q;
-  logic [255:0] map_word_q;
-  logic         map_live;
-  logic [7:0]   busy_bank;
-  logic [11:0]  start_lead;
-  logic [11:0]  last_lead;
-  logic         map_accept;
-  logic         map_drop;
-  logic         drop_q;
-  logic         sequence_open;
-  logic [11:0]  sequence_bx;
-  logic [3:0]   sequence_row;
-  logic         map_continues;
-  logic         map_completes;
-  logic [31:0]  slot_complete;
+  logic [7:0]         map_bank;
+  logic [11:0]        map_bx_q;
+  logic [3:0]         map_row_q;
+  logic [255:0]       map_word_q;
+  logic               map_live;
+  logic [7:0]         busy_bank;
+  logic [11:0]        start_lead;
+  logic [11:0]        last_lead;
+  logic               map_accept;
+  logic               map_drop;
+  logic               write_accepted;
+  logic               drop_q;
+  logic               sequence_open;
+  logic [11:0]        sequence_bx;
+  logic [3:0]         sequence_row;
+  logic               map_continues;
+  logic               map_completes;
+  logic               map_completed;
+  logic [31:0]        slot_complete;
+  logic [31:0][6:0]   slot_crossing;
 
   // Map input register, with the valid bit kept as the one-hot SRAM of the row
   always_ff @(posedge clk)
@@ -118,6 +121,13 @@ module neutral_gather #(
                                    || (start_accepted_q && start_lead <= 12'd30)
                                    || (!start_accepted_q && last_lead >= 12'd1 && last_lead <= 12'd30));
   assign map_drop = map_live && !map_accept;
+
+  // Lead rule verdict for the SRAM write in the next cycle
+  always_ff @(posedge clk)
+    if (!reset_n)
+      write_accepted <= 1'b0;
+    else if (write_accepted || map_live)
+      write_accepted <= map_accept;
 
   // Dropped word counter
   always_ff @(posedge clk)
@@ -148,7 +158,16 @@ module neutral_gather #(
       sequence_row <= map_row_q;
     end
 
-  // Slot complete flags
+  // Store the crossing bits of a completed map one cycle after its flag, from the sequence register, which keeps the
+  // lead rule off the clock gate enables. No accepted word completes a crossing's slot between its start and its
+  // cycle 16, so the bits are in place when the flag is sampled.
+  always_ff @(posedge clk)
+    if (!reset_n)
+      map_completed <= 1'b0;
+    else if (map_completed || map_live)
+      map_completed <= map_accept && map_completes;
+
+  // Slot complete flags and the crossing bits kept with them
   for (genvar slot = 0; slot < 32; slot++) begin : gen_slot
     logic map_hit;
     logic clear_hit;
@@ -156,12 +175,15 @@ module neutral_gather #(
     assign map_hit = map_live && map_bx_q[4:0] == 5'(slot);
     assign clear_hit = slot_clear && clear_slot == 5'(slot);
 
-    // Let an accepted word win over the crossing's clear, so a map completed in cycle 36 is kept.
     always_ff @(posedge clk)
       if (!reset_n)
         slot_complete[slot] <= 1'b0;
       else if (map_hit || clear_hit)
         slot_complete[slot] <= map_hit && map_accept ? map_completes : slot_complete[slot] && !clear_hit;
+
+    always_ff @(posedge clk)
+      if (map_completed && sequence_bx[4:0] == 5'(slot))
+        slot_crossing[slot] <= sequence_bx[11:5];
   end
 
   logic        gather_clk;
@@ -169,7 +191,7 @@ module neutral_gather #(
   logic        gather_window;
   logic [5:0]  crossing_cycle;
   logic        pick_window;
-  logic        decide;
+  logic        picking;
   logic        miss_check;
   logic        miss_add;
   logic [3:0]  pending_count;
@@ -187,28 +209,34 @@ module neutral_gather #(
 
   // Gather window, cycles 17 to 35
   always_ff @(posedge gather_clk)
+    if (seed_pick)
+      crossing_cycle <= 6'd17;
+    else if (gather_active)
+      crossing_cycle <= crossing_cycle + 6'd1;
+
+  always_ff @(posedge gather_clk)
     if (!reset_n) begin
       gather_active <= 1'b0;
       pick_window <= 1'b0;
       miss_check <= 1'b0;
-      crossing_cycle <= 6'd0;
     end
     else if (seed_pick) begin
       gather_active <= 1'b1;
       pick_window <= 1'b1;
       miss_check <= 1'b0;
-      crossing_cycle <= 6'd17;
     end
     else if (gather_active) begin
       gather_active <= crossing_cycle != 6'd35;
       pick_window <= crossing_cycle < 6'd31;
       miss_check <= crossing_cycle == 6'd31;
-      crossing_cycle <= crossing_cycle + 6'd1;
     end
 
   assign gather_window = seed_pick || gather_active;
-  assign decide = seed_pick || pick_window;
+  assign picking = seed_pick || pick_window;
 
+  logic                     flag_sample;
+  logic [6:0]               kept_sample;
+  logic [6:0]               crossing_high;
   logic                     crossing_complete;
   logic [10:0]              radius_limit;
   seed_window_t [LANES-1:0] incoming;
@@ -222,12 +250,16 @@ module neutral_gather #(
   logic [7:0]               picked_read;
   logic [7:0]               picked_row_bit;
 
-  // Crossing settings and slot flag
+  // Crossing settings and slot flag. In cycle 16 the latest accepted crossing is this one, so last_bx is its trk_bx.
   always_ff @(posedge gather_clk)
     if (seed_pick) begin
-      crossing_complete <= slot_complete[crossing_slot];
+      flag_sample <= slot_complete[crossing_slot];
+      kept_sample <= slot_crossing[crossing_slot];
+      crossing_high <= last_bx[11:5];
       radius_limit <= neutral_r2[15:11] != 5'd0 ? 11'h7ff : neutral_r2[10:0];
     end
+
+  assign crossing_complete = flag_sample && kept_sample == crossing_high;
 
   // Seed windows
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
@@ -242,14 +274,15 @@ module neutral_gather #(
         held[lane] <= incoming[lane];
 
     // Block a seed whose three SRAMs include the one written next
-    assign incoming_blocked = (banks_of(incoming[lane].row[2:0]) & busy_bank) != 8'd0;
-    assign held_blocked = (banks_of(held[lane].row[2:0]) & busy_bank) != 8'd0;
+    assign incoming_blocked = port_open_q && (banks_of(incoming[lane].row[2:0]) & map_bank) != 8'd0;
+    assign held_blocked = port_open_q && (banks_of(held[lane].row[2:0]) & map_bank) != 8'd0;
 
-    // The first pick is made in cycle 16 straight from the seed list.
-    assign eligible[lane] = seed_pick ? seed_valid[lane] && !incoming_blocked
-                                      : pick_window && pending[lane] && !held_blocked;
-    assign current[lane] = seed_pick ? incoming[lane] : held[lane];
-    assign seed_read[lane] = banks_read(current[lane].row, current[lane].row_valid, current[lane].column_valid);
+    // Make the first pick in cycle 16 straight from the seed list. The local pick_window steers the wide
+    // multiplexers, so that seed_pick reaches only one gate on each lane's pick path.
+    assign eligible[lane] = pick_window ? pending[lane] && !held_blocked
+                                        : seed_pick && seed_valid[lane] && !incoming_blocked;
+    assign current[lane] = pick_window ? held[lane] : incoming[lane];
+    assign seed_read[lane] = banks_read(current[lane].row[2:0], current[lane].row_valid, current[lane].column_valid);
     assign seed_row_bit[lane] = banks_row_bit(current[lane].row);
   end
 
@@ -263,6 +296,7 @@ module neutral_gather #(
     end
   end
 
+  // Read controls of the picked seed
   for (genvar bank = 0; bank < 8; bank++) begin : gen_picked
     logic [LANES-1:0] read_by_lane;
     logic [LANES-1:0] row_bit_by_lane;
@@ -278,10 +312,8 @@ module neutral_gather #(
 
   // Pending seeds
   always_ff @(posedge gather_clk)
-    if (!reset_n)
-      pending <= '0;
-    else if (decide)
-      pending <= (seed_pick ? seed_valid : pending) & ~grant;
+    if (picking)
+      pending <= (pick_window ? pending : seed_valid) & ~grant;
 
   // Count the seeds still pending after the last pick
   always_comb begin
@@ -312,10 +344,11 @@ module neutral_gather #(
   logic [LANES-1:0] pick_lane;
   seed_window_t     picked;
   logic [7:0][31:0] tower;
+  logic             limit_valid;
 
   // Pick register
   always_ff @(posedge gather_clk)
-    if (decide)
+    if (picking)
       pick_lane <= grant;
 
   // Take the picked seed's fields from the latched copy, which is valid from cycle 17
@@ -328,24 +361,21 @@ module neutral_gather #(
 
   // SRAM banks and their channels
   for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
-    logic         write_accept;
     logic         chip_enable;
     logic         write_enable;
     logic [5:0]   address;
     logic [255:0] write_data;
     logic [255:0] read_data;
 
-    assign write_accept = busy_bank[bank] && map_accept;
-
     map_channel u_map_channel (
       .clk              (clk),
       .gather_clk       (gather_clk),
       .reset_n          (reset_n),
       .write_load       (busy_bank[bank]),
-      .write_accept     (write_accept),
+      .write_accepted   (write_accepted),
       .write_address    ({map_bx_q[4:0], map_row_q[3]}),
       .write_data       (map_word_q),
-      .read_window      (decide),
+      .read_window      (picking),
       .read             (picked_read[bank]),
       .read_address     ({crossing_slot, picked_row_bit[bank]}),
       .select_load      (pick_valid),
@@ -369,10 +399,9 @@ module neutral_gather #(
     );
 
     // Check that no SRAM reads and writes in one cycle
-    assert property (@(posedge clk) disable iff (!reset_n) !(write_accept && picked_read[bank]));
+    assert property (@(posedge clk) disable iff (!reset_n) !(busy_bank[bank] && picked_read[bank]));
   end
 
-  logic             limit_valid;
   logic [LANES-1:0] limit_lane;
   logic [2:0]       limit_row;
   logic [3:0]       limit_eta_offset;
@@ -403,21 +432,24 @@ module neutral_gather #(
   logic [LANES-1:0] cone_lane;
   logic [2:0][7:0]  cone_bank;
   logic [2:0][7:0]  cone_bank_next;
-  logic [11:0][3:0] cone_table;
-  logic [11:0][3:0] cone_table_next;
+  logic [2:0][15:0] cone_table;
+  logic [2:0][15:0] cone_table_next;
 
-  // Cone table over crystal rows of the window and crystal columns
-  for (genvar position = 0; position < 12; position++) begin : gen_crystal_eta
-    logic [6:0] eta_distance;
-    logic [4:0] eta_magnitude;
-    logic [9:0] eta_square;
+  // Cone table, one bit for each window row, crystal row and crystal column
+  for (genvar offset = 0; offset < 3; offset++) begin : gen_window_row
+    for (genvar crystal_eta = 0; crystal_eta < 4; crystal_eta++) begin : gen_crystal_eta
+      logic [6:0] eta_distance;
+      logic [4:0] eta_magnitude;
+      logic [9:0] eta_square;
 
-    assign eta_distance = 7'(4 * position - 14) - 7'(limit_eta_offset);
-    assign eta_magnitude = eta_distance[6] ? 5'(-eta_distance) : 5'(eta_distance);
-    assign eta_square = eta_magnitude * eta_magnitude;
+      assign eta_distance = 7'(16 * offset + 4 * crystal_eta - 14) - 7'(limit_eta_offset);
+      assign eta_magnitude = eta_distance[6] ? 5'(-eta_distance) : 5'(eta_distance);
+      assign eta_square = eta_magnitude * eta_magnitude;
 
-    for (genvar crystal = 0; crystal < 4; crystal++) begin : gen_crystal_phi
-      assign cone_table_next[position][crystal] = !limit[crystal][11] && {1'b0, eta_square} <= limit[crystal][10:0];
+      for (genvar crystal_phi = 0; crystal_phi < 4; crystal_phi++) begin : gen_crystal_phi
+        assign cone_table_next[offset][4*crystal_phi + crystal_eta] =
+          !limit[crystal_phi][11] && {1'b0, eta_square} <= limit[crystal_phi][10:0];
+      end
     end
   end
 
@@ -436,10 +468,13 @@ module neutral_gather #(
   logic             cluster_valid;
   logic [LANES-1:0] cluster_lane;
   logic [5:0][11:0] cluster_energy;
-  logic [5:0][11:0] cluster_energy_next;
+  logic [1:0][11:0] cluster_sum;
+  logic [1:0][11:0] cluster_carry;
+  logic [1:0][11:0] cluster_sum_next;
+  logic [1:0][11:0] cluster_carry_next;
 
   // Cluster tests
-  for (genvar offset = 0; offset < 3; offset++) begin : gen_window_row
+  for (genvar offset = 0; offset < 3; offset++) begin : gen_cluster_row
     logic [31:0] row_tower;
 
     always_comb begin
@@ -454,28 +489,51 @@ module neutral_gather #(
       logic        in_cone;
 
       assign cluster_word = row_tower[16*cluster +: 16];
-      assign in_cone = cone_table[4 * offset + int'(cluster_word[13:12])][cluster_word[15:14]];
-      assign cluster_energy_next[2*offset + cluster] = in_cone ? cluster_word[11:0] : 12'd0;
+      assign in_cone = cone_table[offset][cluster_word[15:12]];
+      assign cluster_energy[2*offset + cluster] = in_cone ? cluster_word[11:0] : 12'd0;
     end
+  end
+
+  // Compress each three energies to a sum and a carry word, which leaves four operands for the sum stage.
+  for (genvar half = 0; half < 2; half++) begin : gen_compress
+    logic [11:0] first;
+    logic [11:0] second;
+    logic [11:0] third;
+
+    assign first = cluster_energy[3*half];
+    assign second = cluster_energy[3*half + 1];
+    assign third = cluster_energy[3*half + 2];
+    assign cluster_sum_next[half] = first ^ second ^ third;
+    assign cluster_carry_next[half] = (first & second) | (first & third) | (second & third);
   end
 
   always_ff @(posedge gather_clk)
     if (cone_valid) begin
-      cluster_energy <= cluster_energy_next;
+      cluster_sum <= cluster_sum_next;
+      cluster_carry <= cluster_carry_next;
       cluster_lane <= cone_lane;
     end
 
   logic [15:0] window_sum;
+  logic        sum_clear;
 
   // Neutral sum
-  assign window_sum = 16'(cluster_energy[0]) + 16'(cluster_energy[1]) + 16'(cluster_energy[2])
-                      + 16'(cluster_energy[3]) + 16'(cluster_energy[4]) + 16'(cluster_energy[5]);
+  assign window_sum = 16'(cluster_sum[0]) + 16'(cluster_sum[1])
+                      + {3'd0, cluster_carry[0], 1'b0} + {3'd0, cluster_carry[1], 1'b0};
 
-  // An incomplete slot never loads a sum, so its lanes keep the zero of cycle 16.
+  // Clear the sums at the end of cycle 17 rather than 16, which keeps seed_pick off 160 flops. No sum loads before
+  // cycle 20, and the sorter of the previous crossing has read its sums in that crossing's cycle 36.
+  always_ff @(posedge gather_clk)
+    if (!reset_n)
+      sum_clear <= 1'b0;
+    else if (gather_window)
+      sum_clear <= seed_pick;
+
+  // An incomplete slot never loads a sum, so its lanes keep the zero of the clear.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_sum
     always_ff @(posedge gather_clk)
-      if (seed_pick || (cluster_valid && cluster_lane[lane] && crossing_complete))
-        neutral_sum[16*lane +: 16] <= seed_pick ? 16'd0 : window_sum;
+      if (sum_clear || (cluster_valid && cluster_lane[lane] && crossing_complete))
+        neutral_sum[16*lane +: 16] <= sum_clear ? 16'd0 : window_sum;
   end
 
   // Pipeline valid bits

@@ -41,6 +41,8 @@ module register_port (
 
   settings_t   settings;
   settings_t   snapshot;
+  settings_t   snapshot_previous;
+  logic        ack_previous;
   status_t     status_copy;
   logic        transfer_ack;
   logic        request_seen;
@@ -52,6 +54,8 @@ module register_port (
   settings_t   pending;
   settings_t   current;
   status_t     status_hold;
+  status_t     status_hold_previous;
+  logic        request_previous;
   logic        transfer_request;
   logic        ack_seen;
 
@@ -174,8 +178,10 @@ module register_port (
 
   // Check that the snapshot holds while the acknowledge is out
   always_ff @(posedge reg_clk) begin
-    if (reg_reset_n && $past(transfer_ack)) begin
-      assert (snapshot == $past(snapshot));
+    snapshot_previous <= snapshot;
+    ack_previous <= transfer_ack;
+    if (reg_reset_n && ack_previous) begin
+      assert (snapshot == snapshot_previous);
     end
   end
 
@@ -203,8 +209,10 @@ module register_port (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n && $past(transfer_request)) begin
-      assert (status_hold == $past(status_hold));
+    status_hold_previous <= status_hold;
+    request_previous <= transfer_request;
+    if (reset_n && request_previous) begin
+      assert (status_hold == status_hold_previous);
     end
   end
 

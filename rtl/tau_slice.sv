@@ -1,7 +1,7 @@
 // Tau slice
 
 module tau_slice #(
-  parameter int LANES = 8
+  parameter int LANES = 9
 ) (
   input  logic         clk,
   input  logic         rst_n,

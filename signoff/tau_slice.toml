@@ -15,6 +15,12 @@ sdc = ["constraints/tau_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/tau_slice_shift.sdc"]
 
+# Compute reset, released synchronously to clk
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/sim/fakeram7_64x256.sv"]
