@@ -68,13 +68,13 @@ A map word is one eta row of eight towers. Tower (phi column) *c* occupies
 bits ``32c+31`` to ``32c`` of ``map_word``. Each 32-bit tower word holds two
 crystal clusters, cluster 0 in bits 15:0 and cluster 1 in bits 31:16.
 
-======  ==========  ==========================================================
-Bits    Field       Meaning
-======  ==========  ==========================================================
-11:0    et          Cluster transverse energy, unsigned
-13:12   crystal_eta Crystal row of the cluster inside its tower, 0 to 3
-15:14   crystal_phi Crystal column of the cluster inside its tower, 0 to 3
-======  ==========  ==========================================================
+======  ===========  =========================================================
+Bits    Field        Meaning
+======  ===========  =========================================================
+11:0    et           Cluster transverse energy, unsigned
+13:12   crystal_eta  Crystal row of the cluster inside its tower, 0 to 3
+15:14   crystal_phi  Crystal column of the cluster inside its tower, 0 to 3
+======  ===========  =========================================================
 
 A cluster in tower row *r* and column *c* sits at the centre of its crystal:
 eta = 16r + 4 crystal_eta + 2 and phi = 16c + 4 crystal_phi + 2.
@@ -104,24 +104,24 @@ cycle whatever the number of tracks, so the schedule is the same for every
 crossing. The last column gives the cycle in which the step's register holds
 its result for the crossing's last track pair.
 
-=====================================================  =======  ==========
-Step                                                   Cycles   Last cycle
-=====================================================  =======  ==========
-Track input register                                   1        12
-Extrapolation, two multiplier stages                   2        14
-Threshold compare and pair pre-sort                    1        15
-Seed insert, single-cycle loop                         1        16
-Seeds final, taken by the lanes and the gather         1        17
-Second stream from the track store, two tracks a cycle 12       28
-Broadcast trunk register and lane input register       2        30
-Cone test: difference, square, sum and compare         3        33
-Vertex arbitration                                     1        34
-Lane accumulate                                        1        35
-Neutral sums complete                                  1        36
-Classify and add the neutral sum                       1        37
-Sort, top four of ``LANES``                            3        40
-Candidate words on ``cand_``                           4        44
-=====================================================  =======  ==========
+========================================================  =======  ==========
+Step                                                      Cycles   Last
+========================================================  =======  ==========
+Track input register                                      1        12
+Extrapolation, two multiplier stages                      2        14
+Threshold compare and pair pre-sort                       1        15
+Seed insert, single-cycle loop                            1        16
+Seeds final, taken by the lanes and the gather            1        17
+Second stream from the track store, two tracks a cycle    12       28
+Broadcast trunk register and lane input register          2        30
+Cone test: difference, square, sum and compare            3        33
+Vertex arbitration                                        1        34
+Lane accumulate                                           1        35
+Neutral sums complete                                     1        36
+Classify and add the neutral sum                          1        37
+Sort, top four of ``LANES``                               3        40
+Candidate words on ``cand_``                              4        44
+========================================================  =======  ==========
 
 The seed list holds the result of inserting track pair *k* (words in cycle
 *k*) in cycle *k* + 5, so the seeds are final in cycle 16. Pair *k* is read
@@ -496,9 +496,83 @@ Clock gating and power
 Every unit sits behind a clock gate of its own, whose enable is the unit's
 registered activity window ORed with its ``GATE_OVERRIDE`` bit. Inside the
 units, every register group loads through a gated clock whose enable is built
-only from registered valid bits and window bits. An empty crossing therefore
-clocks nothing but crossing control, the synchronizers, the settings handshake
-and the map write path. At least 98% of the flops are behind a clock gate.
+from registered valid bits and window bits. Two groups load on a port bit
+instead, because their data would otherwise clock in every cycle: the track
+input register on ``trk_start`` and ``trk_valid``, and the map input register
+on ``map_valid``. An empty crossing therefore clocks nothing but crossing
+control, the synchronizers, the settings handshake, the map write path and,
+once per crossing, the seed list's valid bits. At least 98% of the flops are
+behind a clock gate.
+
+Only operands of present tracks and of lanes that hold a seed reach the
+multipliers, squarers and adders, so an empty crossing leaves the datapath
+still.
+
+Clocks and constraints
+----------------------
+
+=========  ============  ==============  ========================================
+Clock      Port          Period          Use
+=========  ============  ==============  ========================================
+clk        ``clk``       0.998 ns        Compute domain, 25 cycles per crossing
+reg_clk    ``reg_clk``   8.0 ns          Register port, asynchronous to ``clk``
+=========  ============  ==============  ========================================
+
+Both clocks run at 10 ns in the scan shift mode. The setup uncertainty is
+30 ps and the hold uncertainty 8 ps in both modes. Cells and nets carry 5%
+early and late derates, and the SRAMs 10%, because their timing view is
+typical only. Port budgets count from the mean clock arrival at the
+registers and are given in the interface document. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
+
+The two domains meet only in the settings transfer. Its request and
+acknowledge cross through two-flop synchronizers, and the snapshot and status
+words are held stable while the handshake that qualifies them is high. Each
+of these paths is bounded to one ``clk`` period without the clock latency,
+and carries no hold check.
+
+Floorplan
+---------
+
+The block is one flat level with its long side north, about 1.5:1, sized for
+53% starting utilization. The SRAMs form a block of two rows of four, flush
+with the north core edge and centred. In each row two pairs face each other
+across a 20 um channel, with the SRAM west of a channel mirrored (MY) and the
+one east of it unturned (R0), so the pins of four SRAMs face each channel and
+the middle two macros abut back to back. The block is 4 x 33.25 + 2 x 20 =
+173 um wide and 2 x 46.8 = 93.6 um tall. Each channel holds the write data,
+read address and tower select registers of its four SRAMs.
+
+=====================  ==========================================================
+Region                 Units
+=====================  ==========================================================
+West strip             Track input beside the ``trk_`` pins, then track store and
+                       seed list
+South band, centre     Cone lanes with the broadcast trunk and vertex arbitration
+Below the SRAM block   Map input register, gather scheduler, cluster tests, sums
+SRAM channels          Write data, read address and tower select registers
+East strip             Output sorter and the output register at the ``cand_`` pins
+South edge, centre     Register port, synchronizers and scan ports
+=====================  ==========================================================
+
+Signals route on M1 to M7. One M7 track in three is blocked over the whole
+block, evenly, for the chip's sector-to-sector links that pass over it, and
+the global router's M7 capacity is reduced to match. M8 and M9 carry only
+power.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps. The
+SRAMs' M4 supply pins join M5 straps that cross them. Via stacks from M6 to M8
+sit on M7 tracks that are not reserved.
+
+The chip's bumps over the block are on a 50 um square grid for each rail.
+VDD bumps sit at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i,
+50 + 50j) um from the die's lower left corner, each with a 16 um pad on the
+M9 straps below it. These are the feed points of the static IR analysis. The
+limit is 3% of the supply on each rail at the slow corner, with 2 mW added for
+each SRAM. The block is flat, so the limit is not shared between levels.
 
 Scan
 ----
@@ -514,6 +588,8 @@ and ``scan_out`` is tied low. Shift runs at 100 MHz on both clocks.
 Size
 ----
 
-``LANES`` is set from the trial synthesis to the value that comes nearest
-50,000 logic cells. The figure and the run that gave it are in the run
-records.
+``LANES`` is 9. The trial synthesis gave 47,500 logic cells at
+``LANES`` = 8 and about 51,800 at ``LANES`` = 9, so 9 comes nearest the
+planned 50,000. The counts and the runs that gave them are in the run
+records. The gather's read bound holds at 9, with the last sum held from
+cycle 35.
