@@ -1,6 +1,7 @@
 # Tau slice test case generator
 
 import argparse
+import functools
 import random
 import re
 import sys
@@ -23,6 +24,9 @@ SPACING = model.CROSSING_SPACING
 MAP_WORDS = 16
 LAST_SLOT = model.FIRST_SLOT_CYCLE + model.OUTPUT_SLOTS - 1
 BANK_COVERAGE_R2 = 24
+CONE_EDGE_R2 = 255 * 255
+CONE_EDGE_WINDOW = 20
+CONE_EDGE_MARGIN = 40
 
 
 def read_lanes():
@@ -832,24 +836,24 @@ def worst_alignment(lanes):
     return worst[0][0], worst[1], worst[2], worst[3]
 
 
-def row_of_seeds(rng, lanes, row, image):
-    """One seed a lane in one eta row and its own column, kept apart by z0.
+def gather_seeds(rng, lanes, rows, image, high, window_row):
+    """One seed a lane in the given eta rows, kept apart by z0, and each of the high lanes in a column of its own.
 
-    Lane 0, picked first, and the last three lanes get the largest neutral sums, so that all four show in the
-    output. Every other cluster of the map has a small random ET, so a stale SRAM word changes a sum.
+    The four lanes in high get the largest neutral sums, so that all four show in the output. Each of them has
+    a large cluster near the seed in its own tower and one in the tower of window_row, in its column. Every
+    other cluster of the map has a small random ET, so a stale SRAM word changes a sum.
     """
     tracks = []
     order = rng.sample(range(model.PHI_COLUMNS), model.PHI_COLUMNS)
-    high = [0] + list(range(lanes - 3, lanes))
     low = [lane for lane in range(lanes) if lane not in high]
     columns = dict(zip(high, order))
     columns.update({lane: order[4 + position % 4] for position, lane in enumerate(low)})
     pts = sorted(rng.sample(range(100, 400), lanes), reverse=True)
     for lane in range(lanes):
         phi = 16 * columns[lane] + rng.randint(2, 13)
-        z0 = -80 * (lanes // 2) + 80 * lane
+        z0 = -20 - 80 * lane
         track = None
-        for eta in rng.sample(range(16 * row + 1, 16 * row + 15), 14):
+        for eta in rng.sample(range(16 * rows[lane] + 1, 16 * rows[lane] + 15), 14):
             for shift in range(0, 12):
                 try:
                     track = track_at(eta, phi, pts[lane], rng.choice((1, -1)), z0 + shift)
@@ -861,13 +865,56 @@ def row_of_seeds(rng, lanes, row, image):
         tracks.append(track)
         eta, phi = extrapolate(track)
         if lane in high:
+            column = 16 * columns[lane]
+            image.add(min(max(eta + rng.randint(-6, 6), 16 * window_row), 16 * window_row + 15),
+                      min(max(phi + rng.randint(-6, 6), column), column + 15), rng.randint(1000, 4000))
             placed = 0
-            while placed < 2:
+            while not placed:
                 d_eta, d_phi = offset(rng, 0, 12)
                 if (phi + d_phi) >> 4 == columns[lane]:
-                    placed += image.add(eta + d_eta, phi + d_phi, rng.randint(1000, 4000))
+                    placed = image.add(eta + d_eta, phi + d_phi, rng.randint(1000, 4000))
     image.fill(rng, 1, 150)
     return place(tracks, None, rng)
+
+
+def shown_lanes(outcome):
+    """Lanes whose candidate word is sent, found by the seed position that the word carries."""
+    words = {(word["eta"], word["phi"]) for word in map(model.decode_candidate, outcome.words)}
+    return {lane for lane, seed in enumerate(outcome.seeds) if (seed.eta, seed.phi) in words}
+
+
+def last_word_read(plan, outcome, bank):
+    """Word that an SRAM returned last in a crossing, or None when the crossing did not read it."""
+    rows = plan.image.rows()
+    for lane in sorted(outcome.picks, key=outcome.picks.get, reverse=True):
+        for row, column in model.window_towers(outcome.seeds[lane]):
+            if row % model.SRAMS == bank:
+                return rows[row]
+    return None
+
+
+def stale_first_reads(case, result, plans):
+    """(SRAM, seed row less SRAM modulo 8, lane) of every lane whose sent word would change if it were picked
+    first while that SRAM is written, reading the word that the SRAM returned last instead."""
+    found = set()
+    for previous, plan in zip(plans, plans[1:]):
+        outcome = outcome_of(result, plan.start)[0]
+        written = case.lines[plan.start + model.FIRST_PICK_CYCLE - 2]
+        if not written.map_valid:
+            continue
+        bank = written.map_row % model.SRAMS
+        stale_word = last_word_read(previous, outcome_of(result, previous.start)[0], bank)
+        if stale_word is None:
+            continue
+        current = plan.image.rows()
+        rows = [stale_word if row % model.SRAMS == bank else current[row] for row in range(model.ETA_ROWS)]
+        for lane in shown_lanes(outcome):
+            seed = outcome.seeds[lane]
+            if bank in model.seed_srams(seed):
+                stale = model.neutral_sum(seed, lambda row: rows[row], DEFAULT_SETTINGS.neutral_r2)
+                if stale != outcome.neutrals[lane]:
+                    found.add((bank, ((seed.eta >> 4) - bank) % model.SRAMS, lane))
+    return found
 
 
 def gather_worst(lanes):
@@ -879,15 +926,41 @@ def gather_worst(lanes):
     print(f"  worst alignment at LANES {lanes}: seed row {row}, bursts every {period} cycles starting in cycle "
           f"{first_word} of the crossing, last pick in cycle {last_pick}")
 
-    def make(index):
-        image = MapImage()
-        return row_of_seeds(rng, lanes, row, image), image
+    def first_bank(offset):
+        return (model.FIRST_PICK_CYCLE - 2 - offset) % model.SRAMS
 
+    def make(rows, high, window_row):
+        image = MapImage()
+        return gather_seeds(rng, lanes, rows, image, high, window_row), image
+
+    def make_row(high):
+        window_row = min((row - 1, row, row + 1), key=lambda window: (window - first_bank(first_word)) % model.SRAMS)
+        return make([row] * lanes, high, window_row)
+
+    # Worst alignment, lane 0 and the last lane shown in every crossing and the others in turn
     warmup = 6
     first = FIRST_START + period * warmup
-    plans = steady_plans(first, 16, 1200, make, spacing=period)
+    middle = list(range(1, lanes - 1))
+    plans = [Plan(first + period * index, 1200 + index,
+                  *make_row([0, middle[2 * index % len(middle)], middle[(2 * index + 1) % len(middle)], lanes - 1]))
+             for index in range(6)]
+    worst = list(plans)
+
+    # Then bursts one cycle earlier at a time, so that each SRAM in turn is written in the first pick cycle. The
+    # seeds lie in the three rows around one that the SRAM holds, and every lane is shown in each row.
+    pairs = [(lane, window) for window in (-1, 0, 1) for lane in range(lanes)]
+    for shift in range(model.SRAMS):
+        bank = first_bank(first_word - shift)
+        base = rng.choice([window for window in range(2, model.ETA_ROWS - 2) if window % model.SRAMS == bank])
+        for position in range(0, len(pairs), 4):
+            chosen = dict(pairs[position:position + 4])
+            high = list(chosen) + [lane for lane in range(lanes) if lane not in chosen][:4 - len(chosen)]
+            rows = [base + chosen.get(lane, rng.choice((-1, 0, 1))) for lane in range(lanes)]
+            spacing = period + (1 if shift and position == 0 else 0)
+            plans.append(Plan(plans[-1].start + spacing, plans[-1].bx + 1, *make(rows, high, base)))
     last = plans[-1].start
-    missing = [Plan(last + 75 * (index + 1), plans[-1].bx + index + 1, *make(0)) for index in range(2)]
+    high = [0] + list(range(lanes - 3, lanes))
+    missing = [Plan(last + 75 * (index + 1), plans[-1].bx + index + 1, *make_row(high)) for index in range(2)]
     case.add_plans(plans + missing)
     bursts = [cycle for cycle in burst_cycles(first + first_word - warmup * period, last + first_word, period)
               if cycle >= FIRST_START]
@@ -905,7 +978,7 @@ def gather_worst(lanes):
 
     # Starts too close, so that all three status counters end non-zero and distinct
     for plan in [plans[-1]] + missing:
-        case.start(plan.start + 12, plan.bx + 1, make(0)[0], words=1)
+        case.start(plan.start + 12, plan.bx + 1, make_row([0, 1, 2, 3])[0], words=1)
 
     # Read the counters, then every read-only and unmapped address again
     others = [address for address in range(16) if address not in REGISTERS or REGISTERS[address].access == "RO"]
@@ -914,36 +987,27 @@ def gather_worst(lanes):
 
     reads = [op for op in result.ops if op.kind == OP_READ and op.addr == ADDRESS["GATHER_MISSES"]]
     check(reads[0].check and reads[0].expect == 0, "no exact read of GATHER_MISSES 0 after the legal bursts")
-    latest = max(max(outcome_of(result, plan.start)[0].picks.values()) - plan.start for plan in plans)
+    latest = max(max(outcome_of(result, plan.start)[0].picks.values()) - plan.start for plan in worst)
     check(latest == bound, f"latest pick in cycle {latest}, not {bound}")
     check(all(outcome_of(result, plan.start)[0].misses == 0 for plan in plans), "legal bursts make seeds miss")
     shown = 0
-    for plan in plans:
+    for plan in worst:
         outcome = outcome_of(result, plan.start)[0]
         last_lane = max(outcome.picks, key=outcome.picks.get)
-        seed = outcome.seeds[last_lane]
-        words = [model.decode_candidate(word) for word in outcome.words]
-        if outcome.neutrals[last_lane] and any((word["eta"], word["phi"]) == (seed.eta, seed.phi) for word in words):
+        if outcome.neutrals[last_lane] and last_lane in shown_lanes(outcome):
             shown += 1
-    check(shown >= len(plans) // 2, f"the last-picked seed shows in only {shown} crossings")
+    check(shown >= len(worst) // 2, f"the last-picked seed shows in only {shown} crossings")
 
-    # A first pick that ignored the block would read a stale word from the SRAM being written
-    stale_shown = 0
-    for previous, plan in zip(plans, plans[1:]):
-        outcome = outcome_of(result, plan.start)[0]
-        written = case.lines[plan.start + model.FIRST_PICK_CYCLE - 2]
-        seed = outcome.seeds[0]
-        if not written.map_valid or written.map_row % model.SRAMS not in model.seed_srams(seed):
-            continue
-        current_rows = plan.image.rows()
-        previous_rows = previous.image.rows()
-        rows = [previous_rows[row] if row % model.SRAMS == written.map_row % model.SRAMS else current_rows[row]
-                for row in range(model.ETA_ROWS)]
-        stale = model.neutral_sum(seed, lambda row: rows[row], DEFAULT_SETTINGS.neutral_r2)
-        words = [model.decode_candidate(word) for word in outcome.words]
-        if stale != outcome.neutrals[0] and any((word["eta"], word["phi"]) == (seed.eta, seed.phi) for word in words):
-            stale_shown += 1
-    check(stale_shown == len(plans) - 1, f"a stale first read shows in only {stale_shown} crossings")
+    # A lane picked first while its SRAM is written would read a stale word. Show that for every lane, every
+    # SRAM and each of the three seed rows around the row that the SRAM holds.
+    stale = stale_first_reads(case, result, plans)
+    worst_case = (first_bank(first_word), (row - first_bank(first_word)) % model.SRAMS, 0)
+    lane_zero = [plan for previous, plan in zip(worst, worst[1:])
+                 if worst_case in stale_first_reads(case, result, [previous, plan])]
+    check(len(lane_zero) == len(worst) - 1, f"a stale first read of lane 0 shows in only {len(lane_zero)} "
+                                            f"crossings at the worst alignment")
+    missed = lanes * model.SRAMS * 3 - len(stale)
+    check(not missed, f"{missed} cases of a lane, an SRAM and a seed row show no stale first read")
     counters = list(result.counters.values())
     check(all(counters) and len(set(counters)) == 3, f"status counters {counters} not non-zero and distinct")
     expected_misses = len(missing) * (lanes - len(free))
@@ -980,6 +1044,180 @@ def edge_seed_at(image, base_row, base_column, found, et):
     phi = 16 * base_column + column_offset
     image.add(eta + d_eta, phi + d_phi, et)
     return eta, phi
+
+
+def shift_add_square(value, fault=None):
+    """Square of an 8-bit magnitude, built from the diagonal terms and then one cross product a step.
+
+    A fault (step, operand, bit, kind) forces one bit of one operand of one addition. The operand is "sum" for
+    the running total that goes in, "product" for the cross product added, or "result" for the last sum. Kind
+    0 or 1 forces the bit to that value and kind 2 inverts it.
+    """
+    def operand(value, step, name):
+        if fault is None or fault[:2] != (step, name):
+            return value
+        mask = 1 << fault[2]
+        return (value & ~mask, value | mask, value ^ mask)[fault[3]]
+
+    total = 0
+    for position in range(8):
+        total |= ((value >> position) & 1) << (2 * position)
+    for position in range(7):
+        product = ((value >> (position + 1)) * ((value >> position) & 1)) << (2 * position + 2)
+        total = (operand(total, position, "sum") + operand(product, position, "product")) & 0xFFFF
+    return operand(total, 6, "result")
+
+
+@functools.cache
+def squarer_faults():
+    """Squares of 0 to 255 under every single-bit fault that changes at least one of them."""
+    faults = [(step, name, bit, kind) for step in range(7) for name in ("sum", "product") for bit in range(16)
+              for kind in range(3)]
+    faults += [(6, "result", bit, kind) for bit in range(16) for kind in range(3)]
+    check(all(shift_add_square(value) == value * value for value in range(256)), "squarer model is wrong")
+    tables = []
+    for fault in faults:
+        squares = tuple(shift_add_square(value, fault) for value in range(256))
+        if any(square != value * value for value, square in enumerate(squares)):
+            tables.append(squares)
+    return tables
+
+
+@functools.cache
+def cone_edge_pairs(radius, margin):
+    """Distances (a, b) on either side of the cone edge, with the squarer faults that each one shows."""
+    tables = squarer_faults()
+    pairs = {True: [], False: []}
+    for a in range(256):
+        for b in range(256):
+            distance = a * a + b * b
+            if abs(distance - radius) <= margin:
+                inside = distance <= radius
+                by_eta = frozenset(index for index, squares in enumerate(tables)
+                                   if (squares[a] + b * b <= radius) != inside)
+                by_phi = frozenset(index for index, squares in enumerate(tables)
+                                   if (a * a + squares[b] <= radius) != inside)
+                pairs[inside].append((a, b, by_eta, by_phi))
+    return pairs
+
+
+def cone_edge_crossings(rng, lanes):
+    """Crossings whose tracks sit just inside or just outside the charged cone of every lane and track slot.
+
+    Each lane's seed has a z0 of its own, so no other lane claims its tracks. A lane holds one track just
+    inside the cone (charge -1) and one just outside (charge +1) in the other track slot, and so gives no
+    candidate; or only the track inside; or two tracks outside, one in each slot, which makes it a one-prong
+    candidate. Three lanes at most are candidates, so that a claim that changes in any one lane changes the
+    output. The distances are chosen, crossing by crossing, to show every bit fault of the squarers of every
+    lane and slot.
+    """
+    pairs = cone_edge_pairs(CONE_EDGE_R2, CONE_EDGE_MARGIN)
+    faults = set(range(len(squarer_faults())))
+    needed = {(lane, slot): [set(faults), set(faults)] for lane in range(lanes) for slot in range(2)}
+    crossings = []
+
+    def best(lane, slot, inside):
+        need_eta, need_phi = needed[(lane, slot)]
+        gains = [len(by_eta & need_eta) + len(by_phi & need_phi) for a, b, by_eta, by_phi in pairs[inside]]
+        top = max(gains)
+        return top, rng.choice([pair for pair, gain in zip(pairs[inside], gains) if gain == top])
+
+    def take(lane, slot, pair):
+        needed[(lane, slot)][0] -= pair[2]
+        needed[(lane, slot)][1] -= pair[3]
+        return (lane, slot, pair[0], pair[1], pair[0] * pair[0] + pair[1] * pair[1] <= CONE_EDGE_R2)
+
+    while any(need for halves in needed.values() for need in halves):
+        check(len(crossings) < 30, "cone edge crossings do not reach every squarer fault")
+        index = len(crossings)
+        order = [(index * 3 + position) % lanes for position in range(lanes)]
+        spare = model.TRACKS - lanes - 6
+        both = min(lanes - 3, spare - (lanes - 3))
+        edge = []
+        for position, lane in enumerate(order):
+            if position < 3:
+                edge += [take(lane, slot, best(lane, slot, False)[1]) for slot in range(2)]
+            elif position < 3 + both:
+                options = []
+                for slot in range(2):
+                    inside_gain, inside = best(lane, slot, True)
+                    outside_gain, outside = best(lane, 1 - slot, False)
+                    options.append((inside_gain + outside_gain, slot, inside, outside))
+                _, slot, inside, outside = max(options, key=lambda option: option[0])
+                edge += [take(lane, slot, inside), take(lane, 1 - slot, outside)]
+            else:
+                options = [(*best(lane, slot, True), slot) for slot in range(2)]
+                _, inside, slot = max(options, key=lambda option: option[0])
+                edge.append(take(lane, slot, inside))
+
+        # Place the tracks in positions of their own slot and the seeds in the rest
+        pts = sorted(rng.sample(range(200, 3000), lanes), reverse=True)
+        seeds = [(rng.randint(0, 255), rng.randint(0, 127), -30 - 50 * lane) for lane in range(lanes)]
+        slots = [[], []]
+        for lane, slot, a, b, inside in edge:
+            eta, phi, z0 = seeds[lane]
+            eta += a * rng.choice((1, -1))
+            phi += b * rng.choice((1, -1))
+            charge = -1 if inside else 1
+            z0 += rng.randint(-CONE_EDGE_WINDOW, CONE_EDGE_WINDOW)
+            slots[slot].append(track_at(eta, phi, rng.randint(1, 64), charge, z0))
+        rest = [track_at(eta, phi, pt, 1, z0) for (eta, phi, z0), pt in zip(seeds, pts)]
+        tracks = [None] * model.TRACKS
+        for slot in range(2):
+            positions = rng.sample(range(slot, model.TRACKS, 2), model.TRACKS // 2)
+            for track in slots[slot]:
+                tracks[positions.pop()] = track
+            while rest and positions:
+                tracks[positions.pop()] = rest.pop()
+        check(not rest, "cone edge crossing has no room for its seeds")
+        crossings.append(tracks)
+    return crossings
+
+
+def squarer_faults_shown(result, plans, settings, lanes):
+    """(lane, slot, axis, fault) of every squarer fault that changes a candidate word of the given crossings."""
+    tables = squarer_faults()
+    shown = set()
+    cache = {}
+    for plan in plans:
+        outcome = outcome_of(result, plan.start)[0]
+        stored = model.store_tracks(plan.tracks)
+        seeds = outcome.seeds
+        claims = {track.index: [lane for lane, seed in enumerate(seeds)
+                                if model.in_cone(seed, track, settings.charged_r2, settings.z0_window)]
+                  for track in stored}
+
+        def words_with(lane, flipped):
+            key = (plan.start, lane, flipped)
+            if key not in cache:
+                grants = {}
+                for track in stored:
+                    claimants = set(claims[track.index]) ^ ({lane} if track.index in flipped else set())
+                    if claimants:
+                        grants[track.index] = min(claimants)
+                totals = model.lane_totals(seeds, stored, grants)
+                candidates = [model.classify(index, seed, totals[index], outcome.neutrals[index])
+                              for index, seed in enumerate(seeds)]
+                sent = model.sort_candidates([candidate for candidate in candidates if candidate is not None])
+                cache[key] = tuple(model.candidate_word(candidate, plan.bx) for candidate in sent)
+            return cache[key]
+
+        for lane, seed in enumerate(seeds):
+            near = []
+            for track in stored:
+                a, b = abs(track.eta - seed.eta), abs(track.phi - seed.phi)
+                if a <= 255 and b <= 255 and abs(track.z0 - seed.z0) <= settings.z0_window:
+                    near.append((track.index, track.index % 2, a, b, a * a + b * b <= settings.charged_r2))
+            for index, squares in enumerate(tables):
+                for slot in range(2):
+                    for axis in range(2):
+                        flipped = frozenset(
+                            track for track, track_slot, a, b, inside in near if track_slot == slot
+                            and ((squares[a] + b * b if axis == 0 else a * a + squares[b]) <= settings.charged_r2)
+                            != inside)
+                        if flipped and words_with(lane, flipped) != outcome.words:
+                            shown.add((lane, slot, axis, index))
+    return shown
 
 
 def edges(lanes):
@@ -1080,6 +1318,10 @@ def edges(lanes):
     narrow = [(40, 20, 0, 1, 0), (100, 60, 1, 1, 0), (160, 90, 5, 1, 0), (160, 90, 0, -1, 0),
               (220, 30, 7, 1, 0), (220, 30, 0, 1, 1)]
     crossings.append((tracks_from(narrow), full_image()))
+    phase_c = len(crossings)
+
+    # Phase D, tracks at the charged cone edge of every lane
+    crossings += [(tracks, None) for tracks in cone_edge_crossings(rng, lanes)]
 
     # Crossing times, with settling gaps between the phases
     warmup = 6
@@ -1088,7 +1330,7 @@ def edges(lanes):
     starts = []
     cycle = first
     for index in range(len(crossings)):
-        if index in (phase_a, phase_b):
+        if index in (phase_a, phase_b, phase_c):
             cycle += gap
         starts.append(cycle)
         cycle += SPACING
@@ -1098,10 +1340,12 @@ def edges(lanes):
     MapSchedule(plans, FIRST_START).run(case, burst_cycles(FIRST_START + 4, starts[-1] + SPACING), rng,
                                         noise_map(rng))
 
-    # Settings for phases B and C, written in the gaps
+    # Settings for phases B, C and D, written in the gaps
     widest = (("CHARGED_R2", 65535), ("NEUTRAL_R2", 65535), ("Z0_WINDOW", 4095))
     narrowest = (("CHARGED_R2", 0), ("NEUTRAL_R2", radius), ("Z0_WINDOW", 0), ("SEED_THRESHOLD", 0))
-    for boundary, writes in ((phase_a, widest), (phase_b, narrowest)):
+    cone_edge = (("CHARGED_R2", CONE_EDGE_R2), ("Z0_WINDOW", CONE_EDGE_WINDOW),
+                 ("SEED_THRESHOLD", DEFAULT_SETTINGS.seed_threshold))
+    for boundary, writes in ((phase_a, widest), (phase_b, narrowest), (phase_c, cone_edge)):
         reg_cycle = reg_cycle_at(starts[boundary - 1] + 30)
         for name, value in writes:
             reg_cycle = case.write(reg_cycle, name, value)
@@ -1119,7 +1363,13 @@ def edges(lanes):
     check(any(word["three_prong"] for word in words[starts[phase_a + 1]]), "z0 difference of 4095 not inside")
     check(sorted(word["pt_total"] for word in words[starts[phase_b]]) == [280, 260 + 77, 300 + 111],
           "neutral cone edge not as planned")
-    print(f"  neutral cone edge at NEUTRAL_R2 {radius}, cone of the widest phase 65535")
+    settings = DEFAULT_SETTINGS._replace(charged_r2=CONE_EDGE_R2, z0_window=CONE_EDGE_WINDOW)
+    shown = squarer_faults_shown(result, plans[phase_c:], settings, lanes)
+    missing = lanes * 2 * 2 * len(squarer_faults()) - len(shown)
+    check(not missing, f"{missing} squarer faults of the lanes change no candidate word")
+    print(f"  neutral cone edge at NEUTRAL_R2 {radius}, cone of the widest phase 65535, "
+          f"{len(plans) - phase_c} crossings at the charged cone edge show {len(squarer_faults())} squarer faults "
+          f"in each lane, slot and axis")
     return case
 
 
@@ -1133,14 +1383,15 @@ def complement(image):
     return inverse
 
 
-def bank_coverage_plans(rng, first, bx):
+def bank_coverage_plans(rng, lanes, first, bx):
     """Crossings whose visible neutral sums read every bit of every SRAM word position as 0 and as 1.
 
     Four seeds a crossing sit at tower centres, apart in z0, and the 64 seeds of a pass take every pair of
     SRAM and column once. With a neutral cone of BANK_COVERAGE_R2 only the two clusters of the seed's own
     tower count, and with crystal fields of 1 or 2 every crystal bit moves its cluster out of the cone. The
     second pass repeats the seeds over the complement of the first pass's maps, so every bit is read once as
-    0 and once as 1.
+    0 and once as 1. The four seeds take lanes that change from crossing to crossing. Seeds outside the slice,
+    each with a second track in its cone, fill the other lanes and give no candidate.
     """
     units = [(bank + model.SRAMS * rng.randrange(2), column) for bank in range(model.SRAMS)
              for column in range(model.PHI_COLUMNS)]
@@ -1158,12 +1409,57 @@ def bank_coverage_plans(rng, first, bx):
     plans = []
     for index, image in enumerate(images):
         group = groups[index % len(groups)]
-        pts = rng.sample(range(100, 1000), len(group))
+        pts = sorted(rng.sample(range(100, 1000), lanes), reverse=True)
+        shown = sorted((4 * index + position) % lanes for position in range(len(group)))
         tracks = []
-        for (row, column), pt in zip(group, pts):
-            tracks.append(vertex_apart(16 * row + 8, 16 * column + 8, pt, tracks))
+        for (row, column), lane in zip(group, shown):
+            tracks.append(vertex_apart(16 * row + 8, 16 * column + 8, pts[lane], tracks))
+        others = [lane for lane in range(lanes) if lane not in shown]
+        for position, lane in enumerate(others):
+            eta, phi = -150 - 120 * position, rng.randint(0, 127)
+            tracks.append(track_at(eta, phi, pts[lane]))
+            tracks.append(track_at(eta + 5, phi + 3, rng.randint(1, 60), -1))
         plans.append(Plan(first + SPACING * index, bx + index, place(tracks, None, rng), image))
     return plans
+
+
+def stray_slot_maps(case, plans, first_burst):
+    """Send the maps of 32 crossings across a multiple of 32 so that each slot's kept bits matter.
+
+    The crossings run from 16 before the boundary to 15 after it. Before each of them samples its slot, the
+    latest map completed for another slot belongs to the other side of the boundary: first the maps after the
+    boundary, then the map of the last crossing before it, then the next maps, 32 crossings on. A slot that
+    took its kept bits from another slot's map would therefore read zero neutral ET.
+    """
+    before, after = plans[:16], plans[16:]
+    check(after[0].bx % model.SLOTS == 0 and len(plans) == 32, "the kept bits test must start 16 before a boundary")
+    early = before[:15] + after[:2]
+    cycle = first_burst
+    for plan in early:
+        case.send_map(cycle, plan.bx, plan.image.rows())
+        cycle += SPACING
+    check(cycle - SPACING + MAP_WORDS + 2 < before[0].start + model.FLAG_SAMPLE_CYCLE,
+          "the first map after the boundary completes too late")
+    for plan, carried in zip(before[:15], after[2:] + [before[15]]):
+        case.send_map(plan.start + 3, carried.bx, carried.image.rows())
+    for plan in plans:
+        plan.sent = True
+
+
+def stray_slots_shown(case, result, plans):
+    """Slots whose kept bits, taken from another slot's map, would change a candidate word of the given crossings."""
+    starts = {plan.start for plan in plans}
+    normal = {crossing.start: crossing.flag for crossing in result.crossings}
+    lines = case.lines[:max(starts) + model.FLAG_SAMPLE_CYCLE + 1]
+    shown = set()
+    for slot in range(model.SLOTS):
+        stray = model.ComputeDomain(lines, stray_slot=slot)
+        for crossing in stray.crossings:
+            if crossing.start in starts and normal[crossing.start] and not crossing.flag:
+                outcome = outcome_of(result, crossing.start)[0]
+                if any(outcome.neutrals[lane] for lane in shown_lanes(outcome)):
+                    shown.add(slot)
+    return shown
 
 
 def bank_bits_reached(result, plans, neutral_r2):
@@ -1219,12 +1515,13 @@ def random_test(lanes):
     case = Case("random", lanes, 11)
     rng = case.rng
     case.garbage = True
-    warmup = 5
-    coverage = bank_coverage_plans(rng, FIRST_START + SPACING * warmup, 2970)
+    warmup = 17
+    boundary = 94 * model.SLOTS
+    coverage = bank_coverage_plans(rng, lanes, FIRST_START + SPACING * warmup, boundary - 16)
     case.write(3, "NEUTRAL_R2", BANK_COVERAGE_R2)
     cycle = coverage[-1].start + SPACING
     plans = []
-    bx = coverage[-1].bx + 1
+    bx = boundary + model.SLOTS
     while cycle < coverage[-1].start + 2600:
         count = rng.choice((0, 2, 5, 8, 12, 16, 20, 24))
         seeds = rng.randint(0, min(count, lanes + 2))
@@ -1242,9 +1539,10 @@ def random_test(lanes):
             case.start(plan.start + rng.randint(12, SPACING - 1), plan.bx + 1, busy_tracks(rng, lanes), words=1)
             extra += 1
 
-    # Map bursts at random spacing of 25 cycles or more
+    # Map bursts for the bank coverage crossings, then at random spacing of 25 cycles or more
+    stray_slot_maps(case, coverage, FIRST_START)
     bursts = []
-    cycle = FIRST_START + rng.randint(0, 5)
+    cycle = coverage[18].start + 2
     while cycle < plans[-1].start:
         bursts.append(cycle)
         cycle += SPACING + rng.choice((0, 0, 0, 1, 2, 5))
@@ -1278,6 +1576,13 @@ def random_test(lanes):
     check(result.counters["DROPPED_MAP_WORDS"] > 0, "random test drops no map word")
     reached = bank_bits_reached(result, coverage, BANK_COVERAGE_R2)
     check(len(reached) == model.SRAMS * 256 * 2, f"neutral sums read {len(reached)} of the SRAMs' bit values")
+    lanes_seen = set()
+    for plan in coverage:
+        outcome = outcome_of(result, plan.start)[0]
+        lanes_seen |= {lane for lane in shown_lanes(outcome) if outcome.neutrals[lane]}
+    check(lanes_seen == set(range(lanes)), f"neutral sums shown only for lanes {sorted(lanes_seen)}")
+    slots = stray_slots_shown(case, result, coverage)
+    check(slots == set(range(model.SLOTS)), f"kept bits from another slot's map show only for slots {sorted(slots)}")
     return case
 
 

@@ -466,11 +466,17 @@ class Crossing:
 
 
 class ComputeDomain:
-    """First pass over the stimulus: port rules, map memory, flags and counter events."""
+    """First pass over the stimulus: port rules, map memory, flags and counter events.
 
-    def __init__(self, lines, slot_tags=True):
+    slot_tags=False leaves out the kept crossing bits. stray_slot=S gives slot S the kept bits of every other
+    slot's completed map instead of its own. Neither is a rule of the block: the generator uses them to show
+    that a test depends on the kept bits.
+    """
+
+    def __init__(self, lines, slot_tags=True, stray_slot=None):
         self.lines = lines
         self.slot_tags = slot_tags
+        self.stray_slot = stray_slot
         self.crossings = []
         self.blocked = {}
         self.writes = {}
@@ -490,6 +496,7 @@ class ComputeDomain:
 
     def run(self):
         flags = [None] * SLOTS
+        stray_kept = None
         pending = {}
         in_reset = True
         release = 0
@@ -508,6 +515,14 @@ class ComputeDomain:
                     raise ModelError(f"flag of slot {slot} set and cleared in cycle {cycle}")
                 updates[slot] = (value, source)
             for slot, (value, source) in updates.items():
+                # Keep the stray slot's own bits until another slot completes, since the block's start unknown
+                if value is not None and self.stray_slot is not None:
+                    if slot == self.stray_slot:
+                        value = value if stray_kept is None else stray_kept
+                    else:
+                        stray_kept = value
+                        if flags[self.stray_slot] is not None:
+                            flags[self.stray_slot] = value
                 flags[slot] = value
 
             # Sample the slot flag and its kept bits in the crossing's cycle 16
@@ -686,10 +701,10 @@ def counter_quiet(events, name, cycle, uncertain, register_resets):
     return True
 
 
-def simulate(lines, ops, lanes, slot_tags=True):
+def simulate(lines, ops, lanes, slot_tags=True, stray_slot=None):
     """Expected crossing records and register expectations for one test."""
     registers = RegisterDomain(ops)
-    compute = ComputeDomain(lines, slot_tags)
+    compute = ComputeDomain(lines, slot_tags, stray_slot)
     records = []
     outcomes = []
     uncertain = None

@@ -139,3 +139,28 @@ def test_map_of_a_crossing_never_started_does_not_serve_the_crossing_32_later():
     # Without the kept bits the crossing would read the old map
     result = model.simulate(lines, ops, 8, slot_tags=False)
     assert [model.decode_candidate(word)["pt_total"] for word in result.records[0].alternatives[0]] == [155]
+
+
+def test_stray_slot_takes_the_kept_bits_of_another_map():
+    lines = [model.StimulusLine(rst_n=0) for _ in range(10)] + [model.StimulusLine() for _ in range(250)]
+    tower = model.encode_cluster(55, 2, 2)
+    for row in range(16):
+        for first, bx in ((145, 5), (170, 40)):
+            line = lines[first + row]
+            line.map_valid, line.map_bx, line.map_row = 1, bx, row
+            line.map_word = tower << 32 * 2 if row == 2 and bx == 5 else 0
+    start = lines[200]
+    start.trk_start, start.trk_bx, start.trk_valid = 1, 5, 1
+    start.trk_word0 = Track(100, 0, 40, 40, 0).encode()
+    ops = [model.RegisterOp(model.OP_RELEASE, 1), model.RegisterOp(model.OP_END, 2)]
+
+    def pt_totals(**options):
+        result = model.simulate(lines, ops, 8, **options)
+        return [model.decode_candidate(word)["pt_total"] for word in result.records[0].alternatives[0]]
+
+    # Slot 5 keeps bits 11:5 of bx 5, which are 0
+    assert pt_totals() == [155]
+    assert pt_totals(stray_slot=6) == [155]
+
+    # Given the bits of the later map of bx 40, which are 1, slot 5 no longer serves crossing 5
+    assert pt_totals(stray_slot=5) == [100]
