@@ -14,6 +14,7 @@ module crossing_control (
   output logic        insert_window,
   output logic        seed_load,
   output logic [4:0]  pick_slot,
+  input  logic [1:0]  bank_occupied,
   output logic        read_window,
   output logic [3:0]  read_pair,
   output logic        read_bank,
@@ -36,6 +37,7 @@ module crossing_control (
   logic [5:0] back_count;
   logic [5:0] back_next;
   logic       start_ignored;
+  logic       read_start;
 
   // Reset window
   // The counter starts in cycle 2 after the pin rises, so that the port opens in cycle 128.
@@ -102,21 +104,32 @@ module crossing_control (
     if (!reset_n) begin
       back_busy <= 1'b0;
       back_count <= '0;
-      read_window <= 1'b0;
-      read_pair <= '0;
       slot_clear <= 1'b0;
     end else if (seed_load) begin
       back_busy <= 1'b1;
       back_count <= 6'd17;
-      read_window <= 1'b1;
-      read_pair <= '0;
       slot_clear <= 1'b0;
     end else if (back_busy) begin
       back_busy <= (back_next <= 6'd36);
       back_count <= back_next;
-      read_window <= (back_next <= 6'd28);
-      read_pair <= 4'(back_next - 6'd17);
       slot_clear <= (back_next == 6'd36);
+    end
+  end
+
+  // Read side, cycles 17 to 28
+  // A crossing whose bank holds no track skips the read, so the store's read muxes keep their select.
+  assign read_start = seed_load & bank_occupied[write_bank];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_window <= 1'b0;
+      read_pair <= '0;
+    end else if (read_start) begin
+      read_window <= 1'b1;
+      read_pair <= '0;
+    end else if (read_window) begin
+      read_window <= (read_pair != 4'd11);
+      read_pair <= (read_pair == 4'd11) ? read_pair : read_pair + 4'd1;
     end
   end
 
@@ -164,10 +177,15 @@ module crossing_control (
     end
   end
 
-  // Slot and bank of the crossing for the read side, cycles 17 to 41
+  // Slot of the crossing for the read side, cycles 17 to 41
   always_ff @(posedge clk) begin
     if (seed_load) begin
       crossing_slot <= start_bx[4:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_start) begin
       read_bank <= write_bank;
     end
   end

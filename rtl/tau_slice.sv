@@ -43,6 +43,7 @@ module tau_slice #(
   logic [4:0]          pick_slot;
   logic                read_window;
   logic [3:0]          read_pair;
+  logic [1:0]          bank_occupied;
   logic                read_bank;
   logic [4:0]          crossing_slot;
   logic                slot_clear;
@@ -130,6 +131,7 @@ module tau_slice #(
     .insert_window (insert_window),
     .seed_load     (seed_load),
     .pick_slot     (pick_slot),
+    .bank_occupied (bank_occupied),
     .read_window   (read_window),
     .read_pair     (read_pair),
     .read_bank     (read_bank),
@@ -206,6 +208,7 @@ module tau_slice #(
     .store_pt       (store_pt),
     .store_z0       (store_z0),
     .store_negative (store_negative),
+    .bank_occupied  (bank_occupied),
     .read_window    (read_window),
     .read_pair      (read_pair),
     .read_bank      (read_bank),

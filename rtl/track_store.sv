@@ -14,6 +14,7 @@ module track_store (
   input  logic [31:0] store_pt,
   input  logic [23:0] store_z0,
   input  logic [1:0]  store_negative,
+  output logic [1:0]  bank_occupied,
   input  logic        read_window,
   input  logic [3:0]  read_pair,
   input  logic        read_bank,
@@ -37,7 +38,6 @@ module track_store (
 
   logic                   store_clk;
   logic                   unit_enable;
-  logic [1:0]             bank_occupied;
   logic [4*PAIRS-1:0]     present;
   track_t [4*PAIRS-1:0]   entry;
   logic [5:0]             read_index;
