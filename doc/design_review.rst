@@ -3,7 +3,8 @@ Tau slice design review
 
 The plan was reviewed by readers who had only the requirements and the plan,
 and each row below is covered by the test or run named in it. Rows 13 to 17
-come from a second review. A result reads "not run yet" until its test or run
+come from a second review, and row 18 from a later reading of the
+specification. A result reads "not run yet" until its test or run
 has passed.
 
 .. list-table::
@@ -27,7 +28,7 @@ has passed.
      - Four-state Icarus run, no control output unknown after reset.
        ``test=reset_compute``, a slot complete before the reset reads zero
        neutral ET after it.
-     - not run yet
+     - Passed: four-state run and ``test=reset_compute`` at 535a761
    * - 2
      - Row 15 alone sets a slot's complete flag, so a partial map counts as
        complete. A compute reset that ends in mid-map leaves rows 8 to 15
@@ -39,7 +40,7 @@ has passed.
        dropped and counted, and a compute reset clears every flag.
      - ``test=maps`` with a partial map, a broken sequence and a late map.
        ``test=reset_compute`` with a map cut by the reset.
-     - not run yet
+     - Passed at 535a761
    * - 3
      - The neutral gather misses its deadline at ``LANES`` = 10. Ten seeds in
        one eta row, with a legal map burst blocking their SRAM triple twice,
@@ -51,7 +52,7 @@ has passed.
        scheduling*.
      - ``test=gather_worst``, worst burst alignment at the chosen ``LANES``
        with no miss.
-     - not run yet
+     - Passed at ``LANES`` = 9, last pick in cycle 31, at 535a761
    * - 4
      - A seed bent out of the slice reads towers from the far edge. At phi -5
        (column -1) the 3-bit column select picks column 7, and a seed in row
@@ -60,7 +61,7 @@ has passed.
      - A window tower outside rows 0 to 15 or columns 0 to 7 contributes
        zero, judged on the full signed coordinate.
      - ``test=edges``, seeds out of the slice at every edge.
-     - not run yet
+     - Passed at 535a761
    * - 5
      - One settings copy switched at ``trk_start`` changes the radii under
        the crossing in flight. A snapshot applied at the next start splits
@@ -71,7 +72,7 @@ has passed.
        gather with the seeds.
      - ``test=registers``, a radius write whose snapshot lands between two
        starts. ``test=random``.
-     - not run yet
+     - Passed at 535a761
    * - 6
      - The crossing number aliases at the orbit boundary. An orbit of 3564
        bunches is not a multiple of 32, so bunches 3552 and 0 share slot 0
@@ -80,7 +81,7 @@ has passed.
      - ``trk_bx`` and ``map_bx`` carry the low bits of a crossing count that
        never restarts.
      - ``test=maps``, a count wrap from 4095 to 0 on both ports.
-     - not run yet
+     - Passed at 535a761
    * - 7
      - Gating and threshold-voltage allowances use up the empty-crossing
        power budget. At about 1 µW per clocked flop at SS, the 90% gating
@@ -95,7 +96,7 @@ has passed.
      - Power estimate of ``test=workload``, ``test=pileup`` and
        ``test=empty`` at placement of the trial netlist, runs/, then the
        final power reports.
-     - not run yet
+     - Open: empty 21.1% and pileup 37.4% of full load at placement; the read fix that followed is not measured yet
    * - 8
      - The SRAM pin map was wrong and a 14 µm channel is too narrow. The pins
        run the whole macro height, and about 690 wires reach the channel
@@ -105,7 +106,7 @@ has passed.
        pins clear of the channel columns, and plans the upper row's clock
        tap.
      - Global route congestion map of the trial floorplan, runs/.
-     - not run yet
+     - Passed: no overflow on any layer at ``LANES`` = 8 (Trial floorplan record)
    * - 9
      - The SRAM block width and row stubs are wrong. Four 33.25 µm macros and
        two 14 µm channels make 161 µm, not 167 µm, and a 6 µm gap leaves 2 µm
@@ -114,7 +115,7 @@ has passed.
      - The middle macros abut back to back, and the block is 173 µm wide
        with 20 µm channels.
      - Floorplan check script in CI, rows and keep-outs.
-     - not run yet
+     - Passed on the trial placement
    * - 10
      - Far tracks wrap into the slice. A phi0 of -2000 narrowed to 11 bits
        becomes +48 in column 3, a phantom seed.
@@ -122,7 +123,7 @@ has passed.
      - Extrapolated eta and phi saturate at -1024 and +1023.
      - ``test=edges``, out-of-range coordinates. The reference model's own
        saturation check.
-     - not run yet
+     - Passed at 535a761
    * - 11
      - The seed list is reused while its crossing still needs it. Crossing
        *N* + 1 inserts while the gather still picks crossing *N*'s seeds.
@@ -130,7 +131,7 @@ has passed.
      - The lanes and the gather take their own copy of the seeds in cycle
        17, before the next crossing's first insert.
      - ``test=workload``, back-to-back crossings at full load.
-     - not run yet
+     - Passed at 535a761
    * - 12
      - The unit estimates do not reach 50,000 cells. They sum to 43,500 at
        ``LANES`` = 8.
@@ -138,7 +139,7 @@ has passed.
      - The trial synthesis sets ``LANES`` within 6 to 10 to the value nearest
        50,000 cells.
      - Cell count at the first synthesis, runs/.
-     - not run yet
+     - Done: ``LANES`` = 9 (Trial synthesis record)
    * - 13
      - Nothing clears the seed list when a crossing has no seed candidates,
        so the old seeds are used again and their cones catch the new
@@ -148,7 +149,7 @@ has passed.
        and the lanes load their seed valid bit every crossing.
      - ``test=edges``, a crossing without seed candidates right after a full
        one.
-     - not run yet
+     - Passed at 535a761
    * - 14
      - A map slot stays complete after a crossing without seeds, so a lost
        map 32 crossings later is replaced by old data.
@@ -157,7 +158,7 @@ has passed.
        crossing.
      - ``test=maps``, a lost map after a seedless crossing whose map was
        complete.
-     - not run yet
+     - Passed at 535a761
    * - 15
      - Five-bit crossing numbers cannot tell a late map from an early one. A
        map 5 crossings late aliases a lead of 27 and overwrites the map
@@ -167,7 +168,7 @@ has passed.
        full difference.
      - ``test=maps``, a map 5 crossings late is dropped and counted and the
        stored map keeps its data.
-     - not run yet
+     - Passed at 535a761
    * - 16
      - A clock gate override can change results, because a closed gate also
        holds state.
@@ -176,7 +177,7 @@ has passed.
        inside the unit stay in force.
      - ``test=override``, the workload with every override set gives
        identical results.
-     - not run yet
+     - Passed at 535a761
    * - 17
      - The 128-cycle window after a reset is counted from an asynchronous
        release, so a ``trk_start`` at the end of the window may or may not
@@ -188,7 +189,17 @@ has passed.
      - ``test=reset_compute``, a ``trk_start`` in cycle 127 is ignored and
        one in cycle 128 accepted. Recovery and removal slack at sign-off in
        ``func``.
-     - not run yet
+     - Bench passed at 535a761; recovery and removal not run yet
+   * - 18
+     - A complete map whose own crossing never starts (its ``trk_start``
+       was ignored or lost) keeps its slot's flag set, and serves the
+       crossing 32 later if that crossing's map is lost too.
+     - Serious
+     - Each flag keeps bits 11:5 of the map number that set it, and a
+       crossing reads its map only when they equal its own.
+     - ``test=maps``, an ignored start with a complete map, then the slot's
+       next crossing with its map lost.
+     - Passed at 535a761
 
 Three points that the plan left open are settled in the Tau slice
 specification: a ``trk_start`` closer than 25 cycles to the previous one, more
