@@ -8,6 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= $(shell command -v python3)
 BUILD := $(CURDIR)/build/flow
 SYNTH_DIR := $(BUILD)/synth
+STAMPS := $(BUILD)/stamps
 
 export NUM_CORES BUILD
 export PROJECT_DIR := $(CURDIR)
@@ -24,20 +25,48 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 OPENROAD = /usr/bin/time -f 'Elapsed %E, peak memory %M KB' openroad -exit -no_init -threads $(NUM_CORES)
 RTL = $(wildcard design.json) $(shell test -f design.json && $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = constraints/tau_slice_func.sdc constraints/tau_slice_shift.sdc
+SETUP = flow/setup.tcl $(SDC)
 
-.PHONY: synth synth-count floorplan place place-reports groute groute-reports ci-flow check-floorplan clean-flow
+.PHONY: synth synth-count floorplan place place-reports groute cts cts-reports route route-reports final gds \
+  signoff signoff-early ci ci-model ci-function ci-flow check-floorplan clean-flow FORCE
+
+# Content stamps
+# Each stage depends on a stamp holding the sha256 of its own inputs, rewritten only when that hash changes, so that
+# new dates alone (a fresh clone, a checkout) redo nothing. Outputs of earlier stages are followed by date as usual.
+define stamp
+$(STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@(sha256sum $(2); echo "$(3)") > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $(1) changed"; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL) flow/config.mk flow/synth.tcl constraints/tau_slice_func.sdc,$(SYNTH_DONT_USE)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl $(SETUP)))
+$(eval $(call stamp,taps,flow/taps.tcl $(SETUP)))
+$(eval $(call stamp,pdn,flow/pdn.tcl $(SETUP)))
+$(eval $(call stamp,scan,flow/scan.tcl $(SETUP)))
+$(eval $(call stamp,global_place,flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/routing.tcl $(SETUP)))
+$(eval $(call stamp,detail_place,flow/detail_place.tcl $(SETUP)))
+$(eval $(call stamp,cts,flow/cts.tcl $(SETUP)))
+$(eval $(call stamp,global_route,flow/global_route.tcl flow/routing.tcl scripts/congestion_map.py $(SETUP)))
+$(eval $(call stamp,detail_route,flow/detail_route.tcl flow/routing.tcl $(SETUP)))
+$(eval $(call stamp,fill,flow/fill.tcl $(SETUP)))
+$(eval $(call stamp,final,flow/final.tcl $(SETUP)))
+$(eval $(call stamp,gds,flow/stream.py))
+$(eval $(call stamp,report,flow/report.tcl $(SETUP)))
 
 # Synthesis
-synth: $(SYNTH_DIR)/1_synth.odb $(BUILD)/1_synth.v
+synth: $(BUILD)/1_synth.v
 
-$(SYNTH_DIR)/1_synth.odb: $(RTL) $(SDC) flow/config.mk flow/synth.tcl
+$(SYNTH_DIR)/1_synth.odb: $(STAMPS)/synth.sha256
+	rm -rf $(SYNTH_DIR)
 	$(ORFS) synth
 
 $(BUILD)/1_synth.v: $(SYNTH_DIR)/1_synth.odb
 	cp $(SYNTH_DIR)/1_2_yosys.v $@
 
 # Cell counts by unit from a hierarchical run, not used for layout
-synth-count: $(RTL) flow/config.mk flow/synth.tcl
+synth-count: $(STAMPS)/synth.sha256
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk SYNTH_HIERARCHICAL=1 \
 	  RESULTS_DIR=$(BUILD)/count LOG_DIR=$(BUILD)/count/logs REPORTS_DIR=$(BUILD)/count/reports \
 	  OBJECTS_DIR=$(BUILD)/count/objects PYTHON_EXE=$(PYTHON_EXE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
@@ -46,46 +75,92 @@ synth-count: $(RTL) flow/config.mk flow/synth.tcl
 # Floorplan, taps, power grid and scan flops
 floorplan: $(BUILD)/2_4_scan.odb
 
-$(BUILD)/2_1_floorplan.odb: $(SYNTH_DIR)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/setup.tcl
+$(BUILD)/2_1_floorplan.odb: $(SYNTH_DIR)/1_synth.odb $(STAMPS)/floorplan.sha256
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_1_floorplan.log
 
-$(BUILD)/2_2_taps.odb: $(BUILD)/2_1_floorplan.odb flow/taps.tcl flow/setup.tcl
+$(BUILD)/2_2_taps.odb: $(BUILD)/2_1_floorplan.odb $(STAMPS)/taps.sha256
 	$(OPENROAD) flow/taps.tcl 2>&1 | tee $(BUILD)/2_2_taps.log
 
-$(BUILD)/2_3_pdn.odb: $(BUILD)/2_2_taps.odb flow/pdn.tcl flow/setup.tcl
+$(BUILD)/2_3_pdn.odb: $(BUILD)/2_2_taps.odb $(STAMPS)/pdn.sha256
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/2_3_pdn.log
 
-$(BUILD)/2_4_scan.odb: $(BUILD)/2_3_pdn.odb flow/scan.tcl flow/setup.tcl
+$(BUILD)/2_4_scan.odb: $(BUILD)/2_3_pdn.odb $(STAMPS)/scan.sha256
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/2_4_scan.log
 
 # Placement
 place: $(BUILD)/3_2_detail_place.odb
 
-$(BUILD)/3_1_global_place.odb: $(BUILD)/2_4_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/routing.tcl flow/setup.tcl $(SDC)
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_4_scan.odb $(STAMPS)/global_place.sha256
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/3_1_global_place.log
 
-$(BUILD)/3_2_detail_place.odb: $(BUILD)/3_1_global_place.odb flow/detail_place.tcl flow/setup.tcl $(SDC)
+$(BUILD)/3_2_detail_place.odb: $(BUILD)/3_1_global_place.odb $(STAMPS)/detail_place.sha256
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/3_2_detail_place.log
 
-# Timing after placement, one session for each mode
-place-reports: $(BUILD)/3_2_detail_place.func.rpt $(BUILD)/3_2_detail_place.shift.rpt
+# Clock tree, with setup and hold repair at both corners
+cts: $(BUILD)/4_1_cts.odb cts-reports
 
-$(BUILD)/3_2_detail_place.%.rpt: $(BUILD)/3_2_detail_place.odb flow/report.tcl $(SDC)
-	STAGE=3_2_detail_place MODE=$* $(OPENROAD) flow/report.tcl 2>&1 | tee $@
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_2_detail_place.odb $(STAMPS)/cts.sha256
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/4_1_cts.log
 
-# Trial global route
+# Routing
 groute: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/5_2_detail_route.odb
 
-$(BUILD)/5_1_global_route.odb: $(BUILD)/3_2_detail_place.odb flow/global_route.tcl flow/routing.tcl scripts/congestion_map.py
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_1_cts.odb $(STAMPS)/global_route.sha256
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/5_1_global_route.log
 	openroad -python -exit scripts/congestion_map.py $@ $(BUILD)/5_1_congestion.png
 
-groute-reports: $(BUILD)/5_1_global_route.func.rpt $(BUILD)/5_1_global_route.shift.rpt
+$(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb $(STAMPS)/detail_route.sha256
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_detail_route.log
 
-$(BUILD)/5_1_global_route.%.rpt: $(BUILD)/5_1_global_route.odb flow/report.tcl $(SDC)
-	STAGE=5_1_global_route MODE=$* $(OPENROAD) flow/report.tcl 2>&1 | tee $@
+# Fill and the final database
+final: $(BUILD)/final.odb route-reports
 
-# Continuous integration, through global placement
+$(BUILD)/6_1_fill.odb: $(BUILD)/5_2_detail_route.odb $(STAMPS)/fill.sha256
+	$(OPENROAD) flow/fill.tcl 2>&1 | tee $(BUILD)/6_1_fill.log
+
+$(BUILD)/final.odb: $(BUILD)/6_1_fill.odb $(STAMPS)/final.sha256
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
+
+# GDS, cells kept as instances
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.sha256
+	klayout -zz -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(BUILD)/6_gds.log
+
+# Timing after a stage, one session for each mode
+place-reports: $(BUILD)/3_2_detail_place.func.rpt $(BUILD)/3_2_detail_place.shift.rpt
+cts-reports: $(BUILD)/4_1_cts.func.rpt $(BUILD)/4_1_cts.shift.rpt
+route-reports: $(BUILD)/final.func.rpt $(BUILD)/final.shift.rpt
+
+$(BUILD)/%.func.rpt $(BUILD)/%.shift.rpt: $(BUILD)/%.odb $(STAMPS)/report.sha256
+	STAGE=$* MODE=func $(OPENROAD) flow/report.tcl > $(BUILD)/$*.func.rpt 2>&1 & \
+	STAGE=$* MODE=shift $(OPENROAD) flow/report.tcl > $(BUILD)/$*.shift.rpt 2>&1; \
+	shift_status=$$?; wait $$!; func_status=$$?; \
+	tail -n 30 $(BUILD)/$*.func.rpt $(BUILD)/$*.shift.rpt; test $$func_status -eq 0 -a $$shift_status -eq 0
+
+# Sign-off
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds
+	signoff run signoff/tau_slice.toml -j $(NUM_CORES)
+
+signoff-early: $(BUILD)/3_1_global_place.odb
+	signoff run signoff/tau_slice.toml --early $(BUILD)/3_1_global_place.odb --out build/signoff/early
+
+# Continuous integration, the README's test command
+ci: ci-model ci-function ci-flow signoff-early
+
+# Model checks, and the committed cases equal to the generator's output
+ci-model:
+	python3 -m pytest -q model/test_model.py
+	python3 model/generate_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# Bench, coverage and mutants on the RTL, then the four-state reset run
+ci-function:
+	signoff run signoff/tau_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
+	python3 scripts/fourstate.py
+
+# Flow through global placement
 ci-flow: $(BUILD)/3_1_global_place.odb check-floorplan
 
 check-floorplan: $(BUILD)/3_1_global_place.odb

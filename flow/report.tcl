@@ -2,9 +2,23 @@
 
 read_db $::env(BUILD)/$::env(STAGE).odb
 source $::env(PROJECT_DIR)/flow/setup.tcl
+# Propagate the clocks once the tree is built
+if {![string match {[123]_*} $::env(STAGE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_$::env(MODE).sdc
-# Route again for the parasitics of a routed stage, since the database keeps no routes
-if {[string match 5_* $::env(STAGE)]} {
+
+# Parasitics of the stage
+# A routed database is extracted, and the one SPEF is read for each corner. Before detailed routing the database
+# keeps no global routes, so a globally routed stage is routed again.
+if {[string match {5_2_*} $::env(STAGE)] || [string match {6_*} $::env(STAGE)] || $::env(STAGE) eq "final"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(BUILD)/$::env(STAGE).$::env(MODE).spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+} elseif {[string match {5_1_*} $::env(STAGE)]} {
   source $::env(PROJECT_DIR)/flow/routing.tcl
   global_route -allow_congestion
   estimate_parasitics -global_routing
@@ -17,6 +31,8 @@ puts "Mode $::env(MODE), stage $::env(STAGE)"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
+report_tns -min
+report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # Worst paths

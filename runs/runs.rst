@@ -7,13 +7,15 @@ until a clock tree exists. Area is the standard-cell area with taps, without the
 SRAMs' 12,449 um2. Figures that involve the SRAM rest on its typical-only view
 and are estimates.
 
-=============================  =====================  =====  ======  =====  ========  ===  ==========
-Run                            Stage reached          WNS    TNS     Hold   Overflow  DRC  Area (um2)
-=============================  =====================  =====  ======  =====  ========  ===  ==========
-`Trial synthesis`_             synthesis, LANES 8     \-     \-      \-     \-        \-   6,928
-`Trial synthesis`_             synthesis, LANES 9     \-     \-      \-     \-        \-   7,521
-`Trial floorplan`_             global route, LANES 8  -33.7  -3,775  -32.2  0         \-   8,004
-=============================  =====================  =====  ======  =====  ========  ===  ==========
+==================  =====================  ======  =======  ======  ========  =====  ==========
+Run                 Stage reached          WNS     TNS      Hold    Overflow  DRC    Area (um2)
+==================  =====================  ======  =======  ======  ========  =====  ==========
+`Trial synthesis`_  synthesis, LANES 8     \-      \-       \-      \-        \-     6,928
+`Trial synthesis`_  synthesis, LANES 9     \-      \-       \-      \-        \-     7,521
+`Trial floorplan`_  global route, LANES 8  -33.7   -3,775   -32.2   0         \-     8,004
+`Clock tree`_       clock tree, LANES 9    -381.3  -22,503  -269.5  \-        \-     \-
+==================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Trial floorplan: trial_floorplan.rst
+.. _Clock tree: clock_tree.rst

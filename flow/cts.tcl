@@ -1,0 +1,193 @@
+# Tau slice clock tree
+
+read_db $::env(BUILD)/3_2_detail_place.odb
+source $::env(PROJECT_DIR)/flow/setup.tcl
+read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set tree_buffer BUFx12f_ASAP7_75t_R
+
+# Take the SRAM clock pins off the compute clock
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well away from the registers that feed
+# them. They are joined to the register tree after it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set clock_pin [$inst findITerm clk]
+    set sram_clock_net [$clock_pin getNet]
+    $clock_pin disconnect
+    lappend srams $inst
+  }
+}
+puts "Disconnected the clock pins of [llength $srams] SRAMs from [$sram_clock_net getName]"
+
+# Build both trees
+clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable -repair_clock_nets \
+  -apply_ndr none -dont_use_dummy_load
+
+# Root the compute tree on the die's centre line
+# The H-tree's first buffer is the root, and a chain of delay buffers beside it serves the few ungated registers.
+# The die centre lies inside the SRAM block, where the middle two macros abut, so the root takes the nearest row
+# below the block on the same vertical line.
+set root [$block findInst clkbuf_0_clk]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set block_bottom [tcl::mathfunc::min {*}[lmap inst $srams {[$inst getBBox] yMin}]]
+lassign [$root getLocation] x y
+puts [format "Tree root [$root getName] placed at (%.2f, %.2f), die centre (%.2f, %.2f)" \
+  [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+$root setLocation [expr {$centre_x - [[$root getMaster] getWidth] / 2}] [expr {$block_bottom - round(4.0 * $dbu)}]
+
+# Legalize, letting a gated tree's root leave the SRAM block
+detailed_placement -max_displacement {2000 400}
+lassign [$root getLocation] x y
+puts [format "Tree root legalized at (%.2f, %.2f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+report_cts
+
+# Time with the built tree
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_in[*]}]
+estimate_parasitics -placement
+
+# Collect the compute registers and the ungated tree
+# The ungated tree runs from the root through tree buffers alone, up to the clock gates.
+set ungated {}
+set frontier [list [$block findBTerm clk]]
+while {[llength $frontier]} {
+  set driver [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [[$driver getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $tree_buffer} {
+      lappend ungated $inst
+      lappend frontier [$inst findITerm Y]
+    }
+  }
+}
+set compute_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend compute_pins $pin
+  }
+}
+proc mean_arrival {pins property} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin $property]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set flop_early [mean_arrival $compute_pins arrival_min_rise]
+set flop_late [mean_arrival $compute_pins arrival_max_rise]
+puts [format "Compute registers %d, mean clock arrival %.1f ps early at the fast corner, %.1f ps late at the slow corner" \
+  [llength $compute_pins] $flop_early $flop_late]
+puts "Ungated tree buffers [llength $ungated]"
+
+# Join each SRAM to the tree through a buffer beside its clock pin
+# Each buffer is fed from the ungated tree net that brings the SRAM about 50 ps ahead of the mean register arrival
+# at the fast corner. The SRAM's 50 ps input hold is then met by the registers' own clock-to-output delay, without a
+# hold buffer on each of its data pins, and the read path gets the time back.
+set sram_lead 50.0
+set taps {}
+foreach sram $srams {
+  regexp {gen_bank\\?\[(\d)\\?\]} [$sram getName] -> bank
+  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+  set side [expr {[$sram getOrient] eq "MY" ? 2.5 : -2.5}]
+  set tap [odb::dbInst_create $block [$db findMaster $tree_buffer] sram_clock_tap_$bank]
+  $tap setLocation [expr {$pin_x + round($side * $dbu) - ($side < 0 ? [[$tap getMaster] getWidth] : 0)}] \
+    [expr {$pin_y - [[$tap getMaster] getHeight] / 2}]
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block sram_clock_$bank]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  [$sram findITerm clk] connect $tap_net
+  [$tap findITerm A] connect [[[lindex $ungated 0] findITerm Y] getNet]
+  lappend taps [list $sram $tap $pin_x $pin_y]
+}
+global_connect
+
+# Move each buffer's input along the tree until the lead is within 10 ps, starting from the estimate that the tree
+# nets' arrival plus 20 ps of buffer and wire reaches the SRAM
+proc source_arrival {tap} {
+  set driver [get_pins -of_objects [get_nets [[[$tap findITerm A] getNet] getName]] -filter "direction == output"]
+  return [get_property $driver arrival_min_rise]
+}
+set sources {}
+foreach candidate $ungated {
+  lassign [$candidate getLocation] x y
+  lappend sources [list $candidate [get_property [get_pins [$candidate getName]/Y] arrival_min_rise] $x $y]
+}
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach entry $taps {
+    lassign $entry sram tap pin_x pin_y
+    set lead [expr {$flop_early - [get_property [get_pins [$sram getName]/clk] arrival_min_rise]}]
+    if {$round == 0} {
+      set wanted [expr {$flop_early - $sram_lead - 20.0}]
+    } elseif {abs($lead - $sram_lead) > 10.0} {
+      set wanted [expr {[source_arrival $tap] + $lead - $sram_lead}]
+    } else {
+      continue
+    }
+    set best ""
+    set best_cost 1e9
+    foreach source $sources {
+      lassign $source candidate arrival x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      set cost [expr {abs($arrival - $wanted) + 0.05 * $distance}]
+      if {$cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect [[$best findITerm Y] getNet]
+    incr moved
+  }
+  puts "Round $round: moved $moved SRAM clock buffers"
+  if {!$moved} {
+    break
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Measure the SRAMs' lead on the registers
+foreach entry $taps {
+  lassign $entry sram tap
+  set pin [get_pins [$sram getName]/clk]
+  puts [format "SRAM clock offset %-55s %6.1f ps ahead at the fast corner, %6.1f ps at the slow corner, from %s" \
+    [$sram getName] [expr {$flop_early - [get_property $pin arrival_min_rise]}] \
+    [expr {$flop_late - [get_property $pin arrival_max_rise]}] [[[$tap findITerm A] getNet] getName]]
+}
+report_clock_skew
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Repair setup, then hold with a margin, at both corners
+# Hold repair stops at 8% more instances, near the specification's bound on hold buffer area, so that a clock tree
+# problem shows as remaining hold misses instead of thousands of buffers.
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 8
+
+# Legalize, letting hold buffers that repair put beside the SRAM pins leave the block
+detailed_placement -max_displacement {2000 400}
+optimize_mirroring
+check_placement -verbose
+
+# Report after repair
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+write_db $::env(BUILD)/4_1_cts.odb
