@@ -2,13 +2,13 @@ Clock tree at LANES 9
 =====================
 
 This run took the ``LANES`` = 9 RTL from synthesis through the floorplan,
-placement and the clock tree (``make cts``, 6 threads). It decides whether the
-tree is good enough to start routing. It is not: after repair the worst setup
-slack is -66 ps, all of it on clock gate enables, and hold misses of up to
-195 ps remain, against the start condition of about -30 ps, so no detailed
-routing was started. Every figure uses estimated parasitics after placement,
-and the SRAM rests on its typical-only view with a 10% derate, so every slack
-is an estimate.
+placement and the clock tree (``make cts``, 6 threads up to placement and 4 for
+the tree). It decides whether the tree is good enough to start routing. It is
+not: after repair the worst setup slack in ``func`` is -127 ps, and scan input
+hold misses of up to 195 ps remain, against the start condition of about
+-30 ps, so no detailed routing was started. Every figure uses estimated
+parasitics after placement, and the SRAM rests on its typical-only view with a
+10% derate, so every slack is an estimate.
 
 Synthesis and placement
 -----------------------
@@ -77,8 +77,9 @@ Bank    Fast corner (ps)    Slow corner (ps)
 ======  ==================  ==================
 
 Banks 6 and 7 ended 10 to 11 ps short of the target, because one buffer still
-alternated between two tree nets in the last rounds. The lead is largest at the slow corner, where it costs the SRAM's
-input paths setup time and gives the read paths the same time back.
+alternated between two tree nets in the last rounds. The lead is largest at the
+slow corner, where it costs the SRAM's input paths setup time and gives the read
+paths the same time back.
 
 Timing after the tree
 ---------------------
@@ -93,7 +94,37 @@ Placement, ideal clocks     +3.9       0            \-          \-
 Tree, before repair         -381.3     -22,503      -269.5      -113,063
 After setup repair          -65.8      -1,730       \-          \-
 After hold repair           \-         \-           -194.6      -35,032
+End of stage, legalized     -148.5     -6,311       -194.5      -34,569
+``func`` report             -127.2     -6,071       -194.5      -40,569
 ==========================  =========  ===========  ==========  =============
+
+The last row comes from ``make cts-reports``, one session for each mode with
+the scan ports held as the mode's SDC holds them. The stage loses 80 ps of
+setup in its last legalization, which has to reach far enough to place two hold
+buffers (see below), and that loss is not understood yet. Standard-cell area
+with taps grows from 8,721 um2 after placement to 9,799 um2.
+
+Failing setup endpoints in the ``func`` report, by the units at their ends:
+
+=================================  ==========  ================
+Start unit, end unit               Endpoints   Worst slack (ps)
+=================================  ==========  ================
+port, neutral gather               8           -127.2
+cone lane, output sorter           119         -75.0
+tau_slice, cone lane               66          -48.4
+port, tau_slice                    1           -40.7
+cone lane, neutral gather          1           -38.1
+port, track input                  1           -30.9
+neutral gather, neutral gather     2           -16.6
+cone lane, cone lane               5           -16.3
+=================================  ==========  ================
+
+Every hold miss in the ``func`` report is a scan input (``SI``), since the scan
+flop's model times that pin whatever ``scan_en`` holds; the worst is
+``u_neutral_gather.gen_bank[3].u_map_channel.write_request`` at -194.5 ps. The
+``shift`` report meets setup and hold (+15.4 ps), but there OpenSTA passes no
+clock through a gate whose test enable is held at 1, so it leaves the gated
+registers untimed, and only sign-off judges them.
 
 Setup repair resized 777 cells (622 of them to a faster Vt), inserted 131
 buffers and cloned 13 gates, and left 74 endpoints failing, the worst at an
@@ -159,8 +190,9 @@ slack by 12 ps.
 What follows
 ------------
 
-The enable misses need the RTL or the clock structure to change, for one of
-these:
+Repair bought the enable paths back with 777 resized cells and 131 buffers, and
+the structure will cost the same again after routing. One of these changes to
+the RTL or the clock structure removes the cause:
 
 * give each unit gate's enable a register of its own next to the gate,
   clocked from the gate's own clock net, for the reset term, ``seed_load`` and
@@ -168,8 +200,11 @@ these:
 * or fold the unit enable into the register-group gates, so that the design
   has one level of clock gates.
 
-The scan hold misses need the chains to be ordered by clock branch after the
-tree is built, which is flow work for the next round.
+In the flow, the scan chains must be ordered by clock branch after the tree is
+built, so that the scan hold misses go away without thousands of buffers, and
+the 80 ps that the last legalization loses must be found. The map input into
+the gather (-127 ps) and the lanes' outputs into the sorter (-75 ps) are the
+worst functional paths.
 
 Failures on the way
 -------------------
@@ -196,5 +231,12 @@ What was not run
 ----------------
 
 Global and detailed routing, fill, the final database, the GDS and the full
-sign-off run were not started, so this round has no routed layout, DRC count or
-layout picture. The stage scripts for them exist but are unproven.
+sign-off run were not started on this tree, so this round has no routed
+layout, DRC count or layout picture. To try the routing scripts, the unrepaired
+``LANES`` = 8 tree was routed globally outside the flow: no gcell overflowed
+(17.3% of the M2 to M7 resources used, 489,084 um of wire), the antenna repair
+found no diode cell in the platform (GRT-0246) and nothing to repair, and the
+antenna check found 0 net and 0 pin violations, as expected with no antenna
+rules in the technology LEF. Its detailed route was stopped 7 minutes into the
+first pass on 4 threads (30% done, 4,336 violations so far), so the fill, final
+database and GDS scripts are still untried.

@@ -13,7 +13,7 @@ Run                 Stage reached          WNS     TNS      Hold    Overflow  DR
 `Trial synthesis`_  synthesis, LANES 8     \-      \-       \-      \-        \-     6,928
 `Trial synthesis`_  synthesis, LANES 9     \-      \-       \-      \-        \-     7,521
 `Trial floorplan`_  global route, LANES 8  -33.7   -3,775   -32.2   0         \-     8,004
-`Clock tree`_       clock tree, LANES 9    -381.3  -22,503  -269.5  \-        \-     \-
+`Clock tree`_       clock tree, LANES 9    -127.2  -6,071   -194.5  \-        \-     9,799
 ==================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
