@@ -50,6 +50,36 @@ proc first_stage {inst} {
   return [regexp {synchronizer\.first_stage} [$inst getName]]
 }
 
+# Remove the buffers and tie cell that drove a scan output before stitching
+# Left in place they would drive a second net named after the port, which the written netlist merges with the port.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # Link one chain from its scan input port to its scan output port
 proc stitch {flops index} {
   set block [ord::get_db_block]
@@ -85,8 +115,10 @@ proc stitch {flops index} {
   if {[llength [$source getBTerms]] > 0} {
     error "chain $index ends on a flop that already drives a port"
   }
+  set tie_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $source
+  remove_dead_drivers $tie_net
   puts [format "Chain %d: %d flops" $index [llength $flops]]
 }
 
