@@ -555,6 +555,20 @@ East strip             Output sorter and the output register at the ``cand_`` pi
 South edge, centre     Register port, synchronizers and scan ports
 =====================  ==========================================================
 
+The outline follows from the synthesized area. At ``LANES`` = 9 the standard
+cells take 7,627 um2 and the eight SRAMs 8 x 33.25 x 46.8 = 12,449 um2, so 53%
+starting utilization needs a core of about 37,900 um2, or 238 x 159 um at
+1.5:1. Rounded to whole rows and placement sites the core is
+240.192 x 159.840 um, at 52.3%. The SRAM block then leaves a strip of 33.6 um
+west and east of it and 66 um below it, and the rows in each channel are 16 um
+long after a 2 um halo on each side, above the 14 um that a row needs for its
+taps.
+
+A channel's 16 um of rows carry about 940 vertical tracks on M3, M5 and the
+free two thirds of M7 (0.036, 0.048 and 0.064 um pitches). About 420 wires
+leave its south mouth: the 256-bit write data, four 32-bit towers, and the
+addresses and enables of four SRAMs.
+
 Signals route on M1 to M7. One M7 track in three is blocked over the whole
 block, evenly, for the chip's sector-to-sector links that pass over it, and
 the global router's M7 capacity is reduced to match. M8 and M9 carry only
