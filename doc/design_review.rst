@@ -96,7 +96,7 @@ has passed.
      - Power estimate of ``test=workload``, ``test=pileup`` and
        ``test=empty`` at placement of the trial netlist, runs/, then the
        final power reports.
-     - Open: empty 21.1% and pileup 37.4% of full load at placement; the read fix that followed is not measured yet
+     - Passed at placement: empty 10.8% and pileup 34.1% of full load at 5481a24, after a fix to the track store read (21.1% before); final power reports not run yet
    * - 8
      - The SRAM pin map was wrong and a 14 µm channel is too narrow. The pins
        run the whole macro height, and about 690 wires reach the channel

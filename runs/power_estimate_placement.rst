@@ -34,25 +34,45 @@ Fix
 
 The read side now starts only when the crossing's bank holds a track, so the
 select keeps its value through empty crossings (commit ``535a761``). The bench,
-coverage and mutant checks pass on the changed RTL. Removing the read mux
-fan-out from the empty figure gives an estimate of about 0.87 mW, or 10.8% of
-full load. That figure is worked out from the instance report, not measured;
-the next placement of the changed RTL measures it.
+coverage and mutant checks pass on the changed RTL.
+
+After the fix
+-------------
+
+The same script on the placement of the changed RTL (commit ``5481a24``,
+``make place`` in a fresh clone, placed WNS +0.4 ps with ideal clocks after
+repair):
+
+.. code-block:: text
+
+   Workload    Internal  Switching   Leakage     Total     Clock
+   workload       4.668      2.895     0.133     7.696     0.711
+   pileup         1.546      0.927     0.148     2.621     0.299
+   empty          0.505      0.161     0.165     0.831     0.161
+
+   Ratio                       Measured  Bar     Result
+   Empty crossings / full        10.80%  <= 15%  pass
+   Mean pileup / full            34.06%  <= 45%  pass
+
+The cone lanes' share of the empty figure fell from 0.699 to 0.080 mW. The
+neutral gather now takes 0.599 mW of the 0.831 mW, nearly all of it the map
+write path, which runs in empty crossings by design since the calorimeter
+still sends maps.
 
 Shares
 ------
 
-``scripts/netlist_shares.py`` on the same netlist:
+``scripts/netlist_shares.py`` on the placement after the fix:
 
 ==================================  =========  =======
 Target                              Measured   Bar
 ==================================  =========  =======
-Flops behind clock gates            99.89%     >= 90%
+Flops behind clock gates            99.88%     >= 90%
 SLVT cells                          0.00%      <= 32%
 Hold buffers, share of cell area    0.00%      < 8%
 ==================================  =========  =======
 
-The 12 ungated flops are the reset synchronizers, the settings handshake and
+The 13 ungated flops are the reset synchronizers, the settings handshake and
 crossing control's start logic. No hold buffer exists before the clock tree,
 so the last share is only a baseline.
 
