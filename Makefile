@@ -155,9 +155,9 @@ ci-model:
 	python3 model/generate_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# Bench, coverage and mutants on the RTL, then the four-state reset run
+# Bench, coverage, mutants and the bench goals on the RTL, then the four-state reset run
 ci-function:
-	signoff run signoff/tau_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
+	signoff run signoff/tau_slice.toml --only lock,design,bench,coverage,mutants,goals -j $(NUM_CORES) --out build/signoff/ci
 	python3 scripts/fourstate.py
 
 # Flow through global placement

@@ -198,7 +198,17 @@ the RTL or the clock structure removes the cause:
   clocked from the gate's own clock net, for the reset term, ``seed_load`` and
   ``trk_start``, and let the flow clock those registers with their gates;
 * or fold the unit enable into the register-group gates, so that the design
-  has one level of clock gates.
+  has one level of clock gates. The placement estimate had ideal clocks, so it
+  does not say what the tree below each unit gate costs in empty crossings,
+  and this option gives that saving up.
+
+Two smaller changes shrink the same paths and keep the structure. The tree's
+insertion delay (755 ps at the slow corner) sets how early a unit gate is
+clocked, and LVT tree buffers with M5 clock wires gave about 300 ps on a block
+of this size in the closing notes. The reset term reaches the unit gates over
+the reset net's 470 ps fanout tree, and a low-fanout copy of the synchronized
+reset for the gate enables alone would take that off. Either change alters the
+clock structure, so it goes through the design review before the RTL changes.
 
 In the flow, the scan chains must be ordered by clock branch after the tree is
 built, so that the scan hold misses go away without thousands of buffers, and
