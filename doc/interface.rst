@@ -386,10 +386,11 @@ therefore reads zero neutral ET, never the old map (specification, *Slot
 complete flags*). A map lost only in part gives the same result, because any
 gap leaves the slot incomplete.
 
-Only an accepted crossing clears its slot. A complete map whose ``trk_start``
-is ignored or never sent stays in its slot until the next map for that slot
-begins, or until a compute reset. A crossing 32 later whose map is lost
-entirely reads that old map.
+Only an accepted crossing clears its slot, so a complete map whose
+``trk_start`` is ignored or never sent keeps its slot's flag set. Each flag
+also keeps bits 11:5 of the map's ``map_bx``, and a crossing reads the map only
+when they equal its own ``trk_bx[11:5]``. A crossing 32 later whose map is lost
+entirely therefore reads zero neutral ET here too.
 
 Crossing-count wrap
 ~~~~~~~~~~~~~~~~~~~
