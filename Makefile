@@ -139,9 +139,15 @@ $(BUILD)/%.func.rpt $(BUILD)/%.shift.rpt: $(BUILD)/%.odb $(STAMPS)/report.sha256
 	shift_status=$$?; wait $$!; func_status=$$?; \
 	tail -n 30 $(BUILD)/$*.func.rpt $(BUILD)/$*.shift.rpt; test $$func_status -eq 0 -a $$shift_status -eq 0
 
-# Sign-off
+# Sign-off: the command, then the project's own scripts, each run whatever the others gave
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
-	signoff run signoff/tau_slice.toml -j $(NUM_CORES)
+	status=0; \
+	signoff run signoff/tau_slice.toml -j $(NUM_CORES) || status=1; \
+	python3 scripts/fourstate.py || status=1; \
+	python3 scripts/scan_shift.py --database $(BUILD)/final.odb --run-dir build/signoff/scan_shift || status=1; \
+	python3 scripts/netlist_shares.py --odb $(BUILD)/final.odb --out build/signoff/shares || status=1; \
+	python3 scripts/power.py --odb $(BUILD)/final.odb --out build/signoff/workload_power || status=1; \
+	exit $$status
 
 signoff-early: $(BUILD)/3_1_global_place.odb
 	signoff run signoff/tau_slice.toml --early $(BUILD)/3_1_global_place.odb --out build/signoff/early
