@@ -182,8 +182,10 @@ module track_input (
   assign word = {trk_word1, trk_word0};
 
   // Unit clock gate
-  assign unit_enable = (word_enable & (|trk_valid)) | (|input_valid) | (|product_valid) | (|extrapolated_valid)
-                     | (|candidate_valid);
+  // The input registers below sit on the free clock, each group behind a clock gate of its own that synthesis infers
+  // from its load enable, so that no enable of the unit gate comes from a pin. The unit gate is clocked well ahead of
+  // its registers once the clock tree is built, and a pin has too little of the cycle left for that lead.
+  assign unit_enable = (|input_valid) | (|product_valid) | (|extrapolated_valid) | (|candidate_valid);
 
   clock_gate u_clock_gate (
     .clk        (clk),
@@ -194,7 +196,7 @@ module track_input (
   );
 
   // Input register valid bits
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       input_valid <= '0;
     end else if ((word_enable & (|trk_valid)) | (|input_valid)) begin
@@ -204,7 +206,7 @@ module track_input (
 
   // Input register, loaded only for present words
   for (genvar slot = 0; slot < 2; slot++) begin : gen_input
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge clk) begin
       if (word_enable && trk_valid[slot]) begin
         input_pt[slot] <= word[slot][15:0];
         input_curv[slot] <= word[slot][30:16];
