@@ -28,7 +28,7 @@ SDC = constraints/tau_slice_func.sdc constraints/tau_slice_shift.sdc
 SETUP = flow/setup.tcl $(SDC)
 
 .PHONY: synth synth-count floorplan place place-reports groute cts cts-reports route route-reports final gds \
-  signoff signoff-early ci ci-model ci-function ci-flow check-floorplan clean-flow FORCE
+  signoff signoff-early power-sources ci ci-model ci-function ci-flow check-floorplan clean-flow FORCE
 
 # Content stamps
 # Each stage depends on a stamp holding the sha256 of its own inputs, rewritten only when that hash changes, so that
@@ -151,6 +151,10 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 
 signoff-early: $(BUILD)/3_1_global_place.odb
 	signoff run signoff/tau_slice.toml --early $(BUILD)/3_1_global_place.odb --out build/signoff/early
+
+# Feed points of the IR drop check, the bumps' pads over the M9 straps, written into the sign-off configuration
+power-sources: $(BUILD)/3_2_detail_place.odb
+	openroad -python -exit scripts/power_sources.py $(BUILD)/3_2_detail_place.odb
 
 # Continuous integration, the README's test command
 ci: ci-model ci-function ci-flow signoff-early
