@@ -499,7 +499,11 @@ units, every register group loads through a gated clock whose enable is built
 from registered valid bits and window bits. Two groups load on a port bit
 instead, because their data would otherwise clock in every cycle: the track
 input register on ``trk_start`` and ``trk_valid``, and the map input register
-on ``map_valid``. An empty crossing therefore clocks nothing but crossing
+on ``map_valid``. The track input register sits outside its unit's gate, on
+the free clock behind gates of its own, because a unit gate is clocked ahead
+of its registers by the depth of its subtree once the tree is built, and the
+pin leaves too little of the cycle for that lead. A unit gate's enable
+therefore never comes from a pin. An empty crossing therefore clocks nothing but crossing
 control, the synchronizers, the settings handshake, the map write path and,
 once per crossing, the seed list's valid bits. At least 98% of the flops are
 behind a clock gate.
@@ -531,6 +535,16 @@ words are held stable while the handshake that qualifies them is high. Each
 of these paths is bounded to one ``clk`` period without the clock latency,
 and carries no hold check.
 
+The ``clk`` tree is rooted on the die's vertical centre line, in the nearest
+row below the SRAM block, since the centre itself lies inside the block. Its
+buffers are ``BUFx12f_ASAP7_75t_L`` and its wires are planned on M5 and
+above. The SRAM clock pins are taken off the tree before it is built and
+joined afterwards through one buffer beside each pin, fed from the tree net
+that clocks the SRAM about 50 ps ahead of the mean register arrival at the
+fast corner. The constraints are read again with the tree built and the clocks
+propagated, and setup and hold are repaired at the slow and fast corners with
+a 10 ps hold margin.
+
 Floorplan
 ---------
 
@@ -555,11 +569,12 @@ East strip             Output sorter and the output register at the ``cand_`` pi
 South edge, centre     Register port, synchronizers and scan ports
 =====================  ==========================================================
 
-The outline follows from the synthesized area. At ``LANES`` = 9 the standard
-cells take 7,627 um2 and the eight SRAMs 8 x 33.25 x 46.8 = 12,449 um2, so 53%
-starting utilization needs a core of about 37,900 um2, or 238 x 159 um at
-1.5:1. Rounded to whole rows and placement sites the core is
-240.192 x 159.840 um, at 52.3%. The SRAM block then leaves a strip of 33.6 um
+The outline follows from the synthesized area at the RTL freeze (see `RTL
+freeze`_). The standard cells take 7,573.8 um2 and the eight SRAMs
+8 x 33.25 x 46.8 = 12,448.8 um2, so 53% starting utilization needs a core of
+37,778 um2, or 238.0 x 158.7 um at 1.5:1. Rounded up to whole groups of eight
+rows and to the 1.728 um grid where sites and M7 tracks meet, the core is
+240.192 x 159.840 um, at 52.2%, and the die 243.648 x 164.160 um. The SRAM block then leaves a strip of 33.6 um
 west and east of it and 66 um below it, and the rows in each channel are 16 um
 long after a 2 um halo on each side, above the 14 um that a row needs for its
 taps.
@@ -592,8 +607,12 @@ Scan
 ----
 
 Full scan uses eight chains in the compute domain, on ``scan_in[7:0]`` and
-``scan_out[7:0]``, stitched by location, and one chain in the register
-domain on ``scan_in[8]`` and ``scan_out[8]``. Chains do not mix clocks and no
+``scan_out[7:0]``, and one chain in the register domain on ``scan_in[8]``
+and ``scan_out[8]``. The chains are stitched by location after global
+placement, each compute chain in a strip of the die in serpentine order, and
+stitched again once the clock tree is built, with the flops of each leaf clock
+net kept together and the leaf groups in serpentine order, so that a chain
+changes clock branch only between groups. Chains do not mix clocks and no
 chain ends on a synchronizer's first stage. ``scan_en`` drives every scan
 flop's enable and every clock gate's test enable. The scan flop of ASAP7 has
 only an inverted output, so the chains invert. In the RTL the scan ports exist
@@ -607,3 +626,26 @@ Size
 planned 50,000. The counts and the runs that gave them are in the run
 records. The gather's read bound holds at 9, with the last sum held from
 cycle 35.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``2056ce3``, the last change before it being
+the track input's pin registers moved onto the free clock, so that no unit
+gate enable comes from a pin. At the freeze the synthesized netlist
+(``make synth``, slow corner) holds 7,573.8 um2 of standard cells and
+12,448.8 um2 of SRAM, and the floorplan is fixed at that area's outline:
+
+==============================  ===========================================
+Item                            Value
+==============================  ===========================================
+Standard cells, synthesized     7,573.8 um2
+SRAMs                           8 x 1,556.1 = 12,448.8 um2
+Core                            240.192 x 159.840 um = 38,392.3 um2
+Die                             243.648 x 164.160 um = 39,997.3 um2
+Starting utilization            52.2%, for 53% at 1.5:1 rounded up to the grids
+==============================  ===========================================
+
+From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, and its commit names that reason. The outline
+stays fixed, so a change of area shows as a change of utilization.

@@ -22,15 +22,16 @@ foreach inst [$block getInsts] {
 }
 puts [format "Standard cells %.1f um2, macros %.1f um2 (%d)" $cell_area $macro_area [llength $macros]]
 
-# Size the core for 53% utilization at 1.5:1, long side north
-# Rows come in groups of eight (2.16 um), so that the north edge and the SRAM pins fall on the M4 grid, and the width
-# is a multiple of 1.728 um, where the site and the M7 track grids meet.
-set utilization 0.53
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# Core outline, frozen with the RTL
+# At the RTL freeze the standard cells took 7,573.8 um2 and the eight SRAMs 12,448.8 um2, so 53% starting utilization
+# needs 37,778 um2, or 238.0 x 158.7 um at 1.5:1 with the long side north. Rounded up to whole groups of eight rows
+# (2.16 um), so that the north edge and the SRAM pins fall on the M4 grid, and to multiples of 1.728 um, where the site
+# and the M7 track grids meet, the core is 240.192 x 159.840 um (52.2%). The outline stays fixed from then on, so that
+# a later change of area shows as utilization.
 set row_group 2.16
 set column_group 1.728
-set core_height [expr {$row_group * round(sqrt($core_area / 1.5) / $row_group)}]
-set core_width [expr {$column_group * round(1.5 * $core_height / $column_group)}]
+set core_height [expr {74 * $row_group}]
+set core_width [expr {139 * $column_group}]
 set margin_x $column_group
 set margin_y $row_group
 set die_width [expr {$core_width + 2 * $margin_x}]
