@@ -28,7 +28,7 @@ SDC = constraints/tau_slice_func.sdc constraints/tau_slice_shift.sdc
 SETUP = flow/setup.tcl $(SDC)
 
 .PHONY: synth synth-count floorplan place place-reports groute cts cts-reports route route-reports final gds \
-  signoff signoff-early power-sources ci ci-model ci-function ci-flow check-floorplan clean-flow FORCE
+  signoff signoff-early clock-report power-sources ci ci-model ci-function ci-flow check-floorplan clean-flow FORCE
 
 # Content stamps
 # Each stage depends on a stamp holding the sha256 of its own inputs, rewritten only when that hash changes, so that
@@ -50,6 +50,7 @@ $(eval $(call stamp,detail_place,flow/detail_place.tcl $(SETUP)))
 $(eval $(call stamp,cts,flow/cts.tcl $(SETUP)))
 $(eval $(call stamp,global_route,flow/global_route.tcl flow/routing.tcl scripts/congestion_map.py $(SETUP)))
 $(eval $(call stamp,detail_route,flow/detail_route.tcl flow/routing.tcl $(SETUP)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/routing.tcl $(SETUP)))
 $(eval $(call stamp,fill,flow/fill.tcl $(SETUP)))
 $(eval $(call stamp,final,flow/final.tcl $(SETUP)))
 $(eval $(call stamp,gds,flow/stream.py))
@@ -116,7 +117,11 @@ $(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb $(STAMPS)/detail_ro
 # Fill and the final database
 final: $(BUILD)/final.odb route-reports
 
-$(BUILD)/6_1_fill.odb: $(BUILD)/5_2_detail_route.odb $(STAMPS)/fill.sha256
+# Repair of what the extracted parasitics still show, on the routed database
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_detail_route.odb $(STAMPS)/eco.sha256
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
+
+$(BUILD)/6_1_fill.odb: $(BUILD)/5_3_eco.odb $(STAMPS)/fill.sha256
 	$(OPENROAD) flow/fill.tcl 2>&1 | tee $(BUILD)/6_1_fill.log
 
 $(BUILD)/final.odb: $(BUILD)/6_1_fill.odb $(STAMPS)/final.sha256
@@ -147,10 +152,15 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	python3 scripts/scan_shift.py --database $(BUILD)/final.odb --run-dir build/signoff/scan_shift || status=1; \
 	python3 scripts/netlist_shares.py --odb $(BUILD)/final.odb --out build/signoff/shares || status=1; \
 	python3 scripts/power.py --odb $(BUILD)/final.odb --out build/signoff/workload_power || status=1; \
+	python3 scripts/clock_report.py $(BUILD)/final.odb build/signoff/clock_report || status=1; \
 	exit $$status
 
 signoff-early: $(BUILD)/3_1_global_place.odb
 	signoff run signoff/tau_slice.toml --early $(BUILD)/3_1_global_place.odb --out build/signoff/early
+
+# Utilization, and clock insertion delay and skew over all registers and at the port registers
+clock-report: $(BUILD)/final.odb
+	python3 scripts/clock_report.py $(BUILD)/final.odb build/signoff/clock_report
 
 # Feed points of the IR drop check, the bumps' pads over the M9 straps, written into the sign-off configuration
 power-sources: $(BUILD)/3_2_detail_place.odb

@@ -6,7 +6,10 @@ read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set tree_buffer BUFx12f_ASAP7_75t_R
+# LVT tree buffers
+# Against RVT on the same placement they took 120 ps off the mean register arrival and halved the setup misses that
+# the unit clock gates' lead over their registers leaves (runs/clock_tree_lvt.rst), for about 0.07 mW of leakage.
+set tree_buffer BUFx12f_ASAP7_75t_L
 
 # Take the SRAM clock pins off the compute clock
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well away from the registers that feed
@@ -45,6 +48,12 @@ detailed_placement -max_displacement {2000 400}
 lassign [$root getLocation] x y
 puts [format "Tree root legalized at (%.2f, %.2f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 report_cts
+
+# Stitch the scan chains again, now by leaf clock net
+# Stitched by location before the tree, the chains crossed from one gated branch to another at almost every link, and
+# hold repair could not close the shift paths (runs/clock_tree.rst).
+source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+stitch_chains clock
 
 # Time with the built tree
 set ::clock_tree_built 1

@@ -10,6 +10,7 @@ global_placement -skip_io -density 0.60
 
 # Stitch the scan chains by location
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+stitch_chains location
 
 # Order the pins along their edges
 source $::env(PROJECT_DIR)/flow/pins.tcl

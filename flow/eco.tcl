@@ -1,0 +1,96 @@
+# Tau slice ECO on the routed database
+
+read_db $::env(BUILD)/5_2_detail_route.odb
+source $::env(PROJECT_DIR)/flow/setup.tcl
+source $::env(PROJECT_DIR)/flow/routing.tcl
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_in[*]}]
+set block [ord::get_db_block]
+
+# Time on extracted parasitics, one SPEF read for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD)/5_3_eco_before.spef
+read_spef -corner slow $::env(BUILD)/5_3_eco_before.spef
+read_spef -corner fast $::env(BUILD)/5_3_eco_before.spef
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Repair only what misses, so that a clean route passes through unchanged
+set setup_miss [expr {[sta::worst_slack -max] < 0}]
+set hold_miss [expr {[sta::worst_slack -min] < 0}]
+if {!$setup_miss && !$hold_miss} {
+  puts "ECO: no setup or hold miss, database passed through"
+  write_db $::env(BUILD)/5_3_eco.odb
+  exit
+}
+
+# Record every instance and its master, to find what the repair changed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+if {$setup_miss} {
+  repair_timing -setup -setup_margin 0 -max_utilization 75
+}
+if {$hold_miss} {
+  repair_timing -hold -hold_margin 5 -max_utilization 75
+}
+
+# Legalize only the new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "ECO: [llength $changed] new or resized cells"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Reroute every net on a changed cell
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $nets] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -verbose 1
+global_connect
+
+# Report on extracted parasitics after the ECO
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD)/5_3_eco_after.spef
+read_spef -corner slow $::env(BUILD)/5_3_eco_after.spef
+read_spef -corner fast $::env(BUILD)/5_3_eco_after.spef
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+write_db $::env(BUILD)/5_3_eco.odb
