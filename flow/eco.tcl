@@ -11,14 +11,17 @@ set block [ord::get_db_block]
 
 # Time on extracted parasitics, one SPEF read for each corner
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD)/5_3_eco_before.spef
-read_spef -corner slow $::env(BUILD)/5_3_eco_before.spef
-read_spef -corner fast $::env(BUILD)/5_3_eco_before.spef
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+proc extract_and_report {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(BUILD)/5_3_eco_$name.spef
+  read_spef -corner slow $::env(BUILD)/5_3_eco_$name.spef
+  read_spef -corner fast $::env(BUILD)/5_3_eco_$name.spef
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+extract_and_report before
 
 # Repair only what misses, so that a clean route passes through unchanged
 set setup_miss [expr {[sta::worst_slack -max] < 0}]
@@ -84,13 +87,6 @@ detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -verbose 1
 global_connect
 
 # Report on extracted parasitics after the ECO
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD)/5_3_eco_after.spef
-read_spef -corner slow $::env(BUILD)/5_3_eco_after.spef
-read_spef -corner fast $::env(BUILD)/5_3_eco_after.spef
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+extract_and_report after
 
 write_db $::env(BUILD)/5_3_eco.odb
