@@ -130,6 +130,25 @@ foreach candidate $ungated {
   lassign [$candidate getLocation] x y
   lappend sources [list $candidate [get_property [get_pins [$candidate getName]/Y] arrival_min_rise] $x $y]
 }
+
+# Connect a clock input to the ungated tree net whose arrival at the fast corner comes nearest the wanted one, a
+# twentieth of a picosecond counting against each micrometre of distance
+proc move_clock_input {iterm wanted pin_x pin_y} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set best ""
+  set best_cost 1e9
+  foreach source $::sources {
+    lassign $source candidate arrival x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set cost [expr {abs($arrival - $wanted) + 0.05 * $distance}]
+    if {$cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  $iterm disconnect
+  $iterm connect [[$best findITerm Y] getNet]
+}
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set moved 0
@@ -143,19 +162,7 @@ for {set round 0} {$round < 8} {incr round} {
     } else {
       continue
     }
-    set best ""
-    set best_cost 1e9
-    foreach source $sources {
-      lassign $source candidate arrival x y
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      set cost [expr {abs($arrival - $wanted) + 0.05 * $distance}]
-      if {$cost < $best_cost} {
-        set best $candidate
-        set best_cost $cost
-      }
-    }
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect [[$best findITerm Y] getNet]
+    move_clock_input [$tap findITerm A] $wanted $pin_x $pin_y
     incr moved
   }
   puts "Round $round: moved $moved SRAM clock buffers"
@@ -163,6 +170,94 @@ for {set round 0} {$round < 8} {incr round} {
     break
   }
 }
+
+# Clock the pin registers' gates early enough for the pins' hold
+# A pin of trk_ or map_ may change at the mean register arrival (0 ps minimum input delay), so a register that
+# captures it must be clocked ahead of that mean at the fast corner by its own hold time and the margins. The tree
+# builder clocked the gates of these registers 30 to 100 ps late, and hold repair then filled the pins' paths with up to
+# ten buffers each, which broke setup at the slow corner (runs/clock_tree_port_registers.rst). Each such gate hangs
+# from the ungated tree, so its clock input moves to the tree net that clocks its pin registers about 40 ps ahead of
+# the mean, which leaves the pins' setup budget enough for the short path from the pin.
+set pin_lead 40.0
+set gates [dict create]
+foreach pin [get_fanout -from [get_ports {trk_* map_*}] -endpoints_only -flat] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock_pin [get_pins -of_objects [$pin instance] -filter "name == CLK"]
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne $tree_buffer} break
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
+  set source_driver ""
+  foreach iterm [[[$driver findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source_driver [$iterm getInst]
+    }
+  }
+  if {[lsearch -exact $ungated $source_driver] < 0} {
+    puts "Pin register gate [$driver getName] hangs below another gate and stays"
+    continue
+  }
+  if {[dict exists $gates [$driver getName]] && [lsearch -exact [dict get $gates [$driver getName]] $clock_pin] >= 0} continue
+  dict lappend gates [$driver getName] $clock_pin
+}
+puts "Pin register gates on the ungated tree: [dict size $gates]"
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  dict for {name pins} $gates {
+    set gate [$block findInst $name]
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_min_rise]}]
+    }
+    set lead [expr {$flop_early - $total / [llength $pins]}]
+    if {abs($lead - $pin_lead) <= 5.0} continue
+    set clock_input [$gate findITerm CLK]
+    set driver [get_pins -of_objects [get_nets [[$clock_input getNet] getName]] -filter "direction == output"]
+    lassign [$clock_input getAvgXY] found pin_x pin_y
+    move_clock_input $clock_input [expr {[get_property $driver arrival_min_rise] + $lead - $pin_lead}] $pin_x $pin_y
+    incr moved
+  }
+  puts "Round $round: moved $moved pin register gates"
+  if {!$moved} {
+    break
+  }
+}
+
+# Remove tree buffers that the moves left without loads
+set tree_names [lmap candidate $ungated {$candidate getName}]
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach name $tree_names {
+    set candidate [$block findInst $name]
+    if {$candidate eq "NULL"} continue
+    set net [[$candidate findITerm Y] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $candidate
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+dict for {name pins} $gates {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_min_rise]}]
+  }
+  puts [format "Pin register gate %-40s %4d registers, %6.1f ps ahead of the mean at the fast corner" $name \
+    [llength $pins] [expr {$flop_early - $total / [llength $pins]}]]
+}
+
 detailed_placement
 estimate_parasitics -placement
 

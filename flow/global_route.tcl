@@ -23,13 +23,13 @@ report_tns -min
 # Repair what the routes changed, rerouting only the nets that moved
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -max_utilization 70
+repair_timing -setup -setup_margin 0 -skip_last_gasp -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $::env(BUILD)/5_1_congestion_repaired.rpt
 
 # Check antennas on the routes
