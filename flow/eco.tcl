@@ -38,8 +38,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+# Setup repair is bounded to a few passes over the failing endpoints, because on a routed database each change costs
+# a reroute, and misses that the earlier stages left are work for the design, not for an ECO.
 if {$setup_miss} {
-  repair_timing -setup -setup_margin 0 -max_utilization 75
+  repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 5 -max_utilization 75
 }
 if {$hold_miss} {
   repair_timing -hold -hold_margin 5 -max_utilization 75
