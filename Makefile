@@ -4,13 +4,15 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 NUM_CORES ?= 8
+# 0 passes the routed database through the ECO stage without repair
+ECO_REPAIR ?= 1
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= $(shell command -v python3)
 BUILD := $(CURDIR)/build/flow
 SYNTH_DIR := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
 
-export NUM_CORES BUILD
+export NUM_CORES BUILD ECO_REPAIR
 export PROJECT_DIR := $(CURDIR)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -50,7 +52,7 @@ $(eval $(call stamp,detail_place,flow/detail_place.tcl $(SETUP)))
 $(eval $(call stamp,cts,flow/cts.tcl $(SETUP)))
 $(eval $(call stamp,global_route,flow/global_route.tcl flow/routing.tcl scripts/congestion_map.py $(SETUP)))
 $(eval $(call stamp,detail_route,flow/detail_route.tcl flow/routing.tcl $(SETUP)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/routing.tcl $(SETUP)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/routing.tcl $(SETUP),ECO_REPAIR=$(ECO_REPAIR)))
 $(eval $(call stamp,fill,flow/fill.tcl $(SETUP)))
 $(eval $(call stamp,final,flow/final.tcl $(SETUP)))
 $(eval $(call stamp,gds,flow/stream.py))

@@ -9,6 +9,13 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
 set block [ord::get_db_block]
 
+# ECO_REPAIR=0 passes the routed database through untouched, for a first pass that goes to sign-off as routed
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+  puts "ECO: repair turned off by ECO_REPAIR=0, database passed through"
+  write_db $::env(BUILD)/5_3_eco.odb
+  exit
+}
+
 # Time on extracted parasitics, one SPEF read for each corner
 define_process_corner -ext_model_index 0 X
 proc extract_and_report {name} {
