@@ -9,6 +9,18 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
 set block [ord::get_db_block]
 
+# Rename each net that carries a port's name without being on that port
+# The second scan stitch moves a scan output to a new last flop, and a functional net that kept the port's name would
+# be merged with the port in the written netlist, giving it two drivers. A new name changes no wire.
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    set old_name [$net getName]
+    $net rename "[string map {[ _ ] _} $old_name]_internal"
+    puts "ECO: renamed net $old_name to [$net getName], since port $old_name is on [[$port getNet] getName]"
+  }
+}
+
 # ECO_REPAIR=0 passes the routed database through untouched, for a first pass that goes to sign-off as routed
 if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
   puts "ECO: repair turned off by ECO_REPAIR=0, database passed through"
