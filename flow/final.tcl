@@ -9,7 +9,7 @@ global_connect
 # Final database, DEF and netlist
 write_db $::env(BUILD)/final.odb
 write_def $::env(BUILD)/final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R} $::env(BUILD)/final.v
+write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_R} $::env(BUILD)/final.v
 report_design_area
 
 # Picture of the routed layout

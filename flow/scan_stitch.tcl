@@ -208,11 +208,17 @@ proc stitch_chains {order} {
   set domains [scan_domains]
 
   # Free every scan output first, since a flop that ended one chain may end up inside another
+  # A net that keeps a port's name while it still feeds functional loads would be merged with the port in the written
+  # netlist, so it takes a new name.
   for {set index 0} {$index <= 8} {incr index} {
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set net [$scan_out getNet]
     $scan_out disconnect
     remove_dead_drivers $net
+    set kept [$block findNet [$scan_out getName]]
+    if {$kept ne "NULL"} {
+      $kept rename "scan_out_${index}_internal"
+    }
   }
   set flops [lsort -integer -index 1 [dict get $domains clk]]
   set chains 8
