@@ -96,7 +96,7 @@ has passed.
      - Power estimate of ``test=workload``, ``test=pileup`` and
        ``test=empty`` at placement of the trial netlist, runs/, then the
        final power reports.
-     - Passed at placement: empty 10.8% and pileup 34.1% of full load at 5481a24, after a fix to the track store read (21.1% before); final power reports not run yet
+     - Passed at placement without a clock tree: empty 10.8% and pileup 34.1% of full load at 5481a24, after a fix to the track store read (21.1% before). Failed with the clock tree, on the final database of the first routed run with extracted parasitics at SS: empty 27.97% and pileup 46.22%, 3.08 of the empty crossing's 3.82 mW in the clock network (run record *First routed database and sign-off run*)
    * - 8
      - The SRAM pin map was wrong and a 14 µm channel is too narrow. The pins
        run the whole macro height, and about 690 wires reach the channel
@@ -189,7 +189,7 @@ has passed.
      - ``test=reset_compute``, a ``trk_start`` in cycle 127 is ignored and
        one in cycle 128 accepted. Recovery and removal slack at sign-off in
        ``func``.
-     - Bench passed at 535a761; recovery and removal not run yet
+     - Bench passed at 535a761. Recovery and removal met at sign-off on the first routed database: ``rst_n`` recovery +270.6 ps at SS, removal +22.5 ps at FF (run record *First routed database and sign-off run*)
    * - 18
      - A complete map whose own crossing never starts (its ``trk_start``
        was ignored or lost) keeps its slot's flag set, and serves the

@@ -16,6 +16,10 @@ Run                 Stage reached          WNS     TNS      Hold    Overflow  DR
 `Clock tree`_       clock tree, LANES 9    -127.2  -6,071   -194.5  \-        \-     9,799
 `Clock tree, LVT`_  clock tree, LANES 9    -24.5   -780     -87.6   \-        \-     9,702
 `Power estimate`_   placement, LANES 9     +0.4    0        \-      \-        \-     8,535
+`Frozen RTL tree`_  clock tree, leaf scan  -32.0   -86      +7.4    \-        \-     \-
+`Frozen RTL tree`_  clock tree, pin gates  -114.4  -4,049   +5.2    \-        \-     \-
+`First route`_      global route           -310.1  -2,432   -17.2   0         \-     \-
+`First route`_      sign-off, final        -235.7  -2,342   -9.7    0         4      9,479
 ==================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -23,3 +27,5 @@ Run                 Stage reached          WNS     TNS      Hold    Overflow  DR
 .. _Clock tree: clock_tree.rst
 .. _Clock tree, LVT: clock_tree_lvt.rst
 .. _Power estimate: power_estimate_placement.rst
+.. _Frozen RTL tree: clock_tree_port_registers.rst
+.. _First route: first_route.rst

@@ -55,8 +55,12 @@ def resolve_inputs(arguments, out):
         raise PowerError(f"database {odb} does not exist")
     spef = Path(arguments.spef) if arguments.spef else None
     if spef is None and odb.resolve() == final.resolve():
-        found = sorted((BUILD_DIR / "signoff/full/parasitics").glob("*.spef"))
+        # signoff run writes build/signoff/NAME/, NAME being the configuration's name
+        found = sorted((BUILD_DIR / "signoff/tau_slice/parasitics").glob("*.spef"))
         slow = [path for path in found if re.search(r"ss|slow|max", path.name, re.I)]
+        if not found:
+            raise PowerError("no extracted parasitics of the final database in build/signoff/tau_slice/parasitics; "
+                             "run signoff first or give --spef")
         if len(found) > 1 and len(slow) != 1:
             raise PowerError(f"cannot tell the slow corner's parasitics among {', '.join(path.name for path in found)}")
         spef = (slow or found or [None])[0]
@@ -647,7 +651,7 @@ def main():
     parser.add_argument("--odb", help="database (default: build/flow/final.odb if it exists, else "
                                       "build/flow/3_2_detail_place.odb)")
     parser.add_argument("--netlist", help="netlist of the database (default: written from it)")
-    parser.add_argument("--spef", help="parasitics (default: build/signoff/full/parasitics/*.spef with final.odb, "
+    parser.add_argument("--spef", help="parasitics (default: build/signoff/tau_slice/parasitics/*.spef with final.odb, "
                                        "else estimated from placement)")
     parser.add_argument("--dumps", help="folder with the dumps (TEST.vcd) of an earlier run on the same netlist, "
                                         "to skip the simulation")
