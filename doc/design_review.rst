@@ -106,7 +106,7 @@ has passed.
        pins clear of the channel columns, and plans the upper row's clock
        tap.
      - Global route congestion map of the trial floorplan, runs/.
-     - Passed: no overflow on any layer at ``LANES`` = 8 (Trial floorplan record)
+     - Passed: no overflow on any layer at ``LANES`` = 8 (Trial floorplan record) and at ``LANES`` = 9 on the frozen RTL, where detailed routing left 4 M4 spacing markers at the west channels' SRAM read data pins (run record *First routed database and sign-off run*)
    * - 9
      - The SRAM block width and row stubs are wrong. Four 33.25 µm macros and
        two 14 µm channels make 161 µm, not 167 µm, and a 6 µm gap leaves 2 µm
