@@ -82,3 +82,8 @@ max = 25
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 48
+
+# Outline fixed at the RTL freeze: 243.648 x 164.160 um, 53% starting utilization at 1.5:1, long side north
+[[goal]]
+figure = "die_area_um2"
+max = 39998
