@@ -27,7 +27,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 OPENROAD = /usr/bin/time -f 'Elapsed %E, peak memory %M KB' openroad -exit -no_init -threads $(NUM_CORES)
 RTL = $(wildcard design.json) $(shell test -f design.json && $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = constraints/tau_slice_func.sdc constraints/tau_slice_shift.sdc
-SETUP = flow/setup.tcl $(SDC)
+SETUP = flow/setup.tcl flow/scan_ports.tcl $(SDC)
 
 .PHONY: synth synth-count floorplan place place-reports groute cts cts-reports route route-reports final gds \
   signoff signoff-early clock-report power-sources ci ci-model ci-function ci-flow check-floorplan clean-flow FORCE

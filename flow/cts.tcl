@@ -26,8 +26,10 @@ foreach inst [$block getInsts] {
 puts "Disconnected the clock pins of [llength $srams] SRAMs from [$sram_clock_net getName]"
 
 # Build both trees
+# Leaf clusters of at most 30 um, because the channel registers' leaves, clustered at the default 50 um, reached them
+# over long wires and broke the clock slew limit at TT (runs/first_route.rst).
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable -repair_clock_nets \
-  -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30 -apply_ndr none -dont_use_dummy_load
 
 # Root the compute tree on the die's centre line
 # The H-tree's first buffer is the root, and a chain of delay buffers beside it serves the few ungated registers.
@@ -58,8 +60,7 @@ stitch_chains clock
 # Time with the built tree
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports {scan_in[*]}]
+source $::env(PROJECT_DIR)/flow/scan_ports.tcl
 estimate_parasitics -placement
 
 # Collect the compute registers and the ungated tree
@@ -97,10 +98,11 @@ puts [format "Compute registers %d, mean clock arrival %.1f ps early at the fast
 puts "Ungated tree buffers [llength $ungated]"
 
 # Join each SRAM to the tree through a buffer beside its clock pin
-# Each buffer is fed from the ungated tree net that brings the SRAM about 50 ps ahead of the mean register arrival
+# Each buffer is fed from the ungated tree net that brings the SRAM about 65 ps ahead of the mean register arrival
 # at the fast corner. The SRAM's 50 ps input hold is then met by the registers' own clock-to-output delay, without a
-# hold buffer on each of its data pins, and the read path gets the time back.
-set sram_lead 50.0
+# hold buffer on each of its data pins, and the read path gets the time back. A lead of 42 to 54 ps left the address
+# pins 9.7 ps short of hold at sign-off (runs/first_route.rst).
+set sram_lead 65.0
 set taps {}
 foreach sram $srams {
   regexp {gen_bank\\?\[(\d)\\?\]} [$sram getName] -> bank
@@ -176,9 +178,10 @@ for {set round 0} {$round < 8} {incr round} {
 # captures it must be clocked ahead of that mean at the fast corner by its own hold time and the margins. The tree
 # builder clocked the gates of these registers 30 to 100 ps late, and hold repair then filled the pins' paths with up to
 # ten buffers each, which broke setup at the slow corner (runs/clock_tree_port_registers.rst). Each such gate hangs
-# from the ungated tree, so its clock input moves to the tree net that clocks its pin registers about 40 ps ahead of
-# the mean, which leaves the pins' setup budget enough for the short path from the pin.
-set pin_lead 40.0
+# from the ungated tree, so its clock input moves to the tree net that clocks its pin registers about 15 ps ahead of
+# the mean at the fast corner. A lead of 40 ps there grew to 131 ps at the slow corner, beyond the port skew bar
+# (runs/first_route.rst).
+set pin_lead 15.0
 set gates [dict create]
 foreach pin [get_fanout -from [get_ports {trk_* map_*}] -endpoints_only -flat] {
   set inst [sta::sta_to_db_inst [$pin instance]]

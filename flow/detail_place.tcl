@@ -6,8 +6,7 @@ read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
 
 # Free the scan ports, which the functional mode holds by case analysis, so that repair buffers the scan enable
 # tree and sees the shift paths
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports {scan_in[*]}]
+source $::env(PROJECT_DIR)/flow/scan_ports.tcl
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

@@ -5,8 +5,7 @@ source $::env(PROJECT_DIR)/flow/setup.tcl
 source $::env(PROJECT_DIR)/flow/routing.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports {scan_in[*]}]
+source $::env(PROJECT_DIR)/flow/scan_ports.tcl
 set block [ord::get_db_block]
 
 # Rename each net that carries a port's name without being on that port
@@ -39,14 +38,20 @@ proc extract_and_report {name} {
   report_tns -max
   report_worst_slack -min
   report_tns -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set ::slew_misses [sta::max_slew_violation_count]
+  set ::capacitance_misses [sta::max_capacitance_violation_count]
+  set ::fanout_misses [sta::max_fanout_violation_count]
+  puts "ECO $name: $::slew_misses slew, $::capacitance_misses capacitance and $::fanout_misses fanout misses"
 }
 extract_and_report before
 
 # Repair only what misses, so that a clean route passes through unchanged
+set design_miss [expr {$slew_misses + $capacitance_misses + $fanout_misses > 0}]
 set setup_miss [expr {[sta::worst_slack -max] < 0}]
 set hold_miss [expr {[sta::worst_slack -min] < 0}]
-if {!$setup_miss && !$hold_miss} {
-  puts "ECO: no setup or hold miss, database passed through"
+if {!$design_miss && !$setup_miss && !$hold_miss} {
+  puts "ECO: no setup, hold, slew, capacitance or fanout miss, database passed through"
   write_db $::env(BUILD)/5_3_eco.odb
   exit
 }
@@ -57,6 +62,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+if {$design_miss} {
+  repair_design -slew_margin 5 -cap_margin 5
+}
 # Setup repair is bounded to a few passes over the failing endpoints, because on a routed database each change costs
 # a reroute, and misses that the earlier stages left are work for the design, not for an ECO.
 if {$setup_miss} {

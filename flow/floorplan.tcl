@@ -64,16 +64,19 @@ set columns [list \
   [list [expr {$block_left + $sram_width + $channel}] R0] \
   [list [expr {$block_left + 2 * $sram_width + $channel}] MY] \
   [list [expr {$block_left + 3 * $sram_width + 2 * $channel}] R0]]
-puts [format "SRAM block %.2f x %.2f um at x %.3f" $block_width [expr {2 * $sram_height}] $block_left]
 
 # Place each bank by the index in its name: banks 0 to 3 west to east in the upper row, 4 to 7 in the lower
+# The rows stand 1.08 um apart, because an upper SRAM's lowest read data pin sits at its bottom edge, and with the rows
+# abutting its M4 wire broke the spacing to the SRAM below it (runs/first_route.rst).
+set row_gap 1.08
+puts [format "SRAM block %.2f x %.2f um at x %.3f" $block_width [expr {2 * $sram_height + $row_gap}] $block_left]
 foreach inst $macros {
   set name [$inst getName]
   if {![regexp {gen_bank\\?\[(\d)\\?\]} $name -> bank]} {
     error "SRAM $name carries no bank index"
   }
   lassign [lindex $columns [expr {$bank % 4}]] x orientation
-  set y [expr {$core_top - ($bank < 4 ? 1 : 2) * $sram_height}]
+  set y [expr {$core_top - ($bank < 4 ? $sram_height : 2 * $sram_height + $row_gap)}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   puts [format "Bank %d  %-55s %s at (%.3f, %.3f)" $bank $name $orientation $x $y]

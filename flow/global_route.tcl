@@ -5,8 +5,7 @@ source $::env(PROJECT_DIR)/flow/setup.tcl
 source $::env(PROJECT_DIR)/flow/routing.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports {scan_in[*]}]
+source $::env(PROJECT_DIR)/flow/scan_ports.tcl
 
 # Route and keep the congestion map
 pin_access

@@ -5,7 +5,7 @@ set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 
-# Map bus over the SRAM columns, clear of the two channels
+# SRAM columns
 set spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -31,22 +31,11 @@ proc north_region {span} {
   lassign $span left right
   return [format "top:%.3f-%.3f" [expr {$left + 1}] [expr {$right - 1}]]
 }
-set towers_west {}
-set towers_middle {}
-set towers_east {}
-for {set bit 0} {$bit < 256} {incr bit} {
-  if {$bit < 64} {
-    lappend towers_west "map_word\[$bit\]"
-  } elseif {$bit < 192} {
-    lappend towers_middle "map_word\[$bit\]"
-  } else {
-    lappend towers_east "map_word\[$bit\]"
-  }
-}
-set_io_pin_constraint -pin_names $towers_west -region [north_region [lindex $merged 0]]
-set_io_pin_constraint -pin_names [concat $towers_middle [get_ports {map_valid map_bx* map_row*}]] \
-  -region [north_region [lindex $merged 1]]
-set_io_pin_constraint -pin_names $towers_east -region [north_region [lindex $merged 2]]
+
+# Map port over the middle column
+# Every map bit loads a write register in each of the two channels, which flank the middle column, so the bus
+# enters there and turns both ways over the two middle SRAMs.
+set_io_pin_constraint -pin_names [get_ports {map_*}] -region [north_region [lindex $merged 1]]
 
 # Track input west, candidates east
 set_io_pin_constraint -pin_names [get_ports {trk_*}] -region left:*

@@ -13,6 +13,7 @@ UTILIZATION_MAX = 0.70
 ASPECT_RATIO = 1.5
 CHANNEL_UM = 20.0
 HALO_UM = 2.0
+ROW_GAP_UM = 1.08
 ROW_MIN_UM = 14.0
 SRAM_MASTER = "fakeram7_64x256"
 PIN_SIDES = {"trk_": "west", "cand_": "east", "map_": "north", "reg_": "south", "scan_": "south",
@@ -207,7 +208,7 @@ def main():
             column = bank % 4
             expected_x = block_left + column * sram_width + (1 if column >= 1 else 0) * CHANNEL_UM \
                 + (1 if column >= 3 else 0) * CHANNEL_UM
-            expected_y = core_top - (row + 1) * sram_height
+            expected_y = core_top - (row + 1) * sram_height - row * ROW_GAP_UM
             expected_orient = "FN" if column in (0, 2) else "N"
             check(abs(x - expected_x) < 0.01 and abs(y - expected_y) < 0.01,
                   f"bank {bank} at ({x:.3f}, {y:.3f}), expected ({expected_x:.3f}, {expected_y:.3f})")
