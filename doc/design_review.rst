@@ -4,8 +4,10 @@ Tau slice design review
 The plan was reviewed by readers who had only the requirements and the plan,
 and each row below is covered by the test or run named in it. Rows 13 to 17
 come from a second review, and row 18 from a later reading of the
-specification. A result reads "not run yet" until its test or run
-has passed.
+specification. Rows 19 to 28 come from a review of the one-level clock gating
+and the new map write path, which replaced the nested gates after the first
+routed run, read by someone who had no part in either. A result reads "not
+run yet" until its test or run has passed.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +25,9 @@ has passed.
        ``cand_valid`` is unknown after power-up and stale slot flags survive
        a compute reset in mid-traffic.
      - Serious
-     - The clock gate wrapper passes the clock while its domain's
-       synchronized reset is asserted.
+     - Every reset flop's clock gate opens while its domain's synchronized
+       reset is asserted. Synthesis folds the reset into the group's load
+       enable (at first the unit gate wrapper passed the clock instead).
      - Four-state Icarus run, no control output unknown after reset.
        ``test=reset_compute``, a slot complete before the reset reads zero
        neutral ET after it.
@@ -173,7 +176,7 @@ has passed.
      - A clock gate override can change results, because a closed gate also
        holds state.
      - Serious
-     - An override opens only its unit's own gate, and the load enables
+     - An override ORs into its unit's enable only, and the load enables
        inside the unit stay in force.
      - ``test=override``, the workload with every override set gives
        identical results.
@@ -200,6 +203,106 @@ has passed.
      - ``test=maps``, an ignored start with a complete map, then the slot's
        next crossing with its map lost.
      - Passed at 535a761
+   * - 19
+     - The map port's registers of the gather (``map_bank``, the lead verdict, the
+       sequence and slot flags, the dropped word counter, the write requests)
+       would miss every map that arrives while the gather is idle if the
+       gather's enable were folded into them, and the gather's override bit
+       would then change a result.
+     - Serious
+     - Only groups that were behind a unit gate take their unit's enable. The map
+       port's registers keep their own enables on the free clock.
+     - ``test=map_channels``, an early map served with ``GATE_OVERRIDE`` at 0x00 and
+       at 0x10. ``test=override``.
+     - not run yet
+   * - 20
+     - The write pointer and the capture record of a channel, left without a reset,
+       stay unknown in four-state simulation. Both write registers then load
+       every word, and row 1 lands at row 0's address with no unknown on any
+       output.
+     - Serious
+     - Both bits are reset by the compute reset. Assertions check that they are known
+       out of reset and that the write select is known whenever an SRAM
+       writes.
+     - Four-state run with a map burst and a seed in it. ``test=map_channels``, rows
+       0 and 1 back to back in the first map after a reset.
+     - not run yet
+   * - 21
+     - Clock gates whose enable comes from a pin (track input register on
+       ``trk_start`` and ``trk_valid``, crossing control behind
+       ``start_accept``, the map input and write registers on ``map_valid``
+       and ``map_row``) are checked at the gate's clock pin, which leads the
+       mean by the depth of its subtree. The port skew check does not see that
+       lead.
+     - Moderate
+     - The lead is measured after the tree and shows as setup slack at the gates'
+       enable pins.
+     - Setup at SS from ``trk_*`` and ``map_*`` to every clock gate enable, and the
+       gates' clock lead, after the tree.
+     - not run yet
+   * - 22
+     - An ICGx1 driving 32 scan flops gives about 190 ps of clock slew at SS, and the
+       450-flop seed list group and the 67-flop track input groups need two or
+       three buffer levels below their gates, which lengthens the gates' lead.
+     - Moderate
+     - The tree builder buffers below each gate. The lead and the clock slew at those
+       flops are measured after the tree.
+     - Clock slew at the flops of the map write gates and gate lead by group, after
+       the tree and at sign-off.
+     - not run yet
+   * - 23
+     - The 1,024 map write flops are port registers. One clocked 49.9 ps ahead of the
+       mean, inside the port skew bar, leaves about -28 ps of hold at the SRAM
+       write data pins, whose clock leads the mean for the address hold.
+     - Moderate
+     - Hold at the SRAM pins is repaired in the flow at both corners, and the SRAM
+       clock lead is set for the SRAM's 50 ps hold with margin.
+     - Hold at FF to every SRAM ``wd_in`` pin and the hold buffer share, at sign-off.
+     - not run yet
+   * - 24
+     - Three or four words for one channel on consecutive cycles (rows 0, 1, 4 and 5
+       of one map) make the third word's capture fall on the edge at which the
+       SRAM writes the first.
+     - Moderate
+     - The SRAM samples its write data before the edge, which the hold check of row
+       23 covers.
+     - ``test=map_channels`` in RTL and on both netlists, every written row read back
+       through a seed.
+     - not run yet
+   * - 25
+     - Gate enables are deeper than an OR of valid bits and one AND: the track
+       store's occupancy OR, the saturating counters' compares. Synthesis
+       without ``-noabc`` folded the seed list's entry compare into its gate
+       enable, which puts the insert loop through a clock gate.
+     - Minor
+     - Synthesis keeps ``-noabc``. A netlist check fails when a clock gate's enable
+       cone holds ``entry_pt`` or ``candidate_pt``.
+     - ``scripts/netlist_shares.py`` enable cone check on the synthesized and final
+       netlists.
+     - not run yet
+   * - 26
+     - Every map bit now reaches both channels, 86 um apart, over the SRAMs where no
+       buffer can stand.
+     - Moderate
+     - The map pins sit over the middle column, which both channels flank, so each
+       bit turns both ways over the two middle SRAMs.
+     - Global route overflow over the SRAM block, and setup at SS from ``map_word``
+       to the write registers.
+     - not run yet
+   * - 27
+     - Each write data mux output drives four SRAM pins, so its toggling may cost
+       what the halved register clocking saves.
+     - Minor
+     - The map write path power is measured by kind in the three workloads.
+     - Power run record, map write path by kind, before and after.
+     - not run yet
+   * - 28
+     - The new path holds 1,024 data flops plus the 16-bit crossing and row register
+       and six control flops, and clocks 272 flops per map row, not 256.
+     - Minor
+     - The figures are stated as counted.
+     - Synthesized netlist flop count.
+     - not run yet
 
 Three points that the plan left open are settled in the Tau slice
 specification: a ``trk_start`` closer than 25 cycles to the previous one, more

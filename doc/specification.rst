@@ -386,11 +386,11 @@ compute reset. A read returns the value of the latest settings transfer, which
 is at most about 100 ns old. The register domain's copy of the counters is
 cleared by a register reset and renewed by the next transfer.
 
-``GATE_OVERRIDE`` holds one bit for each unit's clock gate: bit 0 track input,
+``GATE_OVERRIDE`` holds one bit for each unit's enable: bit 0 track input,
 bit 1 track store, bit 2 seed list, bit 3 cone lanes and vertex arbitration,
-bit 4 neutral gather, bit 5 output sorter. A set bit opens only that unit's
-own gate. The load enables inside the unit, which hold state, stay in force,
-so an override costs power and never changes a result.
+bit 4 neutral gather, bit 5 output sorter. A set bit forces only that unit's
+enable high. The load enables inside the unit, which hold state, stay in
+force, so an override never changes a result.
 
 Port protocol
 ~~~~~~~~~~~~~
@@ -445,9 +445,9 @@ Both are active low, asserted asynchronously, and released synchronously to
 their own clock, so each has an input budget and is timed into its reset
 synchronizer: 400 ps of the ``clk`` period for ``rst_n`` and, like every
 ``reg_`` port, 3.2 ns of the ``reg_clk`` period for ``reg_rst_n``. Each domain synchronizes its reset with two flops. Only control
-flops are reset. The clock gate wrapper passes the clock while its domain's
-synchronized reset is asserted, so every reset flop behind a gate sees its
-reset.
+flops are reset. The clock gate of every group that holds reset flops opens
+while its domain's synchronized reset is asserted, so every reset flop sees
+its reset whatever its unit's enable.
 
 Compute reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -493,20 +493,40 @@ crossing number ``trk_bx`` is taken as given.
 Clock gating and power
 ----------------------
 
-Every unit sits behind a clock gate of its own, whose enable is the unit's
-registered activity window ORed with its ``GATE_OVERRIDE`` bit. Inside the
-units, every register group loads through a gated clock whose enable is built
-from registered valid bits and window bits. Two groups load on a port bit
-instead, because their data would otherwise clock in every cycle: the track
-input register on ``trk_start`` and ``trk_valid``, and the map input register
-on ``map_valid``. The track input register sits outside its unit's gate, on
-the free clock behind gates of its own, because a unit gate is clocked ahead
-of its registers by the depth of its subtree once the tree is built, and the
-pin leaves too little of the cycle for that lead. A unit gate's enable
-therefore never comes from a pin. An empty crossing therefore clocks nothing but crossing
-control, the synchronizers, the settings handshake, the map write path and,
-once per crossing, the seed list's valid bits. At least 98% of the flops are
-behind a clock gate.
+The clock is gated at one level. Every clock gate hangs from the free clock of
+its domain, and no gate sits below another. Each unit has an enable, its
+registered activity window ORed with its ``GATE_OVERRIDE`` bit, and the
+enable is ANDed into the load enable of every register group of the unit.
+Synthesis gives each distinct load enable one clock gate. A group whose flops
+are reset has its reset ORed into that enable.
+
+Some groups load on enables of their own and take no unit enable. Crossing
+control, the synchronizers, the settings handshake and the register port run
+on every cycle that needs them. The map port's registers (the crossing and row
+register, the lead rule verdict, the sequence and slot flags, the dropped word
+counter and the SRAM write requests) serve maps that arrive while the gather is
+idle. Three groups load on port bits, because their data would otherwise
+clock in every cycle: the track input register on ``trk_start`` and
+``trk_valid``, crossing control's start registers on ``trk_start``, and the
+map registers on ``map_valid`` and ``map_row``.
+
+Each SRAM channel holds two 256-bit map write registers, which capture the
+map word straight from the pins. Banks 0, 1, 4 and 5 face the west channel
+and banks 2, 3, 6 and 7 the east one, so a word's channel is ``map_row[1]``.
+A word on the port in cycle *m* is captured at the edge that ends cycle *m*
+into the register named by its channel's pointer, and the pointer flips. A
+write select, loaded at the edge that ends cycle *m* + 1, then steers that
+register onto the write data of the channel's four SRAMs, which write it at
+the edge that ends cycle *m* + 2. A second word for the same channel in cycle
+*m* + 1 goes to the other register, and one in cycle *m* + 2 is captured by
+the edge at which the SRAM samples the first. Each register is clocked by
+eight gates of 32 flops, one for each tower, so that each gate sits with its
+bits. A map row therefore clocks 256 data flops and the 16-bit crossing and
+row register.
+
+An empty crossing clocks nothing but crossing control, the synchronizers, the
+settings handshake, the map port's registers and, once per crossing, the seed
+list's valid bits. At least 98% of the flops are behind a clock gate.
 
 Only operands of present tracks and of lanes that hold a seed reach the
 multipliers, squarers and adders, so an empty crossing leaves the datapath
@@ -553,9 +573,13 @@ The block is one flat level with its long side north, about 1.5:1, sized for
 with the north core edge and centred. In each row two pairs face each other
 across a 20 um channel, with the SRAM west of a channel mirrored (MY) and the
 one east of it unturned (R0), so the pins of four SRAMs face each channel and
-the middle two macros abut back to back. The block is 4 x 33.25 + 2 x 20 =
-173 um wide and 2 x 46.8 = 93.6 um tall. Each channel holds the write data,
-read address and tower select registers of its four SRAMs.
+the middle two macros abut back to back. The two rows stand 1.08 um apart,
+so that an upper SRAM's lowest read data pin, at its bottom edge, can be
+reached without breaking the spacing to the SRAM below. The block is 4 x
+33.25 + 2 x 20 = 173 um wide and 2 x 46.8 + 1.08 = 94.68 um tall. Each
+channel holds the map write registers and the read address and tower select
+registers of its four SRAMs. The map port's pins sit over the middle column,
+which both channels flank.
 
 =====================  ==========================================================
 Region                 Units
@@ -563,8 +587,8 @@ Region                 Units
 West strip             Track input beside the ``trk_`` pins, then track store and
                        seed list
 South band, centre     Cone lanes with the broadcast trunk and vertex arbitration
-Below the SRAM block   Map input register, gather scheduler, cluster tests, sums
-SRAM channels          Write data, read address and tower select registers
+Below the SRAM block   Map crossing and row register, gather scheduler, cluster tests, sums
+SRAM channels          Map write, read address and tower select registers
 East strip             Output sorter and the output register at the ``cand_`` pins
 South edge, centre     Register port, synchronizers and scan ports
 =====================  ==========================================================
@@ -649,3 +673,15 @@ Starting utilization            52.2%, for 53% at 1.5:1 rounded up to the grids
 From the freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, and its commit names that reason. The outline
 stays fixed, so a change of area shows as a change of utilization.
+
+One change has been made since the freeze, for the reason of the first routed
+run (run record *First routed database and sign-off run*). Its nested clock
+gates, a unit gate above the gates of the unit's register groups, gave a mean
+clock arrival of 587 ps at the slow corner, chains of delay buffers on every
+ungated branch and most of an empty crossing's power in the clock network, and
+its map input register, on one gate with 272 flops, missed setup. The gating
+now has one level with each unit's enable folded into its groups' enables,
+and the map word is captured from the pins into two write registers in each
+SRAM channel (see `Clock gating and power`_). The synthesized netlist then
+holds 7,298.4 um2 of standard cells, 9,822 flops and 473 clock gates, for a
+starting utilization of 51.4% in the fixed outline.

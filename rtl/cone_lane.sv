@@ -3,7 +3,6 @@
 module cone_lane (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        scan_en,
   input  logic        gate_override,
   input  logic        seed_load,
   input  logic        seed_valid_in,
@@ -32,7 +31,7 @@ module cone_lane (
   logic             seed_change;
   logic             seed_take;
   logic             lane_active;
-  logic             gated_clk;
+  logic             unit_open;
   logic [15:0]      cone_r2;
   logic [11:0]      vertex_window;
   logic [1:0]       track_present;
@@ -68,7 +67,7 @@ module cone_lane (
     return total;
   endfunction
 
-  // Open the lane clock
+  // Lane enable
   assign seed_change = seed_load & (seed_valid_in | seed_valid);
   assign lane_active = seed_change
                      | (seed_valid & |stream_valid)
@@ -78,27 +77,21 @@ module cone_lane (
                      | |claim
                      | |grant;
 
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (lane_active | gate_override),
-    .test_enable (scan_en),
-    .reset_n     (reset_n),
-    .gated_clk   (gated_clk)
-  );
+  assign unit_open = lane_active | gate_override;
 
   // Hold the seed and its settings
   assign seed_take = seed_load & seed_valid_in;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       seed_valid <= 1'b0;
-    end else if (seed_change) begin
+    end else if (unit_open && seed_change) begin
       seed_valid <= seed_valid_in;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (seed_take) begin
+  always_ff @(posedge clk) begin
+    if (unit_open && seed_take) begin
       seed_eta <= seed_eta_in;
       seed_phi <= seed_phi_in;
       seed_z0 <= seed_z0_in;
@@ -124,16 +117,16 @@ module cone_lane (
     // Load the track only into a lane with a seed
     assign track_present[slot] = seed_valid & stream_valid[slot];
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge clk) begin
       if (!reset_n) begin
         track_valid[slot] <= 1'b0;
-      end else if (track_present[slot] | track_valid[slot]) begin
+      end else if (unit_open && (track_present[slot] | track_valid[slot])) begin
         track_valid[slot] <= track_present[slot];
       end
     end
 
-    always_ff @(posedge gated_clk) begin
-      if (track_present[slot]) begin
+    always_ff @(posedge clk) begin
+      if (unit_open && track_present[slot]) begin
         track_eta[slot] <= stream_eta[11*slot +: 11];
         track_phi[slot] <= stream_phi[11*slot +: 11];
         track_z0[slot] <= stream_z0[12*slot +: 12];
@@ -153,16 +146,16 @@ module cone_lane (
     assign z0_behind = seed_z0 - track_z0[slot];
     assign z0_distance = z0_ahead[12] ? z0_behind : z0_ahead[11:0];
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge clk) begin
       if (!reset_n) begin
         difference_valid[slot] <= 1'b0;
-      end else if (track_valid[slot] | difference_valid[slot]) begin
+      end else if (unit_open && (track_valid[slot] | difference_valid[slot])) begin
         difference_valid[slot] <= track_valid[slot];
       end
     end
 
-    always_ff @(posedge gated_clk) begin
-      if (track_valid[slot]) begin
+    always_ff @(posedge clk) begin
+      if (unit_open && track_valid[slot]) begin
         difference_outside[slot] <= (|eta_distance[11:8]) | (|phi_distance[11:8]);
         difference_eta[slot] <= eta_distance[7:0];
         difference_phi[slot] <= phi_distance[7:0];
@@ -174,16 +167,16 @@ module cone_lane (
     assign near = difference_valid[slot] & ~difference_outside[slot];
     assign z0_inside = difference_z0[slot] <= vertex_window;
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge clk) begin
       if (!reset_n) begin
         square_valid[slot] <= 1'b0;
-      end else if (difference_valid[slot] | square_valid[slot]) begin
+      end else if (unit_open && (difference_valid[slot] | square_valid[slot])) begin
         square_valid[slot] <= near & z0_inside;
       end
     end
 
-    always_ff @(posedge gated_clk) begin
-      if (near) begin
+    always_ff @(posedge clk) begin
+      if (unit_open && near) begin
         square_eta[slot] <= square(difference_eta[slot]);
         square_phi[slot] <= square(difference_phi[slot]);
       end
@@ -192,10 +185,10 @@ module cone_lane (
     // Compare the squared distance with the cone
     assign cone_margin = {2'b00, cone_r2} - {2'b00, square_eta[slot]} - {2'b00, square_phi[slot]};
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge clk) begin
       if (!reset_n) begin
         claim[slot] <= 1'b0;
-      end else if (square_valid[slot] | claim[slot]) begin
+      end else if (unit_open && (square_valid[slot] | claim[slot])) begin
         claim[slot] <= square_valid[slot] & (cone_margin >= 0);
       end
     end
@@ -211,8 +204,8 @@ module cone_lane (
   assign track_count_next = track_count + {4'd0, grant[0]} + {4'd0, grant[1]};
   assign charge_sum_next = charge_sum + charge_step[0] + charge_step[1];
 
-  always_ff @(posedge gated_clk) begin
-    if (seed_change) begin
+  always_ff @(posedge clk) begin
+    if (unit_open && seed_change) begin
       track_count <= 5'd0;
       charge_sum <= 6'd0;
       pt_sum <= 16'd0;

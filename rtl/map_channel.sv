@@ -2,12 +2,11 @@
 
 module map_channel (
   input  logic         clk,
-  input  logic         gather_clk,
+  input  logic         gather_open,
   input  logic         reset_n,
   input  logic         write_load,
   input  logic         write_accepted,
   input  logic [5:0]   write_address,
-  input  logic [255:0] write_data,
   input  logic         read_window,
   input  logic         read,
   input  logic [5:0]   read_address,
@@ -18,7 +17,6 @@ module map_channel (
   output logic         sram_chip_enable,
   output logic         sram_write_enable,
   output logic [5:0]   sram_address,
-  output logic [255:0] sram_write_data,
   output logic [31:0]  tower
 );
 
@@ -29,12 +27,10 @@ module map_channel (
   logic [2:0] column;
   logic       column_valid;
 
-  // Write data and address registers
+  // Write address register
   always_ff @(posedge clk)
-    if (write_load) begin
-      sram_write_data <= write_data;
+    if (write_load)
       write_address_q <= write_address;
-    end
 
   always_ff @(posedge clk)
     if (!reset_n)
@@ -60,17 +56,17 @@ module map_channel (
   assign sram_address = write_request ? write_address_q : read_address_q;
 
   // Tower select register, loaded only for a read of this SRAM, so that each channel keeps its own copy
-  always_ff @(posedge gather_clk)
-    if (select_load && read_request)
+  always_ff @(posedge clk)
+    if (gather_open && select_load && read_request)
       column <= select_column;
 
-  always_ff @(posedge gather_clk)
-    if (select_load)
+  always_ff @(posedge clk)
+    if (gather_open && select_load)
       column_valid <= read_request;
 
   // Select the seed's tower from the read word
-  always_ff @(posedge gather_clk)
-    if (tower_load)
+  always_ff @(posedge clk)
+    if (gather_open && tower_load)
       tower <= column_valid ? sram_read_data[32*column +: 32] : 32'd0;
 
 endmodule

@@ -78,7 +78,12 @@ module neutral_gather #(
   logic [7:0]         map_bank;
   logic [11:0]        map_bx_q;
   logic [3:0]         map_row_q;
-  logic [255:0]       map_word_q;
+  logic [1:0]         capture;
+  logic [1:0]         captured;
+  logic [1:0]         write_pointer;
+  logic [1:0]         write_select;
+  logic [1:0][1:0][255:0] write_word;
+  logic [1:0][255:0]  channel_data;
   logic               map_live;
   logic [7:0]         busy_bank;
   logic [11:0]        start_lead;
@@ -103,13 +108,63 @@ module neutral_gather #(
     else if (map_valid || map_bank != 8'd0)
       map_bank <= map_valid ? 8'd1 << map_row[2:0] : 8'd0;
 
-  // The data loads on the pin's own valid, which comes from the unpacker's output register.
+  // The crossing and row load on the pin's own valid, which comes from the unpacker's output register.
   always_ff @(posedge clk)
     if (map_valid) begin
       map_bx_q <= map_bx;
       map_row_q <= map_row;
-      map_word_q <= map_word;
     end
+
+  // Map write registers, two in each SRAM channel, loaded straight from the pins
+  // A word on the port in cycle m is captured at the end of m into the register that its channel's pointer names, and
+  // the SRAM writes it at the end of m + 2. A second word for the channel in m + 1 goes to the other register, and one
+  // in m + 2 is captured by the edge at which the SRAM samples the first. Banks 0, 1, 4 and 5 face the west channel.
+  for (genvar channel = 0; channel < 2; channel++) begin : gen_channel
+    assign capture[channel] = map_valid && map_row[1] == 1'(channel);
+
+    always_ff @(posedge clk)
+      if (!reset_n)
+        write_pointer[channel] <= 1'b0;
+      else if (capture[channel])
+        write_pointer[channel] <= ~write_pointer[channel];
+
+    always_ff @(posedge clk)
+      if (!reset_n)
+        captured[channel] <= 1'b0;
+      else if (captured[channel] || capture[channel])
+        captured[channel] <= capture[channel];
+
+    // Point at the register of the word that the SRAM writes next cycle
+    always_ff @(posedge clk)
+      if (captured[channel])
+        write_select[channel] <= ~write_pointer[channel];
+
+    // Gate each register by tower, so that each gate sits with its 32 flops
+    for (genvar register = 0; register < 2; register++) begin : gen_register
+      for (genvar tower = 0; tower < 8; tower++) begin : gen_tower
+        logic        tower_clk;
+        logic [31:0] tower_word;
+
+        clock_gate u_clock_gate (
+          .clk        (clk),
+          .enable     (capture[channel] && write_pointer[channel] == 1'(register)),
+          .test_enable(scan_en),
+          .reset_n    (1'b1),
+          .gated_clk  (tower_clk)
+        );
+
+        always_ff @(posedge tower_clk)
+          tower_word <= map_word[32*tower +: 32];
+
+        assign write_word[channel][register][32*tower +: 32] = tower_word;
+      end
+    end
+
+    assign channel_data[channel] = write_select[channel] ? write_word[channel][1] : write_word[channel][0];
+
+    // Check that the pointer and the capture record are known once out of reset
+    assert property (@(posedge clk) reset_n |-> !$isunknown({write_pointer[channel], captured[channel]}));
+  end
 
   assign map_live = map_bank != 8'd0 && port_open_q;
   assign busy_bank = port_open_q ? map_bank : 8'd0;
@@ -186,7 +241,7 @@ module neutral_gather #(
         slot_crossing[slot] <= sequence_bx[11:5];
   end
 
-  logic        gather_clk;
+  logic        unit_open;
   logic        gather_active;
   logic        gather_window;
   logic [5:0]  crossing_cycle;
@@ -198,29 +253,25 @@ module neutral_gather #(
   logic [3:0]  miss_count;
   logic [16:0] miss_total;
 
-  // Gather clock gate
-  clock_gate u_clock_gate (
-    .clk        (clk),
-    .enable     (seed_pick || gather_active || gate_override),
-    .test_enable(scan_en),
-    .reset_n    (reset_n),
-    .gated_clk  (gather_clk)
-  );
+  // Gather enable
+  // Folded into the load enable of each gather register below, whose clock gate hangs from the free clock. The map
+  // port's registers load on their own enables, because maps arrive while the gather is idle.
+  assign unit_open = seed_pick || gather_active || gate_override;
 
   // Gather window, cycles 17 to 35
-  always_ff @(posedge gather_clk)
-    if (seed_pick)
+  always_ff @(posedge clk)
+    if (unit_open && seed_pick)
       crossing_cycle <= 6'd17;
     else if (gather_active)
       crossing_cycle <= crossing_cycle + 6'd1;
 
-  always_ff @(posedge gather_clk)
+  always_ff @(posedge clk)
     if (!reset_n) begin
       gather_active <= 1'b0;
       pick_window <= 1'b0;
       miss_check <= 1'b0;
     end
-    else if (seed_pick) begin
+    else if (unit_open && seed_pick) begin
       gather_active <= 1'b1;
       pick_window <= 1'b1;
       miss_check <= 1'b0;
@@ -251,8 +302,8 @@ module neutral_gather #(
   logic [7:0]               picked_row_bit;
 
   // Crossing settings and slot flag. In cycle 16 the latest accepted crossing is this one, so last_bx is its trk_bx.
-  always_ff @(posedge gather_clk)
-    if (seed_pick) begin
+  always_ff @(posedge clk)
+    if (unit_open && seed_pick) begin
       flag_sample <= slot_complete[crossing_slot];
       kept_sample <= slot_crossing[crossing_slot];
       crossing_high <= last_bx[11:5];
@@ -269,8 +320,8 @@ module neutral_gather #(
     assign incoming[lane] = window_of(seed_eta[11*lane +: 11], seed_phi[11*lane +: 11]);
 
     // Latch the seed with the list
-    always_ff @(posedge gather_clk)
-      if (seed_pick && seed_valid[lane])
+    always_ff @(posedge clk)
+      if (unit_open && seed_pick && seed_valid[lane])
         held[lane] <= incoming[lane];
 
     // Block a seed whose three SRAMs include the one written next
@@ -311,8 +362,8 @@ module neutral_gather #(
   end
 
   // Pending seeds
-  always_ff @(posedge gather_clk)
-    if (picking)
+  always_ff @(posedge clk)
+    if (unit_open && picking)
       pending <= (pick_window ? pending : seed_valid) & ~grant;
 
   // Count the seeds still pending after the last pick
@@ -322,22 +373,22 @@ module neutral_gather #(
       pending_count = pending_count + 4'(pending[lane]);
   end
 
-  always_ff @(posedge gather_clk)
-    if (miss_check)
+  always_ff @(posedge clk)
+    if (unit_open && miss_check)
       miss_count <= pending_count;
 
-  always_ff @(posedge gather_clk)
+  always_ff @(posedge clk)
     if (!reset_n)
       miss_add <= 1'b0;
-    else if (gather_window)
+    else if (unit_open && gather_window)
       miss_add <= miss_check;
 
   assign miss_total = {1'b0, gather_misses} + 17'(miss_count);
 
-  always_ff @(posedge gather_clk)
+  always_ff @(posedge clk)
     if (!reset_n)
       gather_misses <= 16'd0;
-    else if (miss_add)
+    else if (unit_open && miss_add)
       gather_misses <= miss_total[16] ? 16'hffff : miss_total[15:0];
 
   logic             pick_valid;
@@ -347,8 +398,8 @@ module neutral_gather #(
   logic             limit_valid;
 
   // Pick register
-  always_ff @(posedge gather_clk)
-    if (picking)
+  always_ff @(posedge clk)
+    if (unit_open && picking)
       pick_lane <= grant;
 
   // Take the picked seed's fields from the latched copy, which is valid from cycle 17
@@ -364,17 +415,15 @@ module neutral_gather #(
     logic         chip_enable;
     logic         write_enable;
     logic [5:0]   address;
-    logic [255:0] write_data;
     logic [255:0] read_data;
 
     map_channel u_map_channel (
       .clk              (clk),
-      .gather_clk       (gather_clk),
+      .gather_open      (unit_open),
       .reset_n          (reset_n),
       .write_load       (busy_bank[bank]),
       .write_accepted   (write_accepted),
       .write_address    ({map_bx_q[4:0], map_row_q[3]}),
-      .write_data       (map_word_q),
       .read_window      (picking),
       .read             (picked_read[bank]),
       .read_address     ({crossing_slot, picked_row_bit[bank]}),
@@ -385,7 +434,6 @@ module neutral_gather #(
       .sram_chip_enable (chip_enable),
       .sram_write_enable(write_enable),
       .sram_address     (address),
-      .sram_write_data  (write_data),
       .tower            (tower[bank])
     );
 
@@ -394,12 +442,13 @@ module neutral_gather #(
       .chip_enable (chip_enable),
       .write_enable(write_enable),
       .address     (address),
-      .write_data  (write_data),
+      .write_data  (channel_data[bank / 2 % 2]),
       .read_data   (read_data)
     );
 
-    // Check that no SRAM reads and writes in one cycle
+    // Check that no SRAM reads and writes in one cycle, and that a write takes known data
     assert property (@(posedge clk) disable iff (!reset_n) !(busy_bank[bank] && picked_read[bank]));
+    assert property (@(posedge clk) disable iff (!reset_n) write_enable |-> !$isunknown(write_select[bank / 2 % 2]));
   end
 
   logic [LANES-1:0] limit_lane;
@@ -420,8 +469,8 @@ module neutral_gather #(
     assign limit_next[crystal] = {1'b0, radius_limit} - {4'd0, phi_square};
   end
 
-  always_ff @(posedge gather_clk)
-    if (pick_valid) begin
+  always_ff @(posedge clk)
+    if (unit_open && pick_valid) begin
       limit <= limit_next;
       limit_lane <= pick_lane;
       limit_row <= picked.row[2:0];
@@ -458,8 +507,8 @@ module neutral_gather #(
     assign cone_bank_next[offset] = 8'd1 << 3'(limit_row + 3'(offset) + 3'd7);
   end
 
-  always_ff @(posedge gather_clk)
-    if (limit_valid) begin
+  always_ff @(posedge clk)
+    if (unit_open && limit_valid) begin
       cone_table <= cone_table_next;
       cone_bank <= cone_bank_next;
       cone_lane <= limit_lane;
@@ -507,8 +556,8 @@ module neutral_gather #(
     assign cluster_carry_next[half] = (first & second) | (first & third) | (second & third);
   end
 
-  always_ff @(posedge gather_clk)
-    if (cone_valid) begin
+  always_ff @(posedge clk)
+    if (unit_open && cone_valid) begin
       cluster_sum <= cluster_sum_next;
       cluster_carry <= cluster_carry_next;
       cluster_lane <= cone_lane;
@@ -523,28 +572,28 @@ module neutral_gather #(
 
   // Clear the sums at the end of cycle 17 rather than 16, which keeps seed_pick off 160 flops. No sum loads before
   // cycle 20, and the sorter of the previous crossing has read its sums in that crossing's cycle 36.
-  always_ff @(posedge gather_clk)
+  always_ff @(posedge clk)
     if (!reset_n)
       sum_clear <= 1'b0;
-    else if (gather_window)
+    else if (unit_open && gather_window)
       sum_clear <= seed_pick;
 
   // An incomplete slot never loads a sum, so its lanes keep the zero of the clear.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_sum
-    always_ff @(posedge gather_clk)
-      if (sum_clear || (cluster_valid && cluster_lane[lane] && crossing_complete))
+    always_ff @(posedge clk)
+      if (unit_open && (sum_clear || (cluster_valid && cluster_lane[lane] && crossing_complete)))
         neutral_sum[16*lane +: 16] <= sum_clear ? 16'd0 : window_sum;
   end
 
   // Pipeline valid bits
-  always_ff @(posedge gather_clk)
+  always_ff @(posedge clk)
     if (!reset_n) begin
       pick_valid <= 1'b0;
       limit_valid <= 1'b0;
       cone_valid <= 1'b0;
       cluster_valid <= 1'b0;
     end
-    else if (gather_window) begin
+    else if (unit_open && gather_window) begin
       pick_valid <= grant != '0;
       limit_valid <= pick_valid;
       cone_valid <= limit_valid;

@@ -5,7 +5,6 @@ module output_sorter #(
 ) (
   input  logic                clk,
   input  logic                reset_n,
-  input  logic                scan_en,
   input  logic                gate_override,
   input  logic                classify,
   input  logic [LANES-1:0]    seed_valid,
@@ -34,7 +33,7 @@ module output_sorter #(
   logic                   counted;
   logic [3:0]             slot_turn;
   logic                   sorter_active;
-  logic                   gated_clk;
+  logic                   unit_open;
   logic [LANES-1:0]       candidate;
   logic [LANES-1:0][51:0] lane_word;
   logic [4:0]             crossing;
@@ -47,7 +46,7 @@ module output_sorter #(
   logic [51:0]            word_next;
   logic [56:0]            output_word;
 
-  // Open the sorter clock
+  // Sorter enable
   assign sort_start = classify & |seed_valid;
   assign sorter_active = sort_start
                        | classified
@@ -56,22 +55,16 @@ module output_sorter #(
                        | |slot_turn
                        | cand_valid;
 
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (sorter_active | gate_override),
-    .test_enable (scan_en),
-    .reset_n     (reset_n),
-    .gated_clk   (gated_clk)
-  );
+  assign unit_open = sorter_active | gate_override;
 
   // Step through classify, sort and the four slots
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       classified <= 1'b0;
       compared <= 1'b0;
       counted <= 1'b0;
       slot_turn <= 4'b0000;
-    end else if (sorter_active) begin
+    end else if (unit_open && sorter_active) begin
       classified <= sort_start;
       compared <= classified;
       counted <= compared;
@@ -95,15 +88,15 @@ module output_sorter #(
     assign pt_with_neutral = {1'b0, pt_sum[16*lane +: 16]} + {1'b0, neutral_sum[16*lane +: 16]};
     assign pt_total = pt_with_neutral[16] ? 16'hFFFF : pt_with_neutral[15:0];
 
-    always_ff @(posedge gated_clk) begin
-      if (sort_start) begin
+    always_ff @(posedge clk) begin
+      if (unit_open && sort_start) begin
         candidate[lane] <= seed_valid[lane] & (one_prong | three_prong);
       end
     end
 
     // Keep the whole word, because the lane takes its next seed before slot 2 is sent
-    always_ff @(posedge gated_clk) begin
-      if (classify & seed_valid[lane]) begin
+    always_ff @(posedge clk) begin
+      if (unit_open && (classify & seed_valid[lane])) begin
         lane_word[lane] <= {charge[5],
                             three_prong,
                             seed_z0[12*lane +: 12],
@@ -114,8 +107,8 @@ module output_sorter #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (sort_start) begin
+  always_ff @(posedge clk) begin
+    if (unit_open && sort_start) begin
       crossing <= crossing_slot;
     end
   end
@@ -125,8 +118,8 @@ module output_sorter #(
     for (genvar lower = upper + 1; lower < LANES; lower++) begin : gen_lower
       localparam int PAIR = pair_index(upper, lower);
 
-      always_ff @(posedge gated_clk) begin
-        if (classified) begin
+      always_ff @(posedge clk) begin
+        if (unit_open && classified) begin
           ahead[PAIR] <= candidate[upper] & (~candidate[lower] | lane_word[upper][15:0] >= lane_word[lower][15:0]);
         end
       end
@@ -155,16 +148,16 @@ module output_sorter #(
       end
     end
 
-    always_ff @(posedge gated_clk) begin
-      if (compared) begin
+    always_ff @(posedge clk) begin
+      if (unit_open && compared) begin
         rank[lane] <= rank_next;
       end
     end
 
     // Decode the rank into an output slot
     for (genvar slot = 0; slot < 4; slot++) begin : gen_slot
-      always_ff @(posedge gated_clk) begin
-        if (counted) begin
+      always_ff @(posedge clk) begin
+        if (unit_open && counted) begin
           slot_select[slot][lane] <= candidate[lane] & (rank[lane] == 4'(slot));
         end
       end
@@ -192,17 +185,17 @@ module output_sorter #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       cand_valid <= 1'b0;
-    end else if (|slot_turn | cand_valid) begin
+    end else if (unit_open && (|slot_turn | cand_valid)) begin
       cand_valid <= |slot_send;
     end
   end
 
   // Hold the word through a reset that cuts the slots
-  always_ff @(posedge gated_clk) begin
-    if (reset_n & |slot_send) begin
+  always_ff @(posedge clk) begin
+    if (unit_open && (reset_n & |slot_send)) begin
       output_word <= {crossing, word_next};
     end
   end

@@ -5,7 +5,6 @@ module seed_list #(
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
-  input  logic                   scan_en,
   input  logic                   gate_override,
   input  logic                   first_insert,
   input  logic                   insert_window,
@@ -22,7 +21,7 @@ module seed_list #(
 
   logic                         insert_load;
   logic                         list_load;
-  logic                         list_clk;
+  logic                         unit_open;
   logic [LANES-1:0]             entry_valid;
   logic [LANES-1:0][15:0]       entry_pt;
   logic [LANES-1:0][10:0]       entry_eta;
@@ -48,14 +47,8 @@ module seed_list #(
   assign insert_load = insert_window & candidate_valid[0];
   assign list_load = first_insert | insert_load;
 
-  // Unit clock gate
-  clock_gate u_clock_gate (
-    .clk        (clk),
-    .enable     (list_load | gate_override),
-    .test_enable(scan_en),
-    .reset_n    (reset_n),
-    .gated_clk  (list_clk)
-  );
+  // Unit enable
+  assign unit_open = list_load | gate_override;
 
   // Empty the list at the first insert of a crossing
   assign old_valid = entry_valid & {LANES{~first_insert}};
@@ -119,17 +112,17 @@ module seed_list #(
   end
 
   // Entry valid bits
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       entry_valid <= '0;
-    end else if (list_load) begin
+    end else if (unit_open && list_load) begin
       entry_valid <= next_valid;
     end
   end
 
   // Entry fields
-  always_ff @(posedge list_clk) begin
-    if (insert_load) begin
+  always_ff @(posedge clk) begin
+    if (unit_open && insert_load) begin
       entry_pt <= next_pt;
       entry_eta <= next_eta;
       entry_phi <= next_phi;

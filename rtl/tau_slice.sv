@@ -172,7 +172,6 @@ module tau_slice #(
   track_input u_track_input (
     .clk            (clk),
     .reset_n        (reset_n),
-    .scan_en        (scan_en),
     .gate_override  (gate_override[0]),
     .start_accept   (start_accept),
     .word_window    (word_window),
@@ -197,7 +196,6 @@ module tau_slice #(
   track_store u_track_store (
     .clk            (clk),
     .reset_n        (reset_n),
-    .scan_en        (scan_en),
     .gate_override  (gate_override[1]),
     .write_window   (write_window),
     .write_pair     (write_pair),
@@ -226,7 +224,6 @@ module tau_slice #(
   ) u_seed_list (
     .clk            (clk),
     .reset_n        (reset_n),
-    .scan_en        (scan_en),
     .gate_override  (gate_override[2]),
     .first_insert   (first_insert),
     .insert_window  (insert_window),
@@ -246,7 +243,6 @@ module tau_slice #(
     cone_lane u_cone_lane (
       .clk                (clk),
       .reset_n            (reset_n),
-      .scan_en            (scan_en),
       .gate_override      (gate_override[3]),
       .seed_load          (seed_load),
       .seed_valid_in      (list_valid[lane]),
@@ -279,7 +275,6 @@ module tau_slice #(
   ) u_vertex_arbiter (
     .clk                (clk),
     .reset_n            (reset_n),
-    .scan_en            (scan_en),
     .gate_override      (gate_override[3]),
     .claim              (claim),
     .stream_valid       (stream_valid),
@@ -326,7 +321,6 @@ module tau_slice #(
   ) u_output_sorter (
     .clk          (clk),
     .reset_n      (reset_n),
-    .scan_en      (scan_en),
     .gate_override(gate_override[5]),
     .classify     (slot_clear),
     .seed_valid   (seed_valid),

@@ -3,7 +3,6 @@
 module track_input (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        scan_en,
   input  logic        gate_override,
   input  logic        start_accept,
   input  logic        word_window,
@@ -29,7 +28,7 @@ module track_input (
 
   logic                             word_enable;
   logic                             unit_enable;
-  logic                             unit_clk;
+  logic                             unit_open;
   logic [1:0][95:0]                 word;
 
   logic [1:0]                       input_valid;
@@ -181,19 +180,12 @@ module track_input (
   assign word_enable = start_accept | word_window;
   assign word = {trk_word1, trk_word0};
 
-  // Unit clock gate
-  // The input registers below sit on the free clock, each group behind a clock gate of its own that synthesis infers
-  // from its load enable, so that no enable of the unit gate comes from a pin. The unit gate is clocked well ahead of
-  // its registers once the clock tree is built, and a pin has too little of the cycle left for that lead.
+  // Unit enable
+  // The input registers load on their own enables, which come from the pins, and leave the unit enable out of them,
+  // so that the enable reaches their clock gates with the least depth.
   assign unit_enable = (|input_valid) | (|product_valid) | (|extrapolated_valid) | (|candidate_valid);
 
-  clock_gate u_clock_gate (
-    .clk        (clk),
-    .enable     (unit_enable | gate_override),
-    .test_enable(scan_en),
-    .reset_n    (reset_n),
-    .gated_clk  (unit_clk)
-  );
+  assign unit_open = unit_enable | gate_override;
 
   // Input register valid bits
   always_ff @(posedge clk) begin
@@ -251,18 +243,18 @@ module track_input (
   end
 
   // Product register valid bits
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       product_valid <= '0;
-    end else if ((|input_valid) | (|product_valid)) begin
+    end else if (unit_open && ((|input_valid) | (|product_valid))) begin
       product_valid <= input_valid;
     end
   end
 
   // Product register, first multiplier stage
   for (genvar slot = 0; slot < 2; slot++) begin : gen_product
-    always_ff @(posedge unit_clk) begin
-      if (input_valid[slot]) begin
+    always_ff @(posedge clk) begin
+      if (unit_open && input_valid[slot]) begin
         product_phi_sum[slot] <= phi_sum[slot];
         product_phi_carry[slot] <= phi_carry[slot];
         product_phi_negate[slot] <= phi_negate[slot];
@@ -297,18 +289,18 @@ module track_input (
   end
 
   // Extrapolated register valid bits
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       extrapolated_valid <= '0;
-    end else if ((|product_valid) | (|extrapolated_valid)) begin
+    end else if (unit_open && ((|product_valid) | (|extrapolated_valid))) begin
       extrapolated_valid <= product_valid;
     end
   end
 
   // Extrapolated register, second multiplier stage
   for (genvar slot = 0; slot < 2; slot++) begin : gen_extrapolated
-    always_ff @(posedge unit_clk) begin
-      if (product_valid[slot]) begin
+    always_ff @(posedge clk) begin
+      if (unit_open && product_valid[slot]) begin
         extrapolated_phi[slot] <= phi_total[slot][PHI_WIDTH-1:8];
         extrapolated_eta[slot] <= eta_total[slot][ETA_WIDTH-1:7];
         extrapolated_pt[slot] <= product_pt[slot];
@@ -341,17 +333,17 @@ module track_input (
   assign swap = ~seed_candidate[0] | (seed_candidate[1] & (extrapolated_pt[1] > extrapolated_pt[0]));
 
   // Candidate register valid bits
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       candidate_valid <= '0;
-    end else if ((|extrapolated_valid) | (|candidate_valid)) begin
+    end else if (unit_open && ((|extrapolated_valid) | (|candidate_valid))) begin
       candidate_valid <= {&seed_candidate, |seed_candidate};
     end
   end
 
   // Higher-ranked candidate
-  always_ff @(posedge unit_clk) begin
-    if (|extrapolated_valid) begin
+  always_ff @(posedge clk) begin
+    if (unit_open && |extrapolated_valid) begin
       candidate_pt[15:0] <= swap ? extrapolated_pt[1] : extrapolated_pt[0];
       candidate_eta[10:0] <= swap ? face_eta[1] : face_eta[0];
       candidate_phi[10:0] <= swap ? face_phi[1] : face_phi[0];
@@ -360,8 +352,8 @@ module track_input (
   end
 
   // Lower-ranked candidate
-  always_ff @(posedge unit_clk) begin
-    if (&extrapolated_valid) begin
+  always_ff @(posedge clk) begin
+    if (unit_open && &extrapolated_valid) begin
       candidate_pt[31:16] <= swap ? extrapolated_pt[0] : extrapolated_pt[1];
       candidate_eta[21:11] <= swap ? face_eta[0] : face_eta[1];
       candidate_phi[21:11] <= swap ? face_phi[0] : face_phi[1];

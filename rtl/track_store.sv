@@ -3,7 +3,6 @@
 module track_store (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        scan_en,
   input  logic        gate_override,
   input  logic        write_window,
   input  logic [3:0]  write_pair,
@@ -36,7 +35,7 @@ module track_store (
     logic        negative;
   } track_t;
 
-  logic                   store_clk;
+  logic                   unit_open;
   logic                   unit_enable;
   logic [4*PAIRS-1:0]     present;
   track_t [4*PAIRS-1:0]   entry;
@@ -53,18 +52,12 @@ module track_store (
     end
   end
 
-  // Unit clock gate
+  // Unit enable
   assign unit_enable = (write_window & ((|store_valid) | bank_occupied[write_bank]))
                      | (read_window & bank_occupied[read_bank])
                      | (|stream_valid);
 
-  clock_gate u_clock_gate (
-    .clk        (clk),
-    .enable     (unit_enable | gate_override),
-    .test_enable(scan_en),
-    .reset_n    (reset_n),
-    .gated_clk  (store_clk)
-  );
+  assign unit_open = unit_enable | gate_override;
 
   // Write one pair a cycle into the bank of the crossing
   for (genvar pair = 0; pair < PAIRS; pair++) begin : gen_pair
@@ -74,17 +67,17 @@ module track_store (
       assign pair_write = write_window & (write_pair == 4'(pair)) & (write_bank == 1'(bank));
 
       // Present bits, rewritten only when they change
-      always_ff @(posedge store_clk) begin
+      always_ff @(posedge clk) begin
         if (!reset_n) begin
           present[4*pair + 2*bank +: 2] <= '0;
-        end else if (pair_write && ((|store_valid) || (|present[4*pair + 2*bank +: 2]))) begin
+        end else if (unit_open && pair_write && ((|store_valid) || (|present[4*pair + 2*bank +: 2]))) begin
           present[4*pair + 2*bank +: 2] <= store_valid;
         end
       end
 
       for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
-        always_ff @(posedge store_clk) begin
-          if (pair_write && store_valid[slot]) begin
+        always_ff @(posedge clk) begin
+          if (unit_open && pair_write && store_valid[slot]) begin
             entry[4*pair + 2*bank + slot].eta <= store_eta[11*slot +: 11];
             entry[4*pair + 2*bank + slot].phi <= store_phi[11*slot +: 11];
             entry[4*pair + 2*bank + slot].pt <= store_pt[16*slot +: 16];
@@ -101,10 +94,10 @@ module track_store (
   assign read_present = read_window ? present[read_index +: 2] : 2'b00;
 
   // Trunk register valid bits
-  always_ff @(posedge store_clk) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       stream_valid <= '0;
-    end else if ((|read_present) || (|stream_valid)) begin
+    end else if (unit_open && ((|read_present) || (|stream_valid))) begin
       stream_valid <= read_present;
     end
   end
@@ -115,8 +108,8 @@ module track_store (
 
     assign selected = entry[read_index + 6'(slot)];
 
-    always_ff @(posedge store_clk) begin
-      if (read_present[slot]) begin
+    always_ff @(posedge clk) begin
+      if (unit_open && read_present[slot]) begin
         stream_eta[11*slot +: 11] <= selected.eta;
         stream_phi[11*slot +: 11] <= selected.phi;
         stream_pt[16*slot +: 16] <= selected.pt;

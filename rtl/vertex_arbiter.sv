@@ -5,7 +5,6 @@ module vertex_arbiter #(
 ) (
   input  logic               clk,
   input  logic               reset_n,
-  input  logic               scan_en,
   input  logic               gate_override,
   input  logic [2*LANES-1:0] claim,
   input  logic [1:0]         stream_valid,
@@ -17,24 +16,18 @@ module vertex_arbiter #(
 );
 
   logic             arbiter_active;
-  logic             gated_clk;
+  logic             unit_open;
   logic [1:0][2:0]  delay_valid;
   logic [1:0]       claimed;
   logic [1:0]       granted;
 
-  // Open the arbiter clock
+  // Arbiter enable
   assign arbiter_active = |stream_valid
                         | |delay_valid
                         | |claimed
                         | |granted;
 
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (arbiter_active | gate_override),
-    .test_enable (scan_en),
-    .reset_n     (reset_n),
-    .gated_clk   (gated_clk)
-  );
+  assign unit_open = arbiter_active | gate_override;
 
   for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
     logic [3:0][15:0]  delay_pt;
@@ -45,24 +38,24 @@ module vertex_arbiter #(
     logic [LANES-1:0]  lower_claim;
 
     // Delay pT and charge to the grant cycle
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge clk) begin
       if (!reset_n) begin
         delay_valid[slot] <= 3'b000;
-      end else if (stream_valid[slot] | |delay_valid[slot]) begin
+      end else if (unit_open && (stream_valid[slot] | |delay_valid[slot])) begin
         delay_valid[slot] <= {delay_valid[slot][1:0], stream_valid[slot]};
       end
     end
 
-    always_ff @(posedge gated_clk) begin
-      if (stream_valid[slot]) begin
+    always_ff @(posedge clk) begin
+      if (unit_open && stream_valid[slot]) begin
         delay_pt[0] <= stream_pt[16*slot +: 16];
         delay_negative[0] <= stream_negative[slot];
       end
     end
 
     for (genvar stage = 1; stage < 4; stage++) begin : gen_stage
-      always_ff @(posedge gated_clk) begin
-        if (delay_valid[slot][stage-1]) begin
+      always_ff @(posedge clk) begin
+        if (unit_open && delay_valid[slot][stage-1]) begin
           delay_pt[stage] <= delay_pt[stage-1];
           delay_negative[stage] <= delay_negative[stage-1];
         end
@@ -87,16 +80,16 @@ module vertex_arbiter #(
 
     assign slot_grant_next = slot_claim & ~lower_claim;
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge clk) begin
       if (!reset_n) begin
         slot_grant <= '0;
-      end else if (claimed[slot] | granted[slot]) begin
+      end else if (unit_open && (claimed[slot] | granted[slot])) begin
         slot_grant <= slot_grant_next;
       end
     end
 
-    always_ff @(posedge gated_clk) begin
-      if (claimed[slot]) begin
+    always_ff @(posedge clk) begin
+      if (unit_open && claimed[slot]) begin
         accumulate_pt[16*slot +: 16] <= delay_pt[3];
         accumulate_negative[slot] <= delay_negative[3];
       end

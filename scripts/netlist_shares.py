@@ -19,6 +19,7 @@ LIBRARY_DIR = PLATFORM_DIR / "lib/NLDM"
 GATED_SHARE_MIN = 90.0
 SLVT_SHARE_MAX = 32.0
 HOLD_AREA_SHARE_LIMIT = 8.0
+LOOP_REGISTERS = re.compile(r"\bu_seed_list\.(entry_pt|candidate_pt)|\b(entry_pt|candidate_pt)\[")
 
 # Repair_timing -hold in OpenROAD 26Q2 names each buffer it inserts "hold" followed by a number.
 HOLD_BUFFER_PREFIX = "hold"
@@ -448,6 +449,33 @@ def trace_clock(connectivity, cells, instance, pin):
         return ("other", f"{source.name} ({source.cell})")
 
 
+def enable_cone(connectivity, cells, instance, pin):
+    """Ports and flops that start the combinational cone of a pin."""
+    starts = set()
+    bits = instance.connections.get(pin) or []
+    frontier = [connectivity.find(bit) for bit in bits]
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net in seen or net.startswith("1'b"):
+            continue
+        seen.add(net)
+        driver = connectivity.driver.get(net)
+        if driver is None:
+            continue
+        if driver[0] == "port":
+            starts.add(("port", driver[1]))
+            continue
+        source, source_pin = driver
+        cell = cells.get(source.cell)
+        if cell is None or cell.is_sequential() or cell.latch or cell.clock_gate:
+            starts.add(("register", source.name))
+            continue
+        for input_pin in cell.inputs():
+            frontier.extend(connectivity.find(bit) for bit in source.connections.get(input_pin, []))
+    return starts
+
+
 def unit_of(instance_name):
     match = re.match(r"(?:gen_lane\[\d+\]\.)?(u_[a-z_]+)", instance_name)
     if match:
@@ -500,6 +528,35 @@ def measure(netlist, cells, hold_prefix):
     results["ungated"] = ungated
     progress(f"{gated} of {len(flops)} flops are behind a clock gate")
 
+    # Check the gates' clocks and enables
+    # Every gate hangs from the free clock, and no gate's enable may start at the seed list's entries or candidate,
+    # because that would put the insert loop through a clock gate.
+    nested = []
+    loop_enables = []
+    pin_enables = {}
+    gates = [(instance, cell) for instance, cell in standard if cell.clock_gate]
+    for instance, cell in gates:
+        clock_pin = cell.clock_gate_pins.get("clock")
+        enable_pin = cell.clock_gate_pins.get("enable")
+        if clock_pin is None or enable_pin is None:
+            raise ShareError(f"{instance.cell}: Liberty names no clock or enable pin of the clock gate")
+        kind, source = trace_clock(connectivity, cells, instance, clock_pin)
+        if kind == "clock gate":
+            nested.append(f"{instance.name} below {source}")
+        starts = enable_cone(connectivity, cells, instance, enable_pin)
+        if not starts:
+            raise ShareError(f"{instance.name}: enable cone has no start point")
+        if any(kind == "register" and LOOP_REGISTERS.search(name) for kind, name in starts):
+            loop_enables.append(instance.name)
+        ports = sorted(name for kind, name in starts if kind == "port" and name != "scan_en")
+        if ports:
+            pin_enables[instance.name] = ports
+    results["nested_gates"] = nested
+    results["loop_enables"] = loop_enables
+    results["pin_enables"] = pin_enables
+    progress(f"{len(gates)} clock gates, {len(nested)} below another gate, {len(pin_enables)} with a port in their "
+             f"enable cone, {len(loop_enables)} with the seed list's entries or candidate in it")
+
     # Sum hold buffer area
     total_area = sum(cell.area for instance, cell in standard)
     hold_buffers = [(instance, cell) for instance, cell in standard
@@ -518,6 +575,8 @@ def measure(netlist, cells, hold_prefix):
 
 def judge(results):
     checks = [
+        ("Clock gates below another gate", len(results["nested_gates"]), "= 0", not results["nested_gates"]),
+        ("Gate enables from the insert loop", len(results["loop_enables"]), "= 0", not results["loop_enables"]),
         ("Flops behind clock gates", results["gated_share"], f">= {GATED_SHARE_MIN:.0f}%",
          results["gated_share"] >= GATED_SHARE_MIN),
         ("SLVT cells", results["slvt_share"], f"<= {SLVT_SHARE_MAX:.0f}%", results["slvt_share"] <= SLVT_SHARE_MAX),
@@ -531,7 +590,8 @@ def write_report(path, netlist_path, source, results, checks, hold_prefix):
     lines = [f"Netlist shares of {netlist_path}" + (f", written from {source}" if source else ""), ""]
     lines.append(f"{'Target':<34} {'Measured':>9}  {'Bar':<7} Result")
     for name, value, bar, passed in checks:
-        lines.append(f"{name:<34} {value:8.2f}%  {bar:<7} {'pass' if passed else 'FAIL'}")
+        figure = f"{value:8d} " if isinstance(value, int) else f"{value:8.2f}%"
+        lines.append(f"{name:<34} {figure}  {bar:<7} {'pass' if passed else 'FAIL'}")
     lines.append("")
     lines.append(f"Standard cells: {results['standard_cells']} (physical-only cells left out: "
                  f"{results['physical_only']})")
@@ -545,6 +605,17 @@ def write_report(path, netlist_path, source, results, checks, hold_prefix):
         lines.append("Flops not behind a clock gate (unit, clock source, flops):")
         for (unit, kind, source), count in sorted(results["ungated"].items(), key=lambda item: -item[1]):
             lines.append(f"  {unit:<20} {kind} {source:<40} {count}")
+    for gate in results["nested_gates"][:20]:
+        lines.append(f"  Gate below a gate: {gate}")
+    for gate in results["loop_enables"][:20]:
+        lines.append(f"  Gate enable from the insert loop: {gate}")
+    lines.append(f"Clock gates with a port in their enable cone ({len(results['pin_enables'])}):")
+    groups = {}
+    for gate, ports in results["pin_enables"].items():
+        key = tuple(sorted({re.sub(r"\[\d+\]$", "", port) for port in ports}))
+        groups.setdefault(key, []).append(gate)
+    for ports, names in sorted(groups.items()):
+        lines.append(f"  {', '.join(ports):<40} {len(names):4d} gates, first {sorted(names)[0]}")
     if results["conflicts"]:
         lines.append(f"Nets with two drivers in the netlist ({len(results['conflicts'])}), none of them on a clock "
                      "path:")
