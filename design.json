@@ -43,7 +43,8 @@
       "+test=maps",
       "+test=gather_worst",
       "+test=edges",
-      "+test=random"
+      "+test=random",
+      "+test=map_channels"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1586,8 +1586,241 @@ def random_test(lanes):
     return case
 
 
+def channel_of(row):
+    """SRAM channel that a map row is written through, 0 (west) for SRAMs 0, 1, 4 and 5 and 1 (east) for the others."""
+    return 0 if row % model.SRAMS in (0, 1, 4, 5) else 1
+
+
+def full_map(rng):
+    image = MapImage()
+    image.fill(rng, 1, 4094)
+    return image
+
+
+def window_seeds(rng, rows):
+    """One seed at a tower centre in each given row, each in a column and at a z0 of its own."""
+    columns = rng.sample(range(model.PHI_COLUMNS), len(rows))
+    pts = rng.sample(range(200, 3000), len(rows))
+    tracks = []
+    for row, column, pt in zip(rows, columns, pts):
+        tracks.append(vertex_apart(16 * row + 8, 16 * column + 8, pt, tracks))
+    return place(tracks, None, rng)
+
+
+def words_with_rows(plan, outcome, rows):
+    """Candidate words of a crossing whose map read returns the given rows."""
+    candidates = []
+    for lane, seed in enumerate(outcome.seeds):
+        neutral = model.neutral_sum(seed, lambda row: rows[row], DEFAULT_SETTINGS.neutral_r2)
+        candidate = model.classify(lane, seed, outcome.totals[lane], neutral)
+        if candidate is not None:
+            candidates.append(candidate)
+    return tuple(model.candidate_word(candidate, plan.bx) for candidate in model.sort_candidates(candidates))
+
+
+def channel_neighbours(lines, cycle):
+    """Words on the map port for the same SRAM channel up to two cycles before or after the given one."""
+    channel = channel_of(lines[cycle].map_row)
+    found = []
+    for other in range(cycle - 2, cycle + 3):
+        line = lines[other]
+        if other != cycle and line.map_valid and channel_of(line.map_row) == channel:
+            found.append(line.map_word)
+    return found
+
+
+def unread_words(case, result, checked):
+    """(start, row) of every checked map word for which a wrong word written in its place changes no candidate word.
+
+    The wrong words are the others that pass through the same channel's write registers around it, and the word
+    that its SRAM address held before, which a lost write would leave.
+    """
+    writes = model.ComputeDomain(case.lines).writes
+    missing = []
+    for plan, row, cycle in checked:
+        outcome = outcome_of(result, plan.start)[0]
+        rows = plan.image.rows()
+        check(case.lines[cycle].map_word == rows[row], f"map word in cycle {cycle} is not row {row} of its crossing")
+        check(len(outcome.words) == model.OUTPUT_SLOTS and all(outcome.neutrals)
+              and words_with_rows(plan, outcome, rows) == outcome.words,
+              f"crossing in cycle {plan.start} does not show its own map in four candidates")
+        wrong = channel_neighbours(case.lines, cycle)
+        history = writes.get((row % model.SRAMS, model.sram_address(plan.bx, row)), [])
+        wrong += [word for write_cycle, word in history if write_cycle < cycle + 2][-1:]
+        for word in wrong:
+            rows_read = list(rows)
+            rows_read[row] = word
+            if words_with_rows(plan, outcome, rows_read) == outcome.words:
+                missing.append((plan.start, row))
+                break
+    return missing
+
+
+def channel_runs(lines):
+    """Cycles of every run of map words for one SRAM channel on consecutive cycles."""
+    runs = []
+    for cycle, line in enumerate(lines):
+        if not line.map_valid:
+            continue
+        previous = lines[cycle - 1]
+        if runs and runs[-1][-1] == cycle - 1 and channel_of(previous.map_row) == channel_of(line.map_row):
+            runs[-1].append(cycle)
+        else:
+            runs.append([cycle])
+    return runs
+
+
+def map_channels(lanes):
+    case = Case("map_channels", lanes, 12)
+    rng = case.rng
+    checked = []
+    planned_runs = []
+    period = 2 * SPACING
+    ahead = 70
+    seed_rows = ((1, 14, 5, 9), (0, 15, 4, 10))
+
+    def make(index):
+        return window_seeds(rng, seed_rows[index % 2]), full_map(rng)
+
+    # Crossings of the channel runs, then those of the idle gaps
+    first = FIRST_START + 2 * period
+    plans = steady_plans(first, 8, 1500, make, period)
+    idle_map = plans[-1].start + LAST_SLOT + 6
+    quiet = Plan(idle_map + ahead, plans[-1].bx + 1, *make(0))
+    write_at = quiet.start + LAST_SLOT + 6
+    middle = Plan(write_at + model.SETTINGS_WINDOW + 60, quiet.bx + 1, *make(1))
+    override_map = middle.start + LAST_SLOT + 6
+    covered = Plan(override_map + ahead, middle.bx + 1, *make(0))
+    later = plans + [quiet, middle, covered]
+    case.add_plans(later)
+
+    # Words for one channel before row 0 and after row 15, either the map's own rows out of order or rows of a
+    # later crossing, whose own map comes afterwards. Each pattern runs twice.
+    patterns = (
+        ([(4, False)], [(7, False)]),
+        ([(0, False), (8, False)], [(2, False), (6, False)]),
+        ([(0, True), (1, True), (4, True)], [(15, False)]),
+        ([(0, True), (1, True), (4, True), (5, True)], [(3, False), (10, False)]),
+    )
+    for index, plan in enumerate(plans):
+        prefix, suffix = patterns[index % len(patterns)]
+        target = later[index + 3]
+
+        # Send the map two crossings ahead, once the picks of the crossing in flight are done
+        cycle = plan.start - 2 * period + 26 - len(prefix)
+        run_start = cycle
+        for row, own in prefix:
+            case.map_word(cycle, plan.bx if own else target.bx, row, rng.getrandbits(256))
+            cycle += 1
+        case.send_map(cycle, plan.bx, plan.image.rows())
+        checked += [(plan, row, cycle + row) for row in (0, 1, 14, 15)]
+        planned_runs.append((index % len(patterns), 0, list(range(run_start, cycle + 2))))
+        cycle += MAP_WORDS
+        planned_runs.append((index % len(patterns), 1, list(range(cycle - 2, cycle + len(suffix)))))
+        for row, own in suffix:
+            case.map_word(cycle, target.bx, row, rng.getrandbits(256))
+            cycle += 1
+        plan.sent = True
+
+    # Shift each channel's word count by one between the two rounds, with a lone word on each
+    lone = plans[2].start + 5
+    case.map_word(lone, plans[7].bx, 9, rng.getrandbits(256))
+    case.map_word(lone + 1, plans[7].bx, 11, rng.getrandbits(256))
+
+    # Whole maps while no crossing is in flight, GATE_OVERRIDE at 0x00 for the first and 0x10 for the second
+    case.send_map(idle_map, quiet.bx, quiet.image.rows())
+    case.read(case.write(reg_cycle_at(write_at), "GATE_OVERRIDE", 0x10), "GATE_OVERRIDE")
+    case.send_map(middle.start - 60, middle.bx, middle.image.rows())
+    case.send_map(override_map, covered.bx, covered.image.rows())
+    case.read(case.write(reg_cycle_at(covered.start + LAST_SLOT + 6), "GATE_OVERRIDE", 0), "GATE_OVERRIDE")
+    for plan in (quiet, covered):
+        checked += [(plan, row, plan.start - ahead + row) for row in (0, 1, 4, 5, 9, 10, 13, 14, 15)]
+
+    # Compute reset while a map is written, then the first accepted map in cycle 128 after the release. The two
+    # crossings after the resets reuse slots of the first round, so a lost write would read an older map.
+    cut = case.read_counters(covered.start) + 20
+    case.send_map(cut, covered.bx + 1, full_map(rng).rows())
+    case.hold_reset(cut + 6, cut + 15)
+    release = cut + 16
+    after_reset = Plan(release + model.RESET_WINDOW + 40, plans[1].bx + 2 * model.SLOTS, *make(0))
+
+    # Second reset, with words for both channels in the window, the last in cycle 127
+    second = after_reset.start + LAST_SLOT + 16
+    case.hold_reset(second, second + 9)
+    stray_bx = after_reset.bx + 1
+    for offset in (2, 3, 4):
+        case.map_word(second + offset, stray_bx, offset, rng.getrandbits(256))
+    release2 = second + 10
+    for offset, row in ((124, 9), (125, 4), (126, 2), (127, 12)):
+        case.map_word(release2 + offset, stray_bx, row, rng.getrandbits(256))
+    after_window = Plan(release2 + model.RESET_WINDOW + 40, plans[2].bx + 3 * model.SLOTS, *make(1))
+    for plan, opened in ((after_reset, release), (after_window, release2)):
+        case.send_map(opened + model.RESET_WINDOW, plan.bx, plan.image.rows())
+        checked += [(plan, row, opened + model.RESET_WINDOW + row) for row in (0, 1)]
+    case.add_plans([after_reset, after_window])
+    end = case.read_counters(after_window.start)
+    result = case.finish(end)
+
+    # Check that every word is accepted and every seed picked in time, before and after the resets
+    events = [name for cycle, name, step in model.ComputeDomain(case.lines).events if name != "reset"]
+    check(not events, f"map_channels counts {sorted(set(events))}")
+    reads = [op for op in result.ops if op.kind == OP_READ and op.addr in (ADDRESS[name] for name in model.COUNTERS)]
+    check(len(reads) == 6 and all(op.check and op.expect == 0 for op in reads),
+          "map_channels does not read every status counter as exactly 0 before and after the resets")
+
+    # Check the runs as planned, three to six words long on the west channel and three or four on the east
+    runs = channel_runs(case.lines)
+    for pattern, channel, cycles in planned_runs:
+        check(cycles in runs and channel_of(case.lines[cycles[0]].map_row) == channel,
+              f"planned run in cycles {cycles[0]} to {cycles[-1]} is not a run of its own")
+    lengths = [{len(cycles) for _, channel, cycles in planned_runs if channel == side} for side in (0, 1)]
+    check(lengths == [{3, 4, 5, 6}, {3, 4}], f"run lengths {lengths} by channel")
+
+    # Check that each pattern starts after an even and after an odd count of words for its channel
+    parities = {}
+    for pattern, channel, cycles in planned_runs:
+        count = sum(1 for line in case.lines[RESET_LINES:cycles[0]]
+                    if line.map_valid and channel_of(line.map_row) == channel)
+        parities.setdefault((pattern, channel), set()).add(count % 2)
+    check(all(found == {0, 1} for found in parities.values()), f"word count parities by run {parities}")
+
+    # Check the same SRAM written twice in a row, with the checked word second and first
+    repeats = set()
+    for plan, row, cycle in checked:
+        for other, order in ((cycle - 1, "second"), (cycle + 1, "first")):
+            line = case.lines[other]
+            if line.map_valid and line.map_row != row and line.map_row % model.SRAMS == row % model.SRAMS:
+                repeats.add(order)
+    check(repeats == {"second", "first"}, f"checked words written back to back with their SRAM only {repeats}")
+
+    # Check the first accepted words after each reset
+    for plan, opened in ((after_reset, release), (after_window, release2)):
+        words = [line for line in case.lines[opened:opened + model.RESET_WINDOW + 2] if line.map_valid]
+        check(words[-2:] == case.lines[opened + model.RESET_WINDOW:opened + model.RESET_WINDOW + 2]
+              and [line.map_row for line in words[-2:]] == [0, 1], "rows 0 and 1 are not the first accepted words")
+    check(any(channel_of(line.map_row) == 0 for line in case.lines[release2:release2 + model.RESET_WINDOW]
+              if line.map_valid), "no west word in the second reset window")
+
+    # Check the idle gaps and the override in force through them
+    registers = model.RegisterDomain([RegisterOp(op.kind, op.reg_cycle, op.addr, op.data) for op in case.ops])
+    for plan, previous, value in ((quiet, plans[-1], 0x00), (covered, middle, 0x10)):
+        map_start = plan.start - ahead
+        check(map_start > previous.start + LAST_SLOT, f"a crossing is in flight when the map of {plan.start} comes")
+        span = ((map_start - model.SETTINGS_WINDOW) * CLOCK_PS - model.SYNC_MARGIN_PS,
+                (plan.start + LAST_SLOT) * CLOCK_PS)
+        overrides = {settings.gate_override for settings in registers.values_between(*span)}
+        check(overrides == {value}, f"GATE_OVERRIDE {overrides} around the crossing in cycle {plan.start}")
+
+    # Check that a wrong word in place of any checked one changes a candidate word
+    missing = unread_words(case, result, checked)
+    check(not missing, f"map words not shown by a candidate word: {missing}")
+    print(f"  {len(planned_runs)} channel runs, {len(checked)} map words read back, resets released in cycles "
+          f"{release} and {release2}")
+    return case
+
+
 TESTS = ("workload", "override", "pileup", "empty", "reset_compute", "reset_register", "registers", "maps",
-         "gather_worst", "edges", "random")
+         "gather_worst", "edges", "random", "map_channels")
 
 
 def main():
@@ -1602,7 +1835,7 @@ def main():
 
     builders = {"workload": workload, "pileup": pileup, "empty": empty, "reset_compute": reset_compute,
                 "reset_register": reset_register, "registers": registers, "maps": maps,
-                "gather_worst": gather_worst, "edges": edges, "random": random_test}
+                "gather_worst": gather_worst, "edges": edges, "random": random_test, "map_channels": map_channels}
     selected = arguments.only or TESTS
     total = 0
     base = None

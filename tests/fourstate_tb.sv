@@ -17,6 +17,10 @@ module fourstate_tb;
   localparam int COMPUTE_RERELEASE_CYCLE = 410;
   localparam int END_CYCLE = 720;
   localparam int STIMULUS_DEPTH = 8192;
+  localparam int CROSSING_DEPTH = 1024;
+  localparam int FIRST_SLOT = 41;
+  localparam int SLOTS = 4;
+  localparam logic [19:0] END_OF_CROSSINGS = 20'hFFFFF;
 
   // Register reset at the start and again in mid-traffic, each followed by an access in cycle 2 after the release
   localparam int REGISTER_RELEASE_CYCLE = 1;
@@ -97,6 +101,16 @@ module fourstate_tb;
   stimulus_t stimulus [0:STIMULUS_DEPTH-1];
   string stimulus_path;
   int stimulus_lines;
+
+  // Expected records: start cycle in bits 543:524, then two alternatives of 260 bits, each a 4-bit count and four
+  // 64-bit words
+  logic [559:0] crossings [0:CROSSING_DEPTH-1];
+  string expected_path;
+  int expected_lines;
+  int crossing_count = 0;
+  int compared_crossings = 0;
+  int compared_slots = 0;
+  int wrong_words = 0;
   int compute_edges = 0;
   int register_edges = 0;
   int compute_checks = 0;
@@ -152,10 +166,56 @@ module fourstate_tb;
         unknown("cand_valid", $sformatf("%b", cand_valid), compute_edges - 1, "compute");
       if ($isunknown(scan_out[7:0]))
         unknown("scan_out[7:0]", $sformatf("%b", scan_out[7:0]), compute_edges - 1, "compute");
+      if (cand_valid === 1'b1 && $isunknown(cand_word))
+        unknown("cand_word", $sformatf("%h", cand_word), compute_edges - 1, "compute");
       if (cand_valid === 1'b1)
         candidate_words++;
+      compare_slot(compute_edges - 1);
     end
   end
+
+  function automatic logic [3:0] expected_count(int index, int alternative);
+    return crossings[index][519 - 260 * alternative -: 4];
+  endfunction
+
+  function automatic logic [63:0] expected_word(int index, int alternative, int slot);
+    return crossings[index][515 - 260 * alternative - 64 * slot -: 64];
+  endfunction
+
+  // Compare a slot of a crossing that ends before the compute reset with the expected words
+  // The settings stay at their defaults, as in the case that the stimulus comes from, so these crossings run as
+  // they do there. A write pointer or select that is unknown after reset shows here as a wrong word.
+  task automatic compare_slot(int cycle);
+    int start;
+    int slot;
+    logic matched;
+    string wanted;
+    for (int index = 0; index < crossing_count; index++) begin
+      start = crossings[index][543:524];
+      slot = cycle - start - FIRST_SLOT;
+      if (slot >= 0 && slot < SLOTS && start + FIRST_SLOT + SLOTS <= COMPUTE_RESET_CYCLE) begin
+        matched = 1'b0;
+        for (int alternative = 0; alternative < crossings[index][523:520]; alternative++) begin
+          if (slot < expected_count(index, alternative))
+            matched |= cand_valid === 1'b1 && cand_word === expected_word(index, alternative, slot);
+          else
+            matched |= cand_valid === 1'b0;
+        end
+        compared_slots++;
+        if (slot == SLOTS - 1)
+          compared_crossings++;
+        if (!matched) begin
+          wrong_words++;
+          wanted = "cand_valid 0";
+          if (slot < expected_count(index, 0))
+            wanted = $sformatf("cand_word %h", expected_word(index, 0, slot));
+          if (wrong_words <= UNKNOWN_LIMIT)
+            $display("WRONG crossing %0d slot %0d in compute cycle %0d: expected %s, got cand_valid %b cand_word %h",
+                     start, slot, cycle, wanted, cand_valid, cand_word);
+        end
+      end
+    end
+  endtask
 
   // Check the register domain's outputs in every cycle from the second edge on
   always @(posedge reg_clk) begin
@@ -173,8 +233,13 @@ module fourstate_tb;
 
   // Replay the track and map ports from the case file
   initial begin
-    if (!$value$plusargs("stimulus=%s", stimulus_path) || !$value$plusargs("lines=%d", stimulus_lines)) begin
-      $display("FOURSTATE FAIL: give the stimulus file as +stimulus= and its record count as +lines=");
+    if (!$value$plusargs("stimulus=%s", stimulus_path) || !$value$plusargs("lines=%d", stimulus_lines)
+        || !$value$plusargs("expected=%s", expected_path) || !$value$plusargs("crossings=%d", expected_lines)) begin
+      $display("FOURSTATE FAIL: give +stimulus=, +lines=, +expected= and +crossings= (the record counts)");
+      $finish;
+    end
+    if (expected_lines < 1 || expected_lines > CROSSING_DEPTH) begin
+      $display("FOURSTATE FAIL: %s holds %0d records, not 1 to %0d", expected_path, expected_lines, CROSSING_DEPTH);
       $finish;
     end
     if (stimulus_lines < END_CYCLE || stimulus_lines > STIMULUS_DEPTH) begin
@@ -183,6 +248,14 @@ module fourstate_tb;
       $finish;
     end
     $readmemh(stimulus_path, stimulus, 0, stimulus_lines - 1);
+
+    // Load the expected words up to the end record
+    foreach (crossings[i])
+      crossings[i] = '1;
+    $readmemh(expected_path, crossings, 0, expected_lines - 1);
+    while (crossing_count < expected_lines && crossings[crossing_count][543:524] != END_OF_CROSSINGS)
+      crossing_count++;
+    $display("Loaded %0d expected crossings from %s", crossing_count, expected_path);
     $display("Replaying %0d cycles of %s", END_CYCLE, stimulus_path);
     for (int cycle = 0; cycle < END_CYCLE; cycle++) begin
       stimulus_t line;
@@ -265,8 +338,18 @@ module fourstate_tb;
     $display("Checked %0d compute cycles and %0d register cycles", compute_checks, register_checks);
     $display("Traffic: %0d crossing starts offered, %0d candidate words, %0d acknowledges for %0d accesses",
              offered_starts, candidate_words, acknowledges, accesses);
+    $display("Compared %0d slots of %0d crossings that end before the compute reset, %0d wrong", compared_slots,
+             compared_crossings, wrong_words);
     if (candidate_words == 0) begin
       $display("FAILURE no candidate word left the block, so the traffic did not reach the output");
+      failures++;
+    end
+    if (compared_crossings == 0) begin
+      $display("FAILURE no crossing ends before the compute reset, so no word was compared");
+      failures++;
+    end
+    if (wrong_words != 0) begin
+      $display("FAILURE %0d slots differ from the expected words", wrong_words);
       failures++;
     end
     if (acknowledges != accesses) begin
@@ -274,7 +357,7 @@ module fourstate_tb;
       failures++;
     end
     if (unknown_count == 0 && failures == 0)
-      $display("FOURSTATE PASS: no unknown on cand_valid, reg_ack or scan_out after reset");
+      $display("FOURSTATE PASS: no unknown on cand_valid, reg_ack, scan_out or a sent cand_word after reset");
     else
       $display("FOURSTATE FAIL: %0d unknown samples (first %s), %0d other failures", unknown_count, first_unknown,
                failures);
