@@ -214,7 +214,7 @@ run yet" until its test or run has passed.
        port's registers keep their own enables on the free clock.
      - ``test=map_channels``, an early map served with ``GATE_OVERRIDE`` at 0x00 and
        at 0x10. ``test=override``.
-     - not run yet
+     - RTL passed at 1036564 (``test=map_channels``, ``test=override``)
    * - 20
      - The write pointer and the capture record of a channel, left without a reset,
        stay unknown in four-state simulation. Both write registers then load
@@ -226,7 +226,8 @@ run yet" until its test or run has passed.
        writes.
      - Four-state run with a map burst and a seed in it. ``test=map_channels``, rows
        0 and 1 back to back in the first map after a reset.
-     - not run yet
+     - Passed at 1036564: four-state run and ``test=map_channels``. A copy
+       without the pointer's reset fails the four-state run
    * - 21
      - Clock gates whose enable comes from a pin (track input register on
        ``trk_start`` and ``trk_valid``, crossing control behind
@@ -260,15 +261,18 @@ run yet" until its test or run has passed.
      - Hold at FF to every SRAM ``wd_in`` pin and the hold buffer share, at sign-off.
      - not run yet
    * - 24
-     - Three or four words for one channel on consecutive cycles (rows 0, 1, 4 and 5
-       of one map) make the third word's capture fall on the edge at which the
-       SRAM writes the first.
+     - Three or four words for one channel on consecutive cycles (rows 0, 1,
+       4 and 5 of one map) make the third word's capture fall on the edge at
+       which the SRAM writes the first.
      - Moderate
-     - The SRAM samples its write data before the edge, which the hold check of row
-       23 covers.
-     - ``test=map_channels`` in RTL and on both netlists, every written row read back
-       through a seed.
-     - not run yet
+     - The SRAM samples its write data before the edge, which the hold check
+       of row 23 covers.
+     - ``test=map_channels``, runs of three to six words for one channel on
+       consecutive cycles and rows of one SRAM back to back, in RTL and on
+       both netlists. An out-of-order word clears its slot's flag, so it can
+       never be read back, and the run reads back the map's own rows around
+       it, each of which a wrong capture would change.
+     - RTL passed at 1036564. Netlists not run yet
    * - 25
      - Gate enables are deeper than an OR of valid bits and one AND: the track
        store's occupancy OR, the saturating counters' compares. Synthesis
@@ -279,7 +283,9 @@ run yet" until its test or run has passed.
        cone holds ``entry_pt`` or ``candidate_pt``.
      - ``scripts/netlist_shares.py`` enable cone check on the synthesized and final
        netlists.
-     - not run yet
+     - Passed on the synthesized netlist at ba1ebc3 (no gate below a gate,
+       no enable from the insert loop). Seen failing on the frozen netlist
+       (305 gates below a gate) and on a hand-made one
    * - 26
      - Every map bit now reaches both channels, 86 um apart, over the SRAMs where no
        buffer can stand.
@@ -302,7 +308,7 @@ run yet" until its test or run has passed.
      - Minor
      - The figures are stated as counted.
      - Synthesized netlist flop count.
-     - not run yet
+     - Synthesized at ba1ebc3: 9,822 flops and 473 clock gates
 
 Three points that the plan left open are settled in the Tau slice
 specification: a ``trk_start`` closer than 25 cycles to the previous one, more
