@@ -169,7 +169,12 @@ power-sources: $(BUILD)/3_2_detail_place.odb
 	openroad -python -exit scripts/power_sources.py $(BUILD)/3_2_detail_place.odb
 
 # Continuous integration, the README's test command
-ci: ci-model ci-function ci-flow signoff-early
+# The function checks and the flow share the machine, so that CI takes the longer of the two, not their sum. The
+# model checks come first, because they rewrite the cases that the bench reads.
+ci:
+	$(MAKE) ci-model
+	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) signoff-early
 
 # Model checks, and the committed cases equal to the generator's output
 ci-model:
@@ -190,3 +195,4 @@ check-floorplan: $(BUILD)/3_1_global_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+include views.mk

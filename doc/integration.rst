@@ -1,0 +1,342 @@
+Tau slice integration
+=====================
+
+The tau slice is one flat hard block, ``tau_slice``, on ASAP7. It finds
+hadronic tau candidates in one phi sector, and the correlator carries six of
+them. It takes tracks on its west edge and calorimeter maps on its north
+edge, sends candidates from its east edge, and has its register port, clocks,
+resets and scan ports on its south edge. The compute clock ``clk`` runs at
+1.002 GHz and the register clock ``reg_clk`` at 125 MHz. The block contains
+eight ``fakeram7_64x256`` SRAMs.
+
+This guide gives what you need to place, route, power and time the block in
+the chip that you cannot read from its views. The ports and their behaviour
+are specified in the Tau slice interface document, and the design in the Tau
+slice specification.
+
+The block is not signed off yet. Unless a figure names another source, it
+comes from the first routed run (run record *First routed database and
+sign-off run*). Those figures will be renewed with each routed run. Every
+timing and power figure rests on the SRAM's typical-only view and is an
+estimate (see `SRAM view`_).
+
+Outline and pins
+----------------
+
+The block is a rectangle of 243.648 x 164.160 um with its long side north and
+its origin at the lower left corner. Its rows fill the core, which is inset by
+1.728 um on the west and east edges and by 2.160 um on the south and north
+edges. The SRAMs form a block of two rows of four, flush with the north core
+edge and centred.
+
+Pins sit on the edges as in the table. Each pin is a single shape on the
+block's edge. The abstract gives every position.
+
+=======  =====  ===============================================================
+Edge     Layer  Ports
+=======  =====  ===============================================================
+West     M4     ``trk_start``, ``trk_bx``, ``trk_valid``, ``trk_word0``,
+                ``trk_word1``
+North    M5     ``map_`` ports, over the three columns of SRAMs and kept 1 um
+                clear of the two SRAM channels. ``map_word[63:0]`` lie over
+                the west column, ``map_word[255:192]`` over the east column,
+                and the rest of ``map_word`` with ``map_valid``, ``map_bx``
+                and ``map_row`` over the middle column
+East     M4     ``cand_valid``, ``cand_word``
+South    M5     ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_``
+                ports and ``scan_`` ports, within 40 um of the block's
+                vertical centre line
+Top      M9     ``VDD`` and ``VSS``, 15 straps each, across the whole block
+=======  =====  ===============================================================
+
+Layers
+------
+
+The block routes its signals on M1 to M7. The abstract covers M1 to M6, M8
+and M9 whole, with the pins inside the cover, and covers M7 except for the
+reserved tracks.
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+One M7 track in three is kept free over the whole block for the chip's
+sector-to-sector links. M7 is vertical, so the links run north to south across
+the block.
+
+==================================  ==========================================
+Item                                Value
+==================================  ==========================================
+M7 track pitch                      0.064 um
+First M7 track                      x = 0.016 um
+Reserved tracks                     every third from the first, at
+                                    x = 0.016 + 0.192 k um for k = 0 to 1268
+Reserved tracks over the block      1,269 of 3,807
+Free width about each reserved      0.048 um on each side of the track's
+track                               centre line, over the full height
+==================================  ==========================================
+
+The free width is half the minimum M7 width (0.032 um) plus the minimum M7
+spacing (0.032 um), so a link must be a minimum-width wire centred on its
+track. A wider wire needs 0.072 um of spacing and would break the spacing to
+the block's obstruction. The block's own M7 wires and its M7 power risers lie
+on the other two tracks of each group of three. ``make views`` checks both
+the abstract and the streamed layout against this rule (see `Building the
+views`_).
+
+Power straps and bumps
+~~~~~~~~~~~~~~~~~~~~~~
+
+M8 and M9 carry only power. The M8 straps run east to west, 1.6 um wide at a
+pitch of 16.2 um, and are internal to the block. The M9 straps run north to
+south, 1.6 um wide at a pitch of 16.128 um, VDD and VSS in turn, and are the
+block's supply pins. Below M8 the grid has M7 risers, M5 and M6 straps and the
+M1 and M2 rails.
+
+The static IR analysis of the block is fed at the chip's bumps. The bumps of
+each rail lie on a 50 um square grid, with VDD bumps at
+(25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the
+block's lower left corner. Each bump has a 16 um pad that lands on the M9
+straps of its rail below it. Place the chip's bumps and pads on this grid, or
+the IR figures below no longer apply.
+
+Clocks
+------
+
+``clk`` enters at its pin on the south edge and runs to the root of its tree,
+a ``BUFx12f_ASAP7_75t_L`` on the block's vertical centre line at
+(121.3, 64.5) um, in the nearest row below the SRAM block. ``reg_clk`` enters
+on the south edge as well and has its root at (57.3, 12.7) um. The tree
+buffers are ``BUFx12f_ASAP7_75t_L``, with wires on M5 and above. The SRAM clock
+pins are fed about 50 ps ahead of the mean register arrival at the fast
+corner.
+
+The insertion delays below are measured from each clock's pin to the clock
+pins of the block's registers, SRAMs left out, with the constraints' derates
+(clock report of the first routed run).
+
+===========  ==========  =========  ======  ======  ======  ======
+Clock        Corner      Registers  Min     Mean    Max     Skew
+===========  ==========  =========  ======  ======  ======  ======
+``clk``      SS, late    10,903     378.5   568.4   685.2   306.6
+``clk``      FF, early   10,903     191.8   289.9   357.5   165.6
+``reg_clk``  SS, late    202        162.6   173.6   183.4   20.8
+``reg_clk``  FF, early   202        75.8    81.1    88.4    12.6
+===========  ==========  =========  ======  ======  ======  ======
+
+All figures are in ps. The port budgets count from the mean arrival midway
+between the early and late arrivals, which the sign-off run of the first
+routed run read as 526 ps at SS and 313 ps at FF for ``clk``, and 159 ps and
+88 ps for ``reg_clk``. Balance the chip's tree so that the registers that
+drive or capture the block's ports are clocked at that mean, and the budgets
+below are what your logic and wires may use.
+
+``clk`` and ``reg_clk`` are asynchronous to each other. The block's only
+crossing between them is its settings transfer, which is synchronized
+inside the block, so the chip needs no timing relation between the two clocks.
+
+Port budgets
+------------
+
+A budget is the part of the clock period that the logic outside the block
+uses, counted from the mean clock arrival at the block's registers. An input
+must therefore reach its pin no later than the mean arrival plus its budget
+after the clock edge at the block's clock pin. For a ``trk_`` input at SS in
+the first routed run that is about 526 + 400 = 926 ps. An output is valid at
+its pin no later than the mean arrival plus the period less its budget. The
+block's constraints
+assume that every input is driven by a ``BUFx4_ASAP7_75t_R`` and that every
+output carries 5 fF.
+
+=============================  =====  =====  =========  ==========  =========
+Ports                          Edge   Dir.   Clock      ``func``    ``shift``
+=============================  =====  =====  =========  ==========  =========
+``trk_``                       West   in     clk        400 ps      3.0 ns
+``map_``                       North  in     clk        500 ps      3.0 ns
+``cand_``                      East   out    clk        450 ps      3.0 ns
+``rst_n``                      South  in     clk        400 ps      3.0 ns
+``reg_req``, ``reg_write``,    South  in     reg_clk    3.2 ns      3.0 ns
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``     South  out    reg_clk    3.2 ns      3.0 ns
+``reg_rst_n``                  South  in     reg_clk    3.2 ns      3.0 ns
+``scan_in[7:0]``               South  in     clk        held low    3.0 ns
+``scan_out[7:0]``              South  out    clk        unobserved  3.0 ns
+``scan_in[8]``                 South  in     reg_clk    held low    3.0 ns
+``scan_out[8]``                South  out    reg_clk    unobserved  3.0 ns
+``scan_en``                    South  in     clk        held low    held high
+=============================  =====  =====  =========  ==========  =========
+
+The ``func`` period is 0.998 ns for ``clk`` and 8.0 ns for ``reg_clk``. In
+``shift`` both clocks run at 10 ns. The first routed run misses the ``map_``
+setup budget by 235.7 ps at SS, because the map input register is clocked
+ahead of the mean. The ``scan_in`` ports miss hold in ``shift`` by up to
+141.8 ps at SS, because the first flop of each chain is clocked up to 100 ps
+after the mean. Both misses stand in the block's pending list.
+
+Resets
+------
+
+``rst_n`` resets the compute domain and ``reg_rst_n`` the register domain. Both
+are active low. You can assert either at any time without a clock, and you
+must release each synchronously to its own clock within its budget in the
+table above. Each feeds a two-flop synchronizer whose first stage is timed
+against that budget, so the timing models carry setup and hold checks for
+both ports. At power-up hold both low while the clocks start, then release
+each.
+
+Each reset acts on its own domain only. After ``rst_n`` rises, the ``trk_``
+and ``map_`` ports ignore everything for 128 ``clk`` cycles. After
+``reg_rst_n`` rises, the register port accepts a request in register cycle 2,
+counted from the first cycle that samples the reset high. The interface
+document gives the full behaviour in *Resets*.
+
+Scan
+----
+
+Full scan uses nine chains that never mix clocks. ``scan_en`` drives every
+scan flop's enable and every clock gate's test enable, and shift runs at
+100 MHz on both clocks. The ASAP7 scan flop has only an inverted output, so a
+chain with an odd number of flops inverts its data. The chain figures below
+come from the scan shift simulation of the first routed run's simulation
+netlist, which shifted every chain correctly.
+
+=======  ==========================  =========  =======  ==============
+Chain    Ports                       Clock      Flops    Inverts
+=======  ==========================  =========  =======  ==============
+0 to 6   ``scan_in[i]``,             clk        1,363    yes
+         ``scan_out[i]``
+7        ``scan_in[7]``,             clk        1,360    no
+         ``scan_out[7]``
+8        ``scan_in[8]``,             reg_clk    200      no
+         ``scan_out[8]``
+=======  ==========================  =========  =======  ==============
+
+In ``func`` hold ``scan_en`` and every ``scan_in`` low.
+
+Timing models
+-------------
+
+The Liberty models describe the block in ``func`` at SS and FF. Each was
+written in a session with only its own corner loaded, from the block's
+extracted parasitics and its ``func`` constraints without
+``set_driving_cell``. The arcs therefore count from the block's pins and
+leave out the input driver, and your own driver's delay into the pin
+capacitance of the model adds to them.
+
+The models were compared with flat timing of the same ports on the same
+database and corner, by ``make views`` on the first routed run's database.
+The comparison shows three limits that you must allow for.
+
+* The setup and hold checks at the inputs carry no on-chip variation. They
+  equal flat timing without derates to within 0.01 ps, while flat timing with
+  the block's 5% derates needs 7 to 40 ps more at SS and 5 to 25 ps more at
+  FF on the sampled ports. Derates that you set at the chip do not reach
+  inside these checks.
+* The clock-to-output arcs agree with flat timing with the block's derates
+  within -8 to +15 ps at SS and within -7 to +5 ps at FF. The tool writes the
+  same arcs with and without the derates, so the agreement does not come from
+  them, and an arc can fall on either side of flat timing.
+* Each output has one clock-to-output table, the late one. Hold at the chip
+  that reads it, even from the FF model, sees an output 45 to 98 ps (SS) or
+  22 to 47 ps (FF) later than flat timing's early arrival.
+
+Time the models with propagated clocks at the chip. With an ideal clock,
+OpenSTA takes the model's clock tree delay out of every arc, as though the
+block's own tree were ideal too. Use the models for planning and early
+closure with the margins above. For the chip's sign-off, time the block flat
+from its netlist, its SPEF and its written constraints.
+
+There are no ``shift`` models, because OpenSTA passes no clock through a
+clock gate whose test enable is held high, so a ``shift`` model would hold
+the arcs of only the few ungated flops. Time ``shift`` flat.
+
+SRAM view
+---------
+
+``fakeram7_64x256`` has only a typical Liberty view, which the block reads at
+both corners. Its constraints derate the SRAM's cell delays by 10% early and
+late instead of the 5% used elsewhere. Every timing figure that passes
+through an SRAM rests on that view. These are the map write from the channel
+registers into the SRAMs, the gather's read, and the SRAM input hold that the
+first routed run misses by 9.7 ps at FF. The timing models' arcs end and
+start at registers and do not pass through an SRAM. The IR analysis takes
+2 mW for each SRAM at full access rate (specification, *Power grid*) instead
+of the view's own figure.
+
+The kit has no layout for this SRAM. Its cell in the GDS is empty, and the
+netlists instantiate it as a black box. Supply the SRAM's layout and its LVS
+view at the chip, and simulate the netlist with the kit's cell models and the
+SRAM model under ``rtl/sim``.
+
+Power and IR drop
+-----------------
+
+The power figures are standard-cell power at SS from the power reports of the
+first routed run, on extracted parasitics and the testbench workloads. The
+SRAMs are not included.
+
+==================================  ========  ================
+Workload                            Power     Clock network
+==================================  ========  ================
+Full load                           13.65 mW  6.22 mW
+Mean pileup (8 tracks, 2 seeds)     6.31 mW   3.79 mW
+Empty crossings                     3.82 mW   3.08 mW
+==================================  ========  ================
+
+The static IR drop at SS, with 2 mW for each SRAM and the supplies ideal at
+the bump pads given above, is 2.19% on VDD and 2.44% (15.4 mV) on VSS in the
+sign-off run of the first routed run. The block's limit is 3% of the supply on
+each rail. The block is flat and took the whole limit for itself, so the
+chip's drop from its supply to those pads adds to the block's. Budget the
+chip's grid and package for the sum.
+
+Building the views
+------------------
+
+``make views`` builds every view from the final database into
+``build/views``. It first runs the flow for any stage whose inputs changed,
+which can take hours. To build the views from a kept database instead, name
+it with ``VIEWS_DATABASE`` and keep its DEF and GDS beside it under the same
+name. The openroad sessions use four threads each (``VIEWS_THREADS``),
+and ``make -j 4 views`` runs four of them at once.
+
+=========================  ===========================================================
+File                       Content
+=========================  ===========================================================
+``tau_slice.gds``          Layout as the flow streams it
+``tau_slice.v``            Netlist without supplies and without physical-only cells,
+                           for simulation
+``tau_slice.lvs.v``        Netlist with every cell, taps and fillers included, and the
+                           supply connections, for LVS
+``tau_slice.lef``          Abstract with pins, supply pins and obstructions
+``tau_slice_func_SS.lib``  Timing model at SS
+``tau_slice_func_FF.lib``  Timing model at FF
+``tau_slice_SS.spef``      Extracted parasitics for SS
+``tau_slice_FF.spef``      Extracted parasitics for FF, the same extraction as for SS,
+                           because the platform's rules hold one process corner
+``tau_slice_func.sdc``     Constraints of ``func``, every port budget written against
+                           an explicit reference pin
+``tau_slice_shift.sdc``    Constraints of ``shift``, written in the same way
+=========================  ===========================================================
+
+You can build one view alone as ``make build/views/FILE``. The SPEF equals
+the one that sign-off extracts from the same database. The constraints' reference
+pins are register clock pins inside the block, so read them at the chip with
+the block's instance as the current instance, together with its netlist and
+SPEF. In the first routed run's database the written ``func`` constraints
+gave the same worst setup and hold slack as the block's own constraints
+(-235.67 ps and -9.73 ps).
+
+Two checks guard the views, and a view is copied into ``build/views`` only
+once its check passes. Their logs are kept in ``build/views/work``.
+
+* ``scripts/check_abstract.py`` holds the abstract to the reserved tracks,
+  the M7 cover, the covers of M1 to M6, the pins, their layers and sides, and
+  the supply pins, and holds the GDS's own M7 wires clear of the reserved
+  tracks. The covered abstract with M7 obstructed whole must fail it on the
+  reserved tracks alone, which shows that the check can fail.
+* ``scripts/compare_timing_model.py`` compares each model's arcs on a few
+  ports of each interface with flat timing, as described in `Timing models`_.
+
+On the first routed run's database, ``make -j 4 views`` took 3 minutes with
+the flow up to date. The extraction took 1 minute, each timing model and each
+mode's constraints about 2 minutes, and no session needed more than 2.2 GB.
