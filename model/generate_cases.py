@@ -1220,6 +1220,50 @@ def squarer_faults_shown(result, plans, settings, lanes):
     return shown
 
 
+def vertex_pairs(lanes):
+    """A seed and one track 4095 apart in z0 for every lane after the first, far apart in eta or phi.
+
+    Each of these lanes has two tracks and gives no candidate, unless a bit of its z0 window is lost and it
+    becomes a one-prong candidate. A track at z0 2047 reaches the calorimeter face only in a few eta bands,
+    and the rows below lie in them.
+    """
+    places = [(eta, phi) for eta in (-1000, -530, -80, 335, 782) for phi in (-700, 60, 800)]
+    places.remove((-80, 60))
+    specs = []
+    for lane, (eta, phi) in enumerate(places[:lanes - 1], 1):
+        z0 = 2047 if lane % 2 else -2048
+        charge = -1 if lane % 2 else 1
+        specs += [(eta, phi, 400 - 10 * lane, 1, z0), (eta + 4, phi + 5, 30, charge, -1 - z0)]
+    return specs
+
+
+def vertex_bits_shown(result, plan, settings):
+    """(lane, bit) of every bit of the z0 window that changes a candidate word when cleared in that lane alone."""
+    outcome = outcome_of(result, plan.start)[0]
+    stored = model.store_tracks(plan.tracks)
+    seeds = outcome.seeds
+    shown = set()
+    for lane in range(len(seeds)):
+        for bit in range(12):
+            if not (settings.z0_window >> bit) & 1:
+                continue
+            windows = [settings.z0_window] * len(seeds)
+            windows[lane] &= ~(1 << bit)
+            grants = {}
+            for track in stored:
+                claimants = [index for index, seed in enumerate(seeds)
+                             if model.in_cone(seed, track, settings.charged_r2, windows[index])]
+                if claimants:
+                    grants[track.index] = claimants[0]
+            totals = model.lane_totals(seeds, stored, grants)
+            candidates = [model.classify(index, seed, totals[index], outcome.neutrals[index])
+                          for index, seed in enumerate(seeds)]
+            sent = model.sort_candidates([candidate for candidate in candidates if candidate is not None])
+            if tuple(model.candidate_word(candidate, plan.bx) for candidate in sent) != outcome.words:
+                shown.add((lane, bit))
+    return shown
+
+
 def edges(lanes):
     case = Case("edges", lanes, 10)
     rng = case.rng
@@ -1301,7 +1345,7 @@ def edges(lanes):
             (-356, 20, 30, -1, 0), (-100, -236, 30, 1, 0)]
     crossings.append((tracks_from(wide), full_image()))
     vertex = [(-80, 60, 400, 1, -2048), (-75, 66, 30, -1, 2047), (-85, 55, 30, 1, 2047)]
-    crossings.append((tracks_from(vertex), full_image()))
+    crossings.append((tracks_from(vertex + vertex_pairs(lanes)), full_image()))
     corners = out_a + out_b[2:] + [(-20, -20, 500), (258, 131, 500), (8, 140, 500)]
     for eta, phi, pt in corners:
         crossings.append((tracks_from([(eta, phi, pt, 1, 0)]), full_image()))
@@ -1361,6 +1405,10 @@ def edges(lanes):
     check(len(words[starts[phase_a - 4]]) == 0, "soft tracks in old cones give candidates")
     check(any(word["three_prong"] for word in words[starts[phase_a]]), "differences of 255 not inside")
     check(any(word["three_prong"] for word in words[starts[phase_a + 1]]), "z0 difference of 4095 not inside")
+    widest_settings = DEFAULT_SETTINGS._replace(charged_r2=65535, neutral_r2=65535, z0_window=4095)
+    shown = vertex_bits_shown(result, plans[phase_a + 1], widest_settings)
+    missing = lanes * 12 - len(shown)
+    check(not missing, f"{missing} bits of a lane's z0 window change no candidate word when cleared")
     check(sorted(word["pt_total"] for word in words[starts[phase_b]]) == [280, 260 + 77, 300 + 111],
           "neutral cone edge not as planned")
     settings = DEFAULT_SETTINGS._replace(charged_r2=CONE_EDGE_R2, z0_window=CONE_EDGE_WINDOW)
@@ -1370,6 +1418,7 @@ def edges(lanes):
     print(f"  neutral cone edge at NEUTRAL_R2 {radius}, cone of the widest phase 65535, "
           f"{len(plans) - phase_c} crossings at the charged cone edge show {len(squarer_faults())} squarer faults "
           f"in each lane, slot and axis")
+    print(f"  a seed and a track 4095 apart in z0 in each of the {lanes} lanes show every bit of the z0 window")
     return case
 
 
