@@ -27,9 +27,12 @@ puts "Disconnected the clock pins of [llength $srams] SRAMs from [$sram_clock_ne
 
 # Build both trees
 # Leaf clusters of at most 30 um, because the channel registers' leaves, clustered at the default 50 um, reached them
-# over long wires and broke the clock slew limit at TT (runs/first_route.rst).
+# over long wires and broke the clock slew limit at TT (runs/first_route.rst). The tree builder takes the clock gates
+# for macro sinks, which it clusters by four over up to 94 um, and which gave 212 um of wire from a leaf buffer to a
+# gate: they are clustered by eight over 30 um.
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size 16 -sink_clustering_max_diameter 30 -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30 -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 30 -apply_ndr none -dont_use_dummy_load
 
 # Root the compute tree on the die's centre line
 # The H-tree's first buffer is the root, and a chain of delay buffers beside it serves the few ungated registers.
@@ -239,6 +242,7 @@ for {set round 0} {$round < 8} {incr round} {
 # Remove tree buffers that the moves left without loads
 set tree_names [lmap candidate $ungated {$candidate getName}]
 set removed 1
+set removed_total 0
 while {$removed} {
   set removed 0
   foreach name $tree_names {
@@ -246,12 +250,15 @@ while {$removed} {
     if {$candidate eq "NULL"} continue
     set net [[$candidate findITerm Y] getNet]
     if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $candidate
-      odb::dbNet_destroy $net
+      set net_name [$net getName]
+      delete_instance [get_cells $name]
+      delete_net [get_nets $net_name]
       incr removed
+      incr removed_total
     }
   }
 }
+puts "Removed $removed_total tree buffers left without loads"
 dict for {name pins} $gates {
   set total 0.0
   foreach pin $pins {
@@ -278,23 +285,4 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# Repair setup, then hold with a margin, at both corners
-# Hold repair stops at 8% more instances, near the specification's bound on hold buffer area, so that a clock tree
-# problem shows as remaining hold misses instead of thousands of buffers.
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 8
-
-# Legalize, letting hold buffers that repair put beside the SRAM pins leave the block
-detailed_placement -max_displacement {2000 400}
-optimize_mirroring
-check_placement -verbose
-
-# Report after repair
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-
-write_db $::env(BUILD)/4_1_cts.odb
+write_db $::env(BUILD)/4_1_tree.odb
