@@ -199,4 +199,5 @@ check-floorplan: $(BUILD)/3_1_global_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+include power.mk
 include views.mk

@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import hashlib
 import json
 import re
 import shutil
@@ -15,6 +16,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist_shares import (BUILD_DIR, LIBRARY_DIR, PLATFORM_DIR, PROJECT_DIR, Connectivity, ShareError,
                             liberty_files, progress, read_liberty, read_netlist, threshold_of, unit_of,
                             write_netlist)
+from power_breakdown import (KINDS, BreakdownError, Structure, breakdown, clock_branch_lines, declarations, isolation,
+                             isolation_lines, kind_totals, macro_clock_pins, macro_facts, unknown_pins_summary)
 
 WORKLOADS = ("workload", "pileup", "empty")
 EMPTY_SHARE_MAX = 15.0
@@ -47,6 +50,38 @@ def run(command, log, cwd=None, timeout=None):
 
 # Inputs
 
+def sha256_of(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as reader:
+        for block in iter(lambda: reader.read(1 << 24), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def parasitics_origin(spef, odb, required):
+    """Name the sign-off run that extracted the parasitics, and make sure that it read this database.
+
+    signoff run writes report.json beside its parasitics folder, with the hash of every input it read.
+    """
+    report = spef.resolve().parent.parent / "report.json"
+    if not report.exists():
+        if required:
+            raise PowerError(f"no {report} tells which database {spef} was extracted from")
+        return "given on the command line, database not checked"
+    try:
+        recorded = json.loads(report.read_text()).get("inputs", {})
+    except (OSError, json.JSONDecodeError) as error:
+        raise PowerError(f"unreadable {report}: {error}")
+    databases = [name for name in recorded if name.endswith(".odb")]
+    if not databases:
+        raise PowerError(f"{report} records no database")
+    progress(f"Comparing {odb} with the database that {report} records")
+    if sha256_of(odb) not in [recorded[name] for name in databases]:
+        raise PowerError(f"{spef} was extracted from another database than {odb} ({report} records "
+                         f"{', '.join(databases)} with another hash); extract it again")
+    return f"extracted by the sign-off run of {report.parent}, from this database"
+
+
 def resolve_inputs(arguments, out):
     final = BUILD_DIR / "flow/final.odb"
     odb = Path(arguments.odb) if arguments.odb else (final if final.exists() else
@@ -54,6 +89,7 @@ def resolve_inputs(arguments, out):
     if not odb.exists():
         raise PowerError(f"database {odb} does not exist")
     spef = Path(arguments.spef) if arguments.spef else None
+    required = False
     if spef is None and odb.resolve() == final.resolve():
         # signoff run writes build/signoff/NAME/, NAME being the configuration's name
         found = sorted((BUILD_DIR / "signoff/tau_slice/parasitics").glob("*.spef"))
@@ -64,8 +100,10 @@ def resolve_inputs(arguments, out):
         if len(found) > 1 and len(slow) != 1:
             raise PowerError(f"cannot tell the slow corner's parasitics among {', '.join(path.name for path in found)}")
         spef = (slow or found or [None])[0]
+        required = True
     if spef is not None and not spef.exists():
         raise PowerError(f"parasitics {spef} do not exist")
+    origin = parasitics_origin(spef, odb, required) if spef is not None else "estimated from placement"
 
     # Copy the inputs, because the flow may rebuild them during the run
     progress(f"Copying {odb} into {out}")
@@ -83,7 +121,8 @@ def resolve_inputs(arguments, out):
             raise PowerError(f"netlist {netlist} does not exist")
     else:
         write_netlist(local_odb.resolve(), netlist, out / (odb.stem + ".write_verilog.log"))
-    return local_odb, local_spef, netlist
+    return {"odb": local_odb, "spef": local_spef, "netlist": netlist, "source_odb": odb.resolve(),
+            "source_spef": spef.resolve() if spef else None, "parasitics": origin}
 
 
 def design_settings():
@@ -91,11 +130,19 @@ def design_settings():
     period_ns = design["clocks"][0]["period_ns"]
     bench = design["bench"]
     configuration = tomllib.loads((PROJECT_DIR / "signoff/tau_slice.toml").read_text())
-    macro_models = [PROJECT_DIR / model for macro in configuration.get("macro", []) for model in macro["model"]]
-    for path in [PROJECT_DIR / name for name in bench["files"]] + macro_models:
+    macros = configuration.get("macro", [])
+    macro_models = [PROJECT_DIR / model for macro in macros for model in macro["model"]]
+    macro_libraries = [LIBRARY_DIR / f"{macro['name']}.lib" for macro in macros]
+    for path in [PROJECT_DIR / name for name in bench["files"]] + macro_models + macro_libraries:
         if not path.exists():
             raise PowerError(f"{path} does not exist")
-    return period_ns, bench, macro_models
+
+    # Read the power that signoff adds to each macro, which the included limits hold
+    macro_mw = dict(configuration.get("power", {}).get("macro_mw", {}))
+    if "include" in configuration:
+        limits = tomllib.loads((PROJECT_DIR / configuration["include"]).read_text())
+        macro_mw.update(limits.get("power", {}).get("macro_mw", {}))
+    return period_ns, bench, macro_models, macro_libraries, macro_mw
 
 
 def crossing_window(test):
@@ -321,7 +368,6 @@ class DumpCodes:
         return None
 
 
-VARIABLE = re.compile(r"^\s*\$var\s+\S+\s+(\d+)\s+(\S+)\s+(\S+)(?:\s+\[(\d+)(?::(\d+))?\])?\s+\$end")
 
 
 def rewrite_dump(source, target, to_ps, pins, aliases):
@@ -341,33 +387,19 @@ def rewrite_dump(source, target, to_ps, pins, aliases):
             raise PowerError(f"{source} has timescale {timescale}, expected 1ps")
 
         # Read the declarations of the design's scope
-        scope = []
         codes = DumpCodes(aliases)
         declared = {}
         design_scope = DUT_SCOPE.split("/")
-        for line in header:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "$scope":
-                scope.append(words[2])
-            elif words[0] == "$upscope":
-                scope.pop()
-            elif words[0] == "$var":
-                match = VARIABLE.match(line)
-                if not match:
-                    raise PowerError(f"{source}: unparsed declaration {line.strip()}")
-                width, code, name = int(match.group(1)), match.group(2), match.group(3)
-                codes.used.add(code)
-                if scope == design_scope:
-                    indices = []
-                    if match.group(4) is not None and match.group(5) is not None:
-                        high, low = int(match.group(4)), int(match.group(5))
-                        step = -1 if high >= low else 1
-                        indices = list(range(high, low + step, step))
-                    codes.declare(name, code, width, indices)
-                elif scope[:len(design_scope)] == design_scope and len(scope) == len(design_scope) + 1:
-                    declared.setdefault(scope[-1], set()).add(name)
+        for scope, width, code, name, high, low in declarations(header, source):
+            codes.used.add(code)
+            if scope == design_scope:
+                indices = []
+                if high is not None and low is not None:
+                    step = -1 if int(high) >= int(low) else 1
+                    indices = list(range(int(high), int(low) + step, step))
+                codes.declare(name, code, width, indices)
+            elif scope[:len(design_scope)] == design_scope and len(scope) == len(design_scope) + 1:
+                declared.setdefault(scope[-1], set()).add(name)
 
         # Write the header with the pins added
         missing_nets = set()
@@ -489,9 +521,15 @@ report_activity_annotation -report_unannotated > {unannotated}
 
 # Count pins by the origin of their activity, clock pins included
 set origins [dict create]
+set unknown [open {unknown} w]
 foreach pin [get_pins -hierarchical *] {{
-  dict incr origins [lindex [get_property $pin activity] 2]
+  set origin [lindex [get_property $pin activity] 2]
+  dict incr origins $origin
+  if {{$origin eq "unknown"}} {{
+    puts $unknown [get_full_name $pin]
+  }}
 }}
+close $unknown
 puts "PIN ORIGINS $origins"
 puts "CLOCK PIN ACTIVITY [get_property [get_ports {clock}] activity]"
 
@@ -514,6 +552,7 @@ def power_session(odb, spef, libraries, dump, test, out):
         odb=odb.resolve(), libraries=" ".join(str(path) for path in libraries),
         sdc=PROJECT_DIR / "constraints/tau_slice_func.sdc", platform=PLATFORM_DIR, parasitics=parasitics,
         scope=DUT_SCOPE, dump=dump.resolve(), unannotated=(out / f"{test}.unannotated.txt").resolve(),
+        unknown=(out / f"{test}.unknown.txt").resolve(),
         clock="clk", design_json=(out / f"{test}.power.json").resolve(),
         instance_json=(out / f"{test}.instances.json").resolve()))
     log = out / f"{test}.power.log"
@@ -540,7 +579,11 @@ def power_session(odb, spef, libraries, dump, test, out):
             raise PowerError(f"the power report of test={test} has no {group} group")
     standard = {kind: sum(design[group][kind] for group in STANDARD_GROUPS)
                 for kind in ("internal", "switching", "leakage", "total")}
-    return {"annotated": annotated, "unannotated": unannotated, "origins": origins,
+    unknown_pins = [line.replace("\\", "") for line in (out / f"{test}.unknown.txt").read_text().split()]
+    if len(unknown_pins) != origins.get("unknown", 0):
+        raise PowerError(f"{out / (test + '.unknown.txt')} lists {len(unknown_pins)} pins, the count says "
+                         f"{origins.get('unknown', 0)}")
+    return {"annotated": annotated, "unannotated": unannotated, "origins": origins, "unknown_pins": unknown_pins,
             "annotated_share": 100.0 * annotated / max(annotated + unannotated, 1),
             "clock_activity": (float(clock.group(1)), float(clock.group(2)), clock.group(3)),
             "groups": design, "standard": standard, "instances": instances}
@@ -577,77 +620,207 @@ def attribute_units(netlist, cells):
     return unit
 
 
-def units_of_workload(instances, unit, cell_of):
-    totals = {}
-    for entry in instances:
-        name = entry["name"]
-        if name not in unit:
-            # Physical-only cells are left out of the netlist and draw no power
-            if entry["total"] != 0.0:
-                raise PowerError(f"instance {name} of the power report is not in the netlist")
-            continue
-        if threshold_of(cell_of[name]) is None:
-            continue
-        totals[unit[name]] = totals.get(unit[name], 0.0) + entry["total"]
-    return totals
-
-
 # Report
 
 def milliwatts(watts):
     return watts * 1e3
 
 
-def write_report(path, inputs, activity, results, units, checks):
-    odb, spef, netlist = inputs
-    lines = ["Standard-cell power at SS (0.63 V, 100 C), SRAMs excluded", "",
-             f"Database: {odb}", f"Netlist: {netlist}",
-             f"Parasitics: {spef if spef else 'estimated from placement'}", f"Activity: {activity}", ""]
+def annotation_lines(result, summary):
+    origins = result["origins"]
+    pins = sum(origins.values())
+    density, duty, origin = result["clock_activity"]
+    lines = [f"Annotation: {result['annotated']} of {pins} pins ({result['annotated_share']:.1f}%) take their activity "
+             f"from the dump, at least {ANNOTATED_MIN:.0f}% required: "
+             f"{'pass' if result['annotated_share'] >= ANNOTATED_MIN else 'FAIL'}"]
+    if origins.get("clock"):
+        lines.append(f"  {origins['clock']} pins of the ungated clock take the SDC clock instead (origin clock), clk at "
+                     f"{density / 1e9:.3f} toggles per ns ({origin}).")
+    others = {name: count for name, count in origins.items() if name not in ANNOTATED_ORIGINS + ("clock", "unknown")}
+    for name, count in sorted(others.items()):
+        lines.append(f"  {count} pins take their activity from {name}.")
+    if origins.get("unknown"):
+        kinds = ", ".join(f"{key} {count}" for key, count in sorted(summary["by_pin"].items(), key=lambda item: -item[1]))
+        rate = summary["toggles"] / max(summary["nets"] * summary["cycles"], 1)
+        lines.append(f"  {origins['unknown']} pins have no activity (origin unknown): {kinds}. OpenSTA takes no "
+                     "activity from the dump for the SRAM outputs, whose Liberty arc is clocked and has no function, "
+                     "and the cells on their read data nets take it from them, so the power of these cells is missing. "
+                     f"In the dump their {summary['nets']} nets toggle {summary['toggles']} times in "
+                     f"{summary['cycles']} cycles, {rate:.5f} per net per cycle"
+                     + (f", {summary['missing']} nets not found in the dump." if summary["missing"] else "."))
+    return lines
+
+
+def unit_table_lines(table):
+    lines = [f"{'Owner':<28}" + "".join(f"{kind:>21}" for kind in KINDS) + f"{'Total':>9}"]
+    rows = sorted(table.items(), key=lambda item: -sum(item[1].values()))
+    for owner, row in rows:
+        lines.append(f"{owner:<28}" + "".join(f"{milliwatts(row[kind]):21.3f}" for kind in KINDS)
+                     + f"{milliwatts(sum(row.values())):9.3f}")
+    totals = kind_totals(table)
+    lines.append(f"{'Total':<28}" + "".join(f"{milliwatts(totals[kind]):21.3f}" for kind in KINDS)
+                 + f"{milliwatts(sum(totals.values())):9.3f}")
+    return lines
+
+
+def sram_lines(result, facts, macro_mw):
+    lines = []
+    for name, fact in facts.items():
+        lines.append(f"SRAMs, from the Liberty view {name}.lib: one operating condition {fact['conditions']} "
+                     f"({fact['voltage']} V, {float(fact['temperature']):.0f} C), {fact['clock energy']} pJ per clk edge "
+                     f"whether or not the SRAM is enabled, {fact['leakage']} {fact['leakage unit']} leakage. The "
+                     "view is typical only, so these figures are estimates.")
+    lines.append(f"{'Instance':<48} {'Internal':>9} {'Switching':>10} {'Leakage':>9} {'Total':>9}")
+    for name, power in sorted(result["srams"].items()):
+        lines.append(f"{name:<48} {milliwatts(power['internal']):9.3f} {milliwatts(power['switching']):10.3f} "
+                     f"{milliwatts(power['leakage']):9.3f} {milliwatts(power['total']):9.3f}")
+    total = {key: sum(power[key] for power in result["srams"].values())
+             for key in ("internal", "switching", "leakage", "total")}
+    lines.append(f"{'Total':<48} {milliwatts(total['internal']):9.3f} {milliwatts(total['switching']):10.3f} "
+                 f"{milliwatts(total['leakage']):9.3f} {milliwatts(total['total']):9.3f}")
+    for cell, milliwatt in sorted(macro_mw.items()):
+        count = sum(1 for name in result["srams"] if result["sram_cells"].get(name) == cell)
+        lines.append(f"The power check of signoff adds power.macro_mw = {milliwatt} mW to each of the {count} "
+                     f"{cell} instances on top of these figures, {count * milliwatt:.1f} mW in all. The sign-off "
+                     "configuration sets that figure for the IR drop check.")
+    return lines
+
+
+def header_lines(title, inputs, activity):
+    return [title, "",
+            f"Database: {inputs['source_odb']} (copied to {inputs['odb']})",
+            f"Netlist: {inputs['netlist']}",
+            f"Parasitics: {inputs['source_spef'] or 'none'}, {inputs['parasitics']}",
+            f"Activity: {activity}"]
+
+
+def simulation_text(result, activity):
+    simulation = result["simulation"]
+    return (f"{activity}, window {simulation['from_ns']:.3f} to {simulation['to_ns']:.3f} ns from the first "
+            f"crossing's start to the cycle after the last crossing's last candidate slot, {simulation['cycles']} "
+            f"cycles, {simulation['crossings']} crossings, dump {simulation['dump']}")
+
+
+def write_workload_report(path, test, inputs, activity, result, facts, macro_mw):
+    standard = result["standard"]
+    lines = header_lines(f"Power of test={test} at SS (0.63 V, 100 C), written by scripts/power.py", inputs,
+                         simulation_text(result, activity))
+    lines += annotation_lines(result, result["unknown_summary"]) + [""]
+    lines.append(f"Standard cells: {milliwatts(standard['total']):.3f} mW (internal "
+                 f"{milliwatts(standard['internal']):.3f}, switching {milliwatts(standard['switching']):.3f}, "
+                 f"leakage {milliwatts(standard['leakage']):.3f}); OpenSTA's groups: "
+                 + ", ".join(f"{group} {milliwatts(result['groups'][group]['total']):.3f}"
+                             for group in STANDARD_GROUPS) + ".")
+    lines.append("")
+    totals = kind_totals(result["table"])
+    lines.append(f"{'Kind':<22} {'mW':>8} {'Share':>7}")
+    for kind in KINDS:
+        lines.append(f"{kind:<22} {milliwatts(totals[kind]):8.3f} {100.0 * totals[kind] / standard['total']:6.1f}%")
+    lines.append(KIND_NOTE)
+    lines.append("")
+    lines.append("Standard-cell power by owner and kind, mW")
+    lines += unit_table_lines(result["table"])
+    lines.append(OWNER_NOTE)
+    lines.append("")
+    lines += sram_lines(result, facts, macro_mw)
+    path.write_text("\n".join(lines) + "\n")
+    return lines
+
+
+KIND_NOTE = ("Clock network is the clock gates and the buffers and inverters between a clock pin and its source, with "
+             "the clock nets that they drive. Register clock pins is the internal power of the flip-flops, nearly all "
+             "of it drawn at the clock pin. Map write path is the map input register, the channels' write data, "
+             "address and request registers, and the buffers and inverters on their data nets, all their power. "
+             "Logic is the rest: gates, hold and repair buffers, and the flip-flops' output nets and leakage.")
+OWNER_NOTE = ("An owner is the unit of the top-level instance name. Unnamed cells take the unit of the nearest named "
+              "cell that they drive, and a clock network cell that of the registers it clocks, or the shared tree when "
+              "these belong to several owners. The map write path and the clock branches that only clock it are the "
+              "owner neutral_gather, map write.")
+
+
+def write_report(path, inputs, activity, results, checks, isolation_result, branch_lines, report_files):
+    lines = header_lines("Standard-cell power at SS (0.63 V, 100 C), SRAMs apart, written by scripts/power.py",
+                         inputs, activity)
+    lines.append("")
     lines.append(f"{'Workload':<10} {'Internal':>9} {'Switching':>10} {'Leakage':>9} {'Total':>9} {'Clock':>9} "
-                 f"{'Macro':>9}  Annotated pins")
+                 f"{'SRAMs':>9}  Annotated pins")
     for test in WORKLOADS:
         result = results[test]
         standard = result["standard"]
+        sram = sum(power["total"] for power in result["srams"].values())
         lines.append(f"{test:<10} {milliwatts(standard['internal']):9.3f} {milliwatts(standard['switching']):10.3f} "
                      f"{milliwatts(standard['leakage']):9.3f} {milliwatts(standard['total']):9.3f} "
-                     f"{milliwatts(result['groups']['Clock']['total']):9.3f} "
-                     f"{milliwatts(result['groups']['Macro']['total']):9.3f}  {result['annotated_share']:.1f}%")
-    lines.append("Figures in mW. Total is the Sequential, Combinational and Clock groups together. Clock is the clock "
-                 "network group, part of Total. Macro is the SRAMs, left out of Total.")
+                     f"{milliwatts(kind_totals(result['table'])['clock network']):9.3f} "
+                     f"{milliwatts(sram):9.3f}  {result['annotated_share']:.1f}%")
+    lines.append("Figures in mW. Total is every standard cell. Clock is the clock network, part of Total. SRAMs are the "
+                 "eight SRAMs from their Liberty view, left out of Total and of the ratios.")
     lines.append("")
     for test in WORKLOADS:
-        simulation = results[test]["simulation"]
-        density, duty, origin = results[test]["clock_activity"]
-        origins = ", ".join(f"{name} {count}" for name, count in sorted(results[test]["origins"].items()))
-        lines.append(f"test={test}: window {simulation['from_ns']:.3f} to {simulation['to_ns']:.3f} ns, "
-                     f"{simulation['cycles']} cycles, {simulation['crossings']} crossings, clk toggle density "
-                     f"{density / 1e9:.3f} per ns ({origin}), pins by activity origin: {origins}")
-    lines.append("A pin counts as annotated when OpenSTA takes its activity from the dump (origin vcd). The pins of "
-                 "the ungated clocks take the SDC clock instead (origin clock). The SRAM outputs and the cells that "
-                 "only they drive get no activity (origin unknown), because OpenSTA does not propagate activity "
-                 "through the SRAM's Liberty view, so their internal power is missing from the figures.")
+        lines.append(f"test={test}: " + simulation_text(results[test], "activity from the gate-level simulation"))
     lines.append("")
     lines.append(f"{'Ratio':<26} {'Measured':>9}  {'Bar':<7} Result")
     for name, value, bar, passed in checks:
         lines.append(f"{name:<26} {value:8.2f}%  {bar:<7} {'pass' if passed else 'FAIL'}")
     lines.append("")
-    lines.append("Standard-cell power by unit, mW (cells named by the RTL hierarchy, other cells by the nearest named "
-                 "cell they drive)")
-    names = sorted(units["empty"], key=lambda name: -units["empty"][name])
-    lines.append(f"{'Unit':<24}" + "".join(f"{test:>10}" for test in WORKLOADS) + f"{'empty/full':>12}")
-    for name in names:
-        full = units["workload"].get(name, 0.0)
-        empty = units["empty"].get(name, 0.0)
-        share = f"{100.0 * empty / full:11.1f}%" if full > 0 else f"{'':>12}"
-        lines.append(f"{name:<24}" + "".join(f"{milliwatts(units[test].get(name, 0.0)):10.3f}" for test in WORKLOADS)
-                     + share)
+
+    # Kinds side by side
+    totals = {test: kind_totals(results[test]["table"]) for test in WORKLOADS}
+    lines.append("Standard-cell power by kind, mW")
+    lines.append(f"{'Kind':<22}" + "".join(f"{test:>10}" for test in WORKLOADS) + f"{'empty/full':>12}")
+    for kind in KINDS:
+        full = totals["workload"][kind]
+        lines.append(f"{kind:<22}" + "".join(f"{milliwatts(totals[test][kind]):10.3f}" for test in WORKLOADS)
+                     + (f"{100.0 * totals['empty'][kind] / full:11.1f}%" if full > 0 else f"{'':>12}"))
+    lines.append(KIND_NOTE)
+    lines.append("")
+
+    # Owners of the empty crossing's power
+    empty_total = results["empty"]["standard"]["total"]
+    full_table = results["workload"]["table"]
+    rows = sorted(((owner, kind, watts) for owner, row in results["empty"]["table"].items()
+                   for kind, watts in row.items()), key=lambda row: -row[2])
+    lines.append(f"Owners of the empty crossing's {milliwatts(empty_total):.3f} mW, largest first")
+    lines.append(f"{'Owner':<28} {'Kind':<22} {'empty':>8} {'Share':>7} {'Summed':>7} {'Full load':>10}")
+    summed = 0.0
+    shown = 0.0
+    for owner, kind, watts in rows:
+        if watts < 0.01 * empty_total:
+            break
+        summed += watts
+        shown += watts
+        full = full_table.get(owner, {}).get(kind, 0.0)
+        lines.append(f"{owner:<28} {kind:<22} {milliwatts(watts):8.3f} {100.0 * watts / empty_total:6.1f}% "
+                     f"{100.0 * summed / empty_total:6.1f}% {milliwatts(full):10.3f}")
+    rest = [row for row in rows if row[2] < 0.01 * empty_total]
+    lines.append(f"{'the other ' + str(len(rest)) + ' pairs':<28} {'each below 1%':<22} "
+                 f"{milliwatts(empty_total - shown):8.3f} {100.0 * (empty_total - shown) / empty_total:6.1f}%")
+    lines.append("")
+
+    lines.append("Standard-cell power by owner, mW")
+    owners = sorted(results["empty"]["table"], key=lambda name: -sum(results["empty"]["table"][name].values()))
+    owners += sorted(set(full_table) - set(owners))
+    lines.append(f"{'Owner':<28}" + "".join(f"{test:>10}" for test in WORKLOADS) + f"{'empty/full':>12}")
+    for owner in owners:
+        figures = {test: sum(results[test]["table"].get(owner, {}).values()) for test in WORKLOADS}
+        share = f"{100.0 * figures['empty'] / figures['workload']:11.1f}%" if figures["workload"] > 0 else f"{'':>12}"
+        lines.append(f"{owner:<28}" + "".join(f"{milliwatts(figures[test]):10.3f}" for test in WORKLOADS) + share)
+    lines.append(OWNER_NOTE)
+    lines.append("")
+    lines += branch_lines
+    lines.append("")
+
+    lines += isolation_lines(isolation_result)
+    lines.append("")
+    lines.append("Each workload's report, with its annotation, owners by kind and SRAMs: "
+                 + ", ".join(str(path) for path in report_files))
     path.write_text("\n".join(lines) + "\n")
     return lines
 
 
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell power of the full-load, mean-pileup and empty "
-                                                 "workloads at SS, and their ratios.")
+                                                 "workloads at SS by unit and kind, their ratios, the SRAMs apart, "
+                                                 "and the toggle rates behind operand isolation.")
     parser.add_argument("--odb", help="database (default: build/flow/final.odb if it exists, else "
                                       "build/flow/3_2_detail_place.odb)")
     parser.add_argument("--netlist", help="netlist of the database (default: written from it)")
@@ -664,16 +837,16 @@ def main():
     sim.mkdir(parents=True, exist_ok=True)
     threads = max(1, min(arguments.threads, 4))
     try:
-        period_ns, bench, macro_models = design_settings()
+        period_ns, bench, macro_models, macro_libraries, macro_mw = design_settings()
         inputs = resolve_inputs(arguments, out)
-        odb, spef, netlist_path = inputs
+        odb, spef, netlist_path = inputs["odb"], inputs["spef"], inputs["netlist"]
         netlist = read_netlist(netlist_path)
         cells, thresholds = write_cell_models(netlist, sim / "cells.v")
         if arguments.dumps is None:
             binary = build_simulation(sim, netlist_path, sim / "cells.v", bench, macro_models, threads)
 
         # Simulate and report the workloads side by side
-        libraries = liberty_files(thresholds) + [LIBRARY_DIR / "fakeram7_64x256.lib"]
+        libraries = liberty_files(thresholds) + macro_libraries
         results = {}
         with concurrent.futures.ThreadPoolExecutor(max_workers=min(threads, len(WORKLOADS))) as pool:
             pins = pin_nets(netlist)
@@ -694,18 +867,39 @@ def main():
                 progress(f"test={test}: {milliwatts(results[test]['standard']['total']):.3f} mW standard cells, "
                          f"{results[test]['annotated_share']:.1f}% of pins annotated")
 
-        # Require annotated activity
-        for test in WORKLOADS:
-            if results[test]["annotated_share"] < ANNOTATED_MIN:
-                raise PowerError(f"test={test}: the activity annotates {results[test]['annotated_share']:.1f}% of "
-                                 f"the pins, less than {ANNOTATED_MIN:.0f}%, see {out / (test + '.unannotated.txt')}")
-
+        # Split by owner and kind
+        progress("Finding the clock network, the map write path and the units")
         unit = attribute_units(netlist, cells)
-        cell_of = {instance.name: instance.cell for instance in netlist.instances}
-        units = {test: units_of_workload(results[test]["instances"], unit, cell_of) for test in WORKLOADS}
-    except (PowerError, ShareError, OSError) as error:
+        structure = Structure(netlist, cells, macro_clock_pins(macro_libraries))
+        facts = {path.stem: macro_facts(path) for path in macro_libraries}
+        sram_cells = {instance.name: instance.cell for instance in netlist.instances if structure.is_macro(instance)}
+        scope = DUT_SCOPE.split("/")
+        for test in WORKLOADS:
+            progress(f"Splitting the power of test={test} by owner and kind")
+            results[test]["table"], results[test]["srams"] = breakdown(structure, results[test]["instances"], unit)
+            results[test]["sram_cells"] = sram_cells
+            results[test]["unknown_summary"] = unknown_pins_summary(structure, results[test]["unknown_pins"],
+                                                                    results[test]["simulation"]["dump"], scope)
+            split = sum(kind_totals(results[test]["table"]).values())
+            if abs(split - results[test]["standard"]["total"]) > 1e-3 * results[test]["standard"]["total"]:
+                raise PowerError(f"test={test}: the kinds add up to {milliwatts(split):.4f} mW, the groups to "
+                                 f"{milliwatts(results[test]['standard']['total']):.4f} mW")
+        branch_lines = clock_branch_lines(structure, results, WORKLOADS)
+        isolation_result = isolation(structure, results["pileup"]["simulation"]["dump"], scope,
+                                     results["pileup"]["instances"])
+    except (PowerError, ShareError, BreakdownError, OSError) as error:
         print(f"POWER FAIL {error}", flush=True)
         return 1
+
+    # Write the reports before the checks, so that a failed check still leaves its figures
+    report_dir = out.parent if out.name == "run" else out
+    activity = f"dumps reused from {arguments.dumps}" if arguments.dumps else "gate-level simulation of the netlist"
+    report_files = []
+    for test in WORKLOADS:
+        path = report_dir / f"power_{test}.txt"
+        write_workload_report(path, test, inputs, activity, results[test], facts, macro_mw)
+        report_files.append(path)
+        progress(f"Report of test={test} written to {path}")
 
     full = results["workload"]["standard"]["total"]
     ratios = {test: 100.0 * results[test]["standard"]["total"] / full for test in ("empty", "pileup")}
@@ -713,12 +907,15 @@ def main():
                ratios["empty"] <= EMPTY_SHARE_MAX),
               ("Mean pileup / full", ratios["pileup"], f"<= {PILEUP_SHARE_MAX:.0f}%",
                ratios["pileup"] <= PILEUP_SHARE_MAX)]
-    report = out.parent / "power_report.txt" if out.name == "run" else out / "power_report.txt"
-    activity = f"dumps reused from {arguments.dumps}" if arguments.dumps else "gate-level simulation of the netlist"
-    lines = write_report(report, inputs, activity, results, units, checks)
+    report = report_dir / "power_report.txt"
+    lines = write_report(report, inputs, activity, results, checks, isolation_result, branch_lines, report_files)
     print("\n".join(lines))
     print(f"Report written to {report}")
-    missed = [name for name, value, bar, passed in checks if not passed]
+
+    # Require annotated activity
+    missed = [f"test={test} annotates {results[test]['annotated_share']:.1f}% of the pins, less than "
+              f"{ANNOTATED_MIN:.0f}%" for test in WORKLOADS if results[test]["annotated_share"] < ANNOTATED_MIN]
+    missed += [name for name, value, bar, passed in checks if not passed]
     if missed:
         print("POWER FAIL " + ", ".join(missed), flush=True)
         return 1
