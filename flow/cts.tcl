@@ -29,10 +29,12 @@ puts "Disconnected the clock pins of [llength $srams] SRAMs from [$sram_clock_ne
 # Leaf clusters of at most 30 um, because the channel registers' leaves, clustered at the default 50 um, reached them
 # over long wires and broke the clock slew limit at TT (runs/first_route.rst). The tree builder takes the clock gates
 # for macro sinks, which it clusters by four over up to 94 um, and which gave 212 um of wire from a leaf buffer to a
-# gate: they are clustered by eight over 30 um.
+# gate: they are clustered by eight over 30 um. Without -no_insertion_delay the builder balanced the gates' subtrees
+# with 254 delay buffers on the ungated tree, which toggle every cycle: the ungated tree then held 330 buffers against
+# 50, for a spread of the registers' arrival at SS of 87 ps against 146 ps from the 1st to the 99th percentile.
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 16 -sink_clustering_max_diameter 30 -macro_clustering_size 8 \
-  -macro_clustering_max_diameter 30 -apply_ndr none -dont_use_dummy_load
+  -macro_clustering_max_diameter 30 -no_insertion_delay -apply_ndr none -dont_use_dummy_load
 
 # Root the compute tree on the die's centre line
 # The H-tree's first buffer is the root, and a chain of delay buffers beside it serves the few ungated registers.
