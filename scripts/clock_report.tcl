@@ -1,4 +1,4 @@
-# Tau slice clock report
+# Tau slice clock figures, one corner
 
 set started [clock seconds]
 set database $::env(CLOCK_REPORT_DATABASE)
@@ -9,22 +9,61 @@ proc progress {line} {
   flush stdout
 }
 
-# Keep the report's lines until the end, so that a failed run leaves no report
-proc report {line} {
-  lappend ::report_lines $line
-  progress $line
+# Keep the figures until the end, so that a failed run leaves no file
+proc record {args} {
+  lappend ::records [join $args \t]
 }
 
-# Load the design with the clocks propagated
+# Pick the corner's libraries and the arrival that it counts
+# SS counts the late arrival and FF the early one. TT counts the arrival midway between early and late, as the
+# sign-off's port budgets do. The names live in a namespace, because the stage setup sets corner and process.
+namespace eval clock_report {
+  variable corner $::env(CLOCK_REPORT_CORNER)
+  switch $corner {
+    slow    { lassign {slow SS late} library_corner process side }
+    typical { lassign {slow TT midway} library_corner process side }
+    fast    { lassign {fast FF early} library_corner process side }
+    default { error "unknown corner $corner, not one of slow, typical and fast" }
+  }
+}
+
+# Load the design at this corner alone
+# The stage setup reads the slow and fast corners into one session, where some arrivals and slews mix the corners.
+# Its library reads are narrowed here to one corner, and the typical corner takes the slow corner's cell families
+# with SS changed to TT. The SRAM has a single view, which every corner shares.
 if {![file isfile $database]} { error "no database at $database" }
-progress "Reading $database"
+progress "Reading $database at the $clock_report::corner corner"
 read_db $database
+rename define_corners ::clock_report_define_corners
+rename read_liberty ::clock_report_read_liberty
+proc define_corners {args} {
+  ::clock_report_define_corners $clock_report::corner
+}
+proc read_liberty {args} {
+  if {[llength $args] != 3 || [lindex $args 0] ne "-corner"} {
+    error "flow/setup.tcl reads a library without naming one corner: read_liberty $args"
+  }
+  lassign $args option library_corner file
+  if {$library_corner ne $clock_report::library_corner} return
+  if {$clock_report::process eq "TT"} { set file [string map {_SS_ _TT_} $file] }
+  if {![file isfile $file]} { error "no $clock_report::process library at $file" }
+  lappend clock_report::libraries [file tail $file]
+  ::clock_report_read_liberty $file
+}
 source $::env(PROJECT_DIR)/flow/setup.tcl
+rename define_corners {}
+rename read_liberty {}
+rename ::clock_report_define_corners define_corners
+rename ::clock_report_read_liberty read_liberty
+set corner $clock_report::corner
+set side $clock_report::side
+if {![info exists clock_report::libraries]} { error "flow/setup.tcl read no library for the $corner corner" }
+progress "Read [llength $clock_report::libraries] libraries: [join $clock_report::libraries {, }]"
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
+if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-6} { error "the libraries do not give times in ps" }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-report "Clock report of $database"
 
 # Sum the cell areas, physical-only cells and SRAMs apart
 progress "Summing cell areas"
@@ -42,9 +81,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 if {$cell_area <= 0 || $core_area <= $macro_area} { error "no standard cells, or no core left beside the SRAMs" }
-report [format "Standard-cell area %.1f um2, core %.1f um2, SRAMs %.1f um2" $cell_area $core_area $macro_area]
-report [format "Utilization %.2f%% of the core less the SRAMs, %.2f%% of the whole core" \
-  [expr {100 * $cell_area / ($core_area - $macro_area)}] [expr {100 * $cell_area / $core_area}]]
+record area $cell_area $core_area $macro_area
 
 # Extract a routed database, estimate an unrouted one from placement
 set routed 0
@@ -60,13 +97,12 @@ if {$routed} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef $output/tau_slice.spef
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  report "Parasitics extracted from the routing, $spef"
+  read_spef $spef
+  record parasitics extracted $spef
 } else {
   progress "Estimating parasitics"
   estimate_parasitics -placement
-  report "Parasitics estimated from placement, the database has no signal routing"
+  record parasitics estimated
 }
 
 # Trace a clock pin up through clock gates
@@ -81,24 +117,51 @@ proc from_port {iterm} {
   return 1
 }
 
-# Read each register's late arrival at the slow corner and early arrival at the fast corner
+proc db_name {instance} {
+  return [[sta::sta_to_db_inst $instance] getName]
+}
+
+# Read one clock's late, early or midway arrival at a pin
 # Use the arrival procs of the sign-off's port budget file, which the constraints source, so that the figures match
-# the mean that the port budgets count from. SRAMs are left out, as there.
+# the mean that the port budgets count from.
+proc arrival {vertex edge clock side} {
+  if {$side eq "midway"} {
+    set found [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $found $clock $::corner]} { return "" }
+    return [expr {1e12 * [dict get $found $clock $::corner]}]
+  }
+  set minmax [expr {$side eq "late" ? "max" : "min"}]
+  set times {}
+  dict for {key time} [::clock_arrival::edges $vertex $edge $minmax] {
+    if {[lrange $key 0 1] eq [list $clock $::corner]} { lappend times $time }
+  }
+  if {![llength $times]} { return "" }
+  return [expr {1e12 * [tcl::mathfunc::$minmax {*}$times]}]
+}
+
+# Read each register's arrival and clock slew, SRAMs apart
 if {[info commands ::clock_arrival::edges] eq ""} { error "the constraints did not source the clock arrival procs" }
 set macros [::clock_arrival::macros]
-set arrivals {}
+set registers [dict create]
 foreach clock {clk reg_clk} {
   progress "Checking the tree of $clock"
   if {![[sta::find_clock $clock] is_propagated]} { error "$clock is not propagated" }
+  record period $clock [expr {1e12 * [[sta::find_clock $clock] period]}]
   set pins {}
+  set macro_pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[[[$pin instance] cell] name] ni $macros} { lappend pins $pin }
+    if {[[[$pin instance] cell] name] in $macros} {
+      lappend macro_pins $pin
+    } else {
+      lappend pins $pin
+    }
   }
   if {![llength $pins]} { error "$clock reaches no register" }
   set off_tree [tcl::mathop::+ {*}[lmap pin $pins {from_port [sta::sta_to_db_pin $pin]}]]
   if {$off_tree == [llength $pins]} {
     error "no clock tree: every register of $clock is fed from its port directly or through clock gates only"
   }
+  record tree $clock [llength $pins] $off_tree
 
   # Run the search first, because the path iterators read only arrivals already found.
   progress "Reading arrivals of $clock"
@@ -106,41 +169,73 @@ foreach clock {clk reg_clk} {
   foreach pin $pins {
     set vertex [lindex [$pin vertices] 0]
     set edge [::clock_arrival::active_edge $vertex]
-    foreach {corner side} {slow max fast min} {
-      set times {}
-      dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
-        if {[lrange $key 0 1] eq [list $clock $corner]} { lappend times $time }
+    set time [arrival $vertex $edge $clock $side]
+    set middle [expr {$side eq "midway" ? $time : [arrival $vertex $edge $clock midway]}]
+    if {$time eq "" || $middle eq ""} { error "no arrival of $clock at [get_full_name $pin] at the $corner corner" }
+    set slew [expr {1e12 * max([$vertex slew rise max], [$vertex slew fall max])}]
+    set name [db_name [$pin instance]]
+    dict set registers $name 1
+    record register $clock $name [format %.4f $time] [format %.4f $middle] [format %.4f $slew] [get_full_name $pin]
+  }
+  foreach pin $macro_pins {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    set time [arrival $vertex [expr {$edge eq "" ? "rise" : $edge}] $clock $side]
+    if {$time eq ""} { error "no $side arrival of $clock at [get_full_name $pin] at the $corner corner" }
+    record sram $clock [db_name [$pin instance]] [format %.4f $time]
+  }
+}
+
+# Read each clock gate's arrival and the registers below it
+# The walk down from a gate passes tree buffers and stops at registers and at other gates.
+progress "Reading the clock gates"
+set buffer_masters [dict create]
+proc passes_clock {master} {
+  if {![dict exists $::buffer_masters $master]} {
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    dict set ::buffer_masters $master [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
+  }
+  return [dict get $::buffer_masters $master]
+}
+set gate_count 0
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set name [db_name $gate]
+  set vertex [lindex [[get_pins -of_objects $gate -filter "name == CLK"] vertices] 0]
+  set clocks [lsort -unique [lmap key [dict keys [::clock_arrival::edges $vertex rise max]] {lindex $key 0}]]
+  if {[llength $clocks] != 1} { error "clock gate $name is reached by [llength $clocks] clocks" }
+  set clock [lindex $clocks 0]
+  set time [arrival $vertex rise $clock $side]
+  if {$time eq ""} { error "no $side arrival of $clock at the clock gate $name at the $corner corner" }
+  record gate $name $clock [format %.4f $time]
+  incr gate_count
+
+  # Walk down to the gate's own registers
+  set nets [list [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        record gate_below $name [$inst getName]
+      } elseif {[passes_clock $master]} {
+        foreach terminal [$inst getITerms] {
+          if {[$terminal isOutputSignal]} { lappend nets [$terminal getNet] }
+        }
+      } elseif {[dict exists $registers [$inst getName]]} {
+        record gate_register $name [$inst getName]
       }
-      if {![llength $times]} { error "no $side arrival of $clock at [get_full_name $pin] at the $corner corner" }
-      dict set arrivals $clock [get_full_name [$pin instance]] $corner [expr {1e12 * [tcl::mathfunc::$side {*}$times]}]
     }
   }
-  report "$clock: [llength $pins] registers, $off_tree of them fed from the port without a tree buffer"
 }
-
-# Count, min, mean, max and skew of the arrivals at one corner
-proc figures {registers corner} {
-  set times [lmap {name corners} $registers {dict get $corners $corner}]
-  set low [tcl::mathfunc::min {*}$times]
-  set high [tcl::mathfunc::max {*}$times]
-  return [list [llength $times] $low [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}]]
-}
-
-set sides {slow "slow late" fast "fast early"}
-set columns "%-18s %-10s %7s %8s %8s %8s %8s"
-set values "%-18s %-10s %7d %8.1f %8.1f %8.1f %8.1f"
-report ""
-report "Insertion delay at the register clock pins (ps, derated as the constraints set)"
-report [format $columns clock corner count min mean max skew]
-foreach clock {clk reg_clk} {
-  foreach corner {slow fast} {
-    set clock_figures($clock,$corner) [figures [dict get $arrivals $clock] $corner]
-    report [format $values $clock [dict get $sides $corner] {*}$clock_figures($clock,$corner)]
-  }
-}
+if {!$gate_count} { error "the design holds no clock gate" }
 
 # Port groups
-# Inputs reach their capturing registers, and outputs their launching registers, through combinational logic only.
+# Inputs reach their capturing registers and clock gate enables, and outputs their launching registers, through
+# combinational logic only.
 set groups {
   trk_      {trk_*}                                      {}
   map_      {map_*}                                      {}
@@ -149,33 +244,55 @@ set groups {
   rst_n     {rst_n}                                      {}
   reg_rst_n {reg_rst_n}                                  {}
 }
-report ""
-report "Port registers (ps), offset of the group mean from the mean of all registers of the clock"
-report [format "$columns %8s" "group, clock" corner count min mean max skew offset]
+set enable_pins {}
 foreach {group inputs outputs} $groups {
   progress "Tracing the $group ports"
   set pins {}
   if {[llength $inputs]} { lappend pins {*}[get_fanout -from [get_ports $inputs] -endpoints_only -flat] }
   if {[llength $outputs]} { lappend pins {*}[get_fanin -to [get_ports $outputs] -startpoints_only -flat] }
-  set names [lsort -unique [lmap pin $pins {get_full_name [$pin instance]}]]
   set found 0
-  foreach clock {clk reg_clk} {
-    set registers {}
-    foreach name $names {
-      if {[dict exists $arrivals $clock $name]} { dict set registers $name [dict get $arrivals $clock $name] }
-    }
-    if {![dict size $registers]} continue
-    incr found [dict size $registers]
-    foreach corner {slow fast} {
-      set group_figures [figures $registers $corner]
-      set offset [expr {[lindex $group_figures 2] - [lindex $clock_figures($clock,$corner) 2]}]
-      report [format "$values %8.1f" "$group, $clock" [dict get $sides $corner] {*}$group_figures $offset]
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} continue
+    set name [db_name [$pin instance]]
+    if {[dict exists $registers $name]} {
+      record port_register $group $name
+      incr found
+    } elseif {[string match ICG* [[[$pin instance] cell] name]] && [get_property $pin lib_pin_name] eq "ENA"} {
+      record gate_port $name $group
+      lappend enable_pins $pin
     }
   }
   if {!$found} { error "the $group ports reach no register" }
 }
 
-set report_file [open $output/clock_report.txt w]
-puts $report_file [join $report_lines \n]
-close $report_file
-progress "Wrote $output/clock_report.txt in [expr {[clock seconds] - $started}] s"
+# Time the enables that a port reaches, at the slow corner
+# The clock gate's enable check is a gating check, which report_checks lists with the setup checks.
+if {$corner eq "slow"} {
+  set enable_pins [lsort -unique $enable_pins]
+  if {![llength $enable_pins]} { error "no clock gate enable is reached from a port" }
+  progress "Timing [llength $enable_pins] clock gate enables reached from ports"
+  set options [list -path_delay max -to $enable_pins -group_path_count [llength $enable_pins] -endpoint_path_count 1]
+  sta::redirect_string_begin
+  report_checks {*}$options -format end
+  set text [sta::redirect_string_end]
+  set timed 0
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+/ENA) .* (-?[0-9.]+) \((MET|VIOLATED)\)$} [string trimright $line] -> pin slack]} {
+      record enable $pin $slack
+      incr timed
+    }
+  }
+  if {$timed != [llength $enable_pins]} {
+    error "report_checks timed $timed of the [llength $enable_pins] clock gate enables reached from ports"
+  }
+  sta::redirect_file_begin $output/enable_paths.rpt
+  report_checks {*}$options -format end
+  report_checks -path_delay max -to $enable_pins -format full_clock_expanded
+  sta::redirect_file_end
+}
+
+record complete
+set figures [open $output/figures.tsv w]
+puts $figures [join $records \n]
+close $figures
+progress "Wrote $output/figures.tsv in [expr {[clock seconds] - $started}] s"
