@@ -29,12 +29,13 @@ puts "Disconnected the clock pins of [llength $srams] SRAMs from [$sram_clock_ne
 # Leaf clusters of at most 30 um, because the channel registers' leaves, clustered at the default 50 um, reached them
 # over long wires and broke the clock slew limit at TT (runs/first_route.rst). The tree builder takes the clock gates
 # for macro sinks, which it clusters by four over up to 94 um, and which gave 212 um of wire from a leaf buffer to a
-# gate: they are clustered by eight over 30 um. Without -no_insertion_delay the builder balanced the gates' subtrees
-# with 254 delay buffers on the ungated tree, which toggle every cycle: the ungated tree then held 330 buffers against
-# 50, for a spread of the registers' arrival at SS of 87 ps against 146 ps from the 1st to the 99th percentile.
+# gate: they are clustered by eight over 30 um. The builder balances the gates' subtrees with about 250 delay buffers
+# on the ungated tree, which toggle every cycle. Without them (-no_insertion_delay) the registers' arrival at SS
+# spread over 146 ps from the 1st to the 99th percentile against 87 ps, and the port registers' gates, late by up to
+# 60 ps at the fast corner, could not be brought to the mean from the few nets of the ungated tree.
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 16 -sink_clustering_max_diameter 30 -macro_clustering_size 8 \
-  -macro_clustering_max_diameter 30 -no_insertion_delay -apply_ndr none -dont_use_dummy_load
+  -macro_clustering_max_diameter 30 -apply_ndr none -dont_use_dummy_load
 
 # Root the compute tree on the die's centre line
 # The H-tree's first buffer is the root, and a chain of delay buffers beside it serves the few ungated registers.
@@ -126,71 +127,122 @@ foreach sram $srams {
 }
 global_connect
 
-# Move each buffer's input along the tree until the lead is within 10 ps, starting from the estimate that the tree
-# nets' arrival plus 20 ps of buffer and wire reaches the SRAM
-proc source_arrival {tap} {
-  set driver [get_pins -of_objects [get_nets [[[$tap findITerm A] getNet] getName]] -filter "direction == output"]
-  return [get_property $driver arrival_min_rise]
-}
+# Tune the SRAM clocks
+# Each tap first moves to the ungated tree net that brings its SRAM at least 65 ps ahead, then delay buffers in front
+# of it take off what it leads by beyond that. The ungated tree has too few nets for a move alone to hit a lead.
 set sources {}
 foreach candidate $ungated {
   lassign [$candidate getLocation] x y
   lappend sources [list $candidate [get_property [get_pins [$candidate getName]/Y] arrival_min_rise] $x $y]
 }
+set delay_cell BUFx2_ASAP7_75t_R
 
-# Connect a clock input to the ungated tree net whose arrival at the fast corner comes nearest the wanted one, a
-# twentieth of a picosecond counting against each micrometre of distance
+# Connect a clock input to the latest ungated tree net at the fast corner that is not later than the wanted arrival,
+# a twentieth of a picosecond counting against each micrometre of distance, or else to the earliest one
 proc move_clock_input {iterm wanted pin_x pin_y} {
   set dbu [[ord::get_db_block] getDefUnits]
   set best ""
   set best_cost 1e9
+  set earliest ""
+  set earliest_arrival 1e9
   foreach source $::sources {
     lassign $source candidate arrival x y
+    if {$arrival < $earliest_arrival} {
+      set earliest $candidate
+      set earliest_arrival $arrival
+    }
+    if {$arrival > $wanted} continue
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set cost [expr {abs($arrival - $wanted) + 0.05 * $distance}]
+    set cost [expr {$wanted - $arrival + 0.05 * $distance}]
     if {$cost < $best_cost} {
       set best $candidate
       set best_cost $cost
     }
   }
+  if {$best eq ""} {
+    puts [format "No ungated tree net reaches %s by %.1f ps, the earliest is taken" [[$iterm getInst] getName] $wanted]
+    set best $earliest
+  }
+  set net [[$best findITerm Y] getNet]
+  if {[$iterm getNet] eq $net} {
+    return 0
+  }
   $iterm disconnect
-  $iterm connect [[$best findITerm Y] getNet]
+  $iterm connect $net
+  return 1
 }
-for {set round 0} {$round < 8} {incr round} {
+
+# Put a delay buffer in front of a clock input
+proc delay_clock_input {iterm} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  lassign [$iterm getAvgXY] found x y
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  insert_buffer -buffer_cell $::delay_cell -net [get_nets [[$iterm getNet] getName]] -load_pins [list $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_delay \
+    -net_name clock_delay
+}
+
+proc sram_lead {sram} {
+  return [expr {$::flop_early - [get_property [get_pins [$sram getName]/clk] arrival_min_rise]}]
+}
+proc source_arrival {iterm} {
+  set driver [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == output"]
+  return [get_property $driver arrival_min_rise]
+}
+estimate_parasitics -placement
+foreach entry $taps {
+  lassign $entry sram tap pin_x pin_y
+  move_clock_input [$tap findITerm A] [expr {$flop_early - $sram_lead - 20.0}] $pin_x $pin_y
+}
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set moved 0
   foreach entry $taps {
     lassign $entry sram tap pin_x pin_y
-    set lead [expr {$flop_early - [get_property [get_pins [$sram getName]/clk] arrival_min_rise]}]
-    if {$round == 0} {
-      set wanted [expr {$flop_early - $sram_lead - 20.0}]
-    } elseif {abs($lead - $sram_lead) > 10.0} {
-      set wanted [expr {[source_arrival $tap] + $lead - $sram_lead}]
-    } else {
-      continue
+    set lead [sram_lead $sram]
+    if {$lead < $sram_lead} {
+      set input [$tap findITerm A]
+      incr moved [move_clock_input $input [expr {[source_arrival $input] - ($sram_lead - $lead) - 5.0}] $pin_x $pin_y]
     }
-    move_clock_input [$tap findITerm A] $wanted $pin_x $pin_y
-    incr moved
   }
-  puts "Round $round: moved $moved SRAM clock buffers"
+  puts "Round $round: moved $moved SRAM clocks earlier"
   if {!$moved} {
     break
   }
 }
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set delayed 0
+  foreach entry $taps {
+    lassign $entry sram tap
+    if {[sram_lead $sram] > $sram_lead + 10.0} {
+      delay_clock_input [$tap findITerm A]
+      incr delayed
+    }
+  }
+  puts "Round $round: delayed $delayed SRAM clocks"
+  if {!$delayed} {
+    break
+  }
+}
 
-# Clock the pin registers' gates early enough for the pins' hold
+# Clock the port registers' gates a little ahead of the mean
 # A pin of trk_ or map_ may change at the mean register arrival (0 ps minimum input delay), so a register that
-# captures it must be clocked ahead of that mean at the fast corner by its own hold time and the margins. The tree
-# builder clocked the gates of these registers 30 to 100 ps late, and hold repair then filled the pins' paths with up to
-# ten buffers each, which broke setup at the slow corner (runs/clock_tree_port_registers.rst). Each such gate hangs
-# from the ungated tree, so its clock input moves to the tree net that clocks its pin registers about 15 ps ahead of
-# the mean at the fast corner. A lead of 40 ps there grew to 131 ps at the slow corner, beyond the port skew bar
-# (runs/first_route.rst).
-set pin_lead 15.0
+# captures it must be clocked ahead of that mean at the fast corner by its own hold time and the margins, and every
+# port register must stay within the port skew bar of the mean at each corner. The tree builder clocked the gates of
+# these registers 30 to 100 ps late, and hold repair then filled the pins' paths with up to ten buffers each, which
+# broke setup at the slow corner (runs/clock_tree_port_registers.rst). A lead of 40 ps at the fast corner grew to
+# 131 ps at the slow corner (runs/first_route.rst), and the balanced tree clocks most of them within 20 ps of the mean
+# at the fast corner, so only a gate outside that moves to an earlier tree net or gets delay buffers in front of its
+# clock input.
+set pin_lead 0.0
+set pin_tolerance 20.0
 set gates [dict create]
-foreach pin [get_fanout -from [get_ports {trk_* map_*}] -endpoints_only -flat] {
+set port_registers [concat [get_fanout -from [get_ports {trk_* map_*}] -endpoints_only -flat] \
+  [get_fanin -to [get_ports {cand_*}] -startpoints_only -flat]]
+foreach pin $port_registers {
   set inst [sta::sta_to_db_inst [$pin instance]]
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
   set clock_pin [get_pins -of_objects [$pin instance] -filter "name == CLK"]
   set net [[$inst findITerm CLK] getNet]
   while {1} {
@@ -218,25 +270,43 @@ foreach pin [get_fanout -from [get_ports {trk_* map_*}] -endpoints_only -flat] {
   dict lappend gates [$driver getName] $clock_pin
 }
 puts "Pin register gates on the ungated tree: [dict size $gates]"
-for {set round 0} {$round < 8} {incr round} {
+
+# Move each gate to a net that clocks its registers at least the wanted lead ahead, then delay it into the lead
+proc gate_lead {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$::flop_early - $total / [llength $pins]}]
+}
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set moved 0
   dict for {name pins} $gates {
-    set gate [$block findInst $name]
-    set total 0.0
-    foreach pin $pins {
-      set total [expr {$total + [get_property $pin arrival_min_rise]}]
-    }
-    set lead [expr {$flop_early - $total / [llength $pins]}]
-    if {abs($lead - $pin_lead) <= 5.0} continue
-    set clock_input [$gate findITerm CLK]
-    set driver [get_pins -of_objects [get_nets [[$clock_input getNet] getName]] -filter "direction == output"]
+    set clock_input [[$block findInst $name] findITerm CLK]
     lassign [$clock_input getAvgXY] found pin_x pin_y
-    move_clock_input $clock_input [expr {[get_property $driver arrival_min_rise] + $lead - $pin_lead}] $pin_x $pin_y
-    incr moved
+    set lead [gate_lead $pins]
+    if {$lead < $pin_lead - $pin_tolerance} {
+      incr moved [move_clock_input $clock_input [expr {[source_arrival $clock_input] + $lead - $pin_lead - 5.0}] \
+        $pin_x $pin_y]
+    }
   }
-  puts "Round $round: moved $moved pin register gates"
+  puts "Round $round: moved $moved pin register gates earlier"
   if {!$moved} {
+    break
+  }
+}
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set delayed 0
+  dict for {name pins} $gates {
+    if {[gate_lead $pins] > $pin_lead + $pin_tolerance} {
+      delay_clock_input [[$block findInst $name] findITerm CLK]
+      incr delayed
+    }
+  }
+  puts "Round $round: delayed $delayed pin register gates"
+  if {!$delayed} {
     break
   }
 }
