@@ -4,7 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 NUM_CORES ?= 8
-# 0 passes the routed database through the ECO stage without repair
+# ECO on the routed database: 1 swaps threshold voltages only, 2 also buffers and sizes and routes again, 0 passes
+# the database through
 ECO_REPAIR ?= 1
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= $(shell command -v python3)
@@ -153,7 +154,7 @@ $(BUILD)/%.func.rpt $(BUILD)/%.shift.rpt: $(BUILD)/%.odb $(STAMPS)/report.sha256
 # Sign-off: the command, then the project's own scripts, each run whatever the others gave
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/tau_slice.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/tau_slice.toml -j $(NUM_CORES) --record || status=1; \
 	python3 scripts/fourstate.py || status=1; \
 	python3 scripts/scan_shift.py --database $(BUILD)/final.odb --run-dir build/signoff/scan_shift || status=1; \
 	python3 scripts/netlist_shares.py --odb $(BUILD)/final.odb --out build/signoff/shares || status=1; \

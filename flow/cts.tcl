@@ -311,6 +311,84 @@ for {set round 0} {$round < 12} {incr round} {
   }
 }
 
+# Bring the ungated registers' own tree to the mean
+# The builder feeds the few ungated registers (synchronizers, the reset registers of rst_n) through a tree of their
+# own behind a chain of delay buffers, which clocked them 83 ps after the mean at the slow corner, beyond the port
+# skew bar for rst_n.
+set register_root [$block findInst clkbuf_regs_0_clk]
+if {$register_root eq "NULL"} {
+  error "the tree has no root buffer clkbuf_regs_0_clk for the ungated registers"
+}
+set register_pins {}
+set frontier [list $register_root]
+while {[llength $frontier]} {
+  set buffer [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} continue
+    if {[[$inst getMaster] getName] eq $tree_buffer} {
+      lappend frontier $inst
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend register_pins [get_pins [$inst getName]/CLK]
+    }
+  }
+}
+puts "Ungated registers on their own tree: [llength $register_pins]"
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set input [$register_root findITerm A]
+  set lead [gate_lead $register_pins]
+  lassign [$input getAvgXY] found pin_x pin_y
+  if {$lead < $pin_lead - $pin_tolerance} {
+    if {![move_clock_input $input [expr {[source_arrival $input] + $lead - $pin_lead - 5.0}] $pin_x $pin_y]} break
+  } elseif {$lead > $pin_lead + $pin_tolerance} {
+    delay_clock_input $input
+  } else {
+    break
+  }
+}
+puts [format "Ungated registers %.1f ps ahead of the mean at the fast corner" [gate_lead $register_pins]]
+
+# Speed up slow register clock transitions
+# A leaf buffer that reached two of its registers across an SRAM channel gave them 77 ps of clock transition at TT
+# against the limit of 60 ps. Registers above 50 ps at the slow corner get a buffer of their own beside them, or
+# a stronger clock gate where a gate drives them.
+estimate_parasitics -placement
+set slow_nets [dict create]
+set slow_net_objects [dict create]
+foreach pin $compute_pins {
+  if {[get_property $pin slew_max] > 50.0} {
+    set net [get_nets -of_objects $pin]
+    dict lappend slow_nets [get_full_name $net] $pin
+    dict set slow_net_objects [get_full_name $net] $net
+  }
+}
+set split 0
+set strengthened 0
+dict for {name pins} $slow_nets {
+  set net [dict get $slow_net_objects $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set driver_inst [sta::sta_to_db_inst [$driver instance]]
+  set master [[$driver_inst getMaster] getName]
+  if {[string match ICGx1_* $master] || [string match ICGx2_* $master]} {
+    $driver_inst swapMaster [$db findMaster [string map {ICGx1_ ICGx3_ ICGx2_ ICGx3_} $master]]
+    incr strengthened
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
+    set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
+  }
+  insert_buffer -buffer_cell $tree_buffer -net $net -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_split -net_name clock_split
+  incr split
+}
+puts "Slow register clocks: $split leaf nets split, $strengthened clock gates strengthened"
+
 # Remove tree buffers that the moves left without loads
 set tree_names [lmap candidate $ungated {$candidate getName}]
 set removed 1

@@ -21,7 +21,10 @@ foreach net [$block getNets] {
 }
 
 # ECO_REPAIR=0 passes the routed database through untouched, for a first pass that goes to sign-off as routed
-if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+if {$::env(ECO_REPAIR) ni {0 1 2}} {
+  error "ECO_REPAIR is $::env(ECO_REPAIR), expected 0, 1 or 2"
+}
+if {!$::env(ECO_REPAIR)} {
   puts "ECO: repair turned off by ECO_REPAIR=0, database passed through"
   write_db $::env(BUILD)/5_3_eco.odb
   exit
@@ -61,59 +64,94 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
-if {$design_miss} {
-  repair_design -slew_margin 5 -cap_margin 5
-}
-# Setup repair is bounded to a few passes over the failing endpoints, because on a routed database each change costs
-# a reroute, and misses that the earlier stages left are work for the design, not for an ECO.
-if {$setup_miss} {
-  repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 5 -max_utilization 75
-}
-if {$hold_miss} {
-  repair_timing -hold -hold_margin 5 -max_utilization 75
-}
 
-# Legalize only the new and resized cells
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+# Swap threshold voltages on the failing setup paths
+# ECO_REPAIR=1, the default, swaps only between flavours of one cell, which share their layout, so that no cell moves
+# and no wire changes. Buffering and sizing on a routed database made the detailed router route every net of the
+# block again (486,000 wires in track assignment, half of its first pass in 15 minutes at 4 threads), which is the
+# work of the earlier stages, not of an ECO.
+if {$::env(ECO_REPAIR) == 1} {
+  # Open the global router's incremental mode, since a swapped cell marks its nets for it
+  global_route -start_incremental
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -max_passes 10
+  }
+  global_route -end_incremental
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      error "ECO: new instance $name in a threshold voltage swap"
     }
-  } else {
-    lappend changed $inst
-  }
-}
-puts "ECO: [llength $changed] new or resized cells"
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Reroute every net on a changed cell
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+    set old [[ord::get_db] findMaster [dict get $before $name]]
+    set master [$inst getMaster]
+    if {$old ne $master} {
+      if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+        error "ECO: $name changed from [$old getName] to [$master getName], another footprint"
+      }
+      incr changed
     }
   }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  puts "ECO: $changed cells swapped to another threshold voltage, none moved"
+  if {$hold_miss || $design_miss} {
+    puts "ECO: hold, slew, capacitance and fanout misses are left to the earlier stages, since their repair adds cells"
   }
 }
-puts "ECO: [dict size $nets] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -verbose 1
-global_connect
+
+# Buffer and size, then route the changed nets again
+if {$::env(ECO_REPAIR) == 2} {
+  global_route -start_incremental
+  if {$design_miss} {
+    repair_design -slew_margin 5 -cap_margin 5
+  }
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 5 -max_utilization 75
+  }
+  if {$hold_miss} {
+    repair_timing -hold -hold_margin 5 -max_utilization 75
+  }
+
+  # Legalize only the new and resized cells
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  puts "ECO: [llength $changed] new or resized cells"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Reroute every net on a changed cell
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $nets] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -verbose 1
+  global_connect
+}
 
 # Report on extracted parasitics after the ECO
 extract_and_report after
