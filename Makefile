@@ -187,9 +187,10 @@ ci-model:
 	python3 model/generate_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# Bench, coverage, mutants and the bench goals on the RTL, then the four-state reset run
+# Bench, coverage and mutants on the RTL, then the four-state reset run
+# The goals are left to make signoff, because the die area among them is measured on the layout alone.
 ci-function:
-	signoff run signoff/tau_slice.toml --only lock,design,bench,coverage,mutants,goals -j $(NUM_CORES) --out build/signoff/ci
+	signoff run signoff/tau_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
 	python3 scripts/fourstate.py
 
 # Flow through global placement
