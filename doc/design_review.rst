@@ -240,7 +240,10 @@ run yet" until its test or run has passed.
        enable pins.
      - Setup at SS from ``trk_*`` and ``map_*`` to every clock gate enable, and the
        gates' clock lead, after the tree.
-     - not run yet
+     - Tree stage at e75a5a3: worst setup at SS to the 54 gate enables
+       reached from ports +3.4 ps; the map write gates lead their registers
+       by 85 to 93 ps at SS (run record *One-level clock gating*). Sign-off not
+       run yet
    * - 22
      - An ICGx1 driving 32 scan flops gives about 190 ps of clock slew at SS, and the
        450-flop seed list group and the 67-flop track input groups need two or
@@ -250,7 +253,8 @@ run yet" until its test or run has passed.
        flops are measured after the tree.
      - Clock slew at the flops of the map write gates and gate lead by group, after
        the tree and at sign-off.
-     - not run yet
+     - Tree stage at e75a5a3: worst clock transition at register clock pins
+       41.7 ps at TT and 50.0 ps at SS. Sign-off not run yet
    * - 23
      - The 1,024 map write flops are port registers. One clocked 49.9 ps ahead of the
        mean, inside the port skew bar, leaves about -28 ps of hold at the SRAM
@@ -301,7 +305,9 @@ run yet" until its test or run has passed.
      - Minor
      - The map write path power is measured by kind in the three workloads.
      - Power run record, map write path by kind, before and after.
-     - not run yet
+     - Tree stage at e75a5a3: map write path 0.312 mW at full load and 0.217
+       mW in an empty crossing, against 0.729 and 0.392 mW in the first routed
+       run, muxes included (run record *One-level clock gating*)
    * - 28
      - The new path holds 1,024 data flops plus the 16-bit crossing and row register
        and six control flops, and clocks 272 flops per map row, not 256.

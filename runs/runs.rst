@@ -20,6 +20,7 @@ Run                 Stage reached          WNS     TNS      Hold    Overflow  DR
 `Frozen RTL tree`_  clock tree, pin gates  -114.4  -4,049   +5.2    \-        \-     \-
 `First route`_      global route           -310.1  -2,432   -17.2   0         \-     \-
 `First route`_      sign-off, final        -235.7  -2,342   -9.7    0         4      9,479
+`One-level gating`_  clock tree, repaired   +1.4    0        +7.6    \-        \-     8,797
 ==================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -29,3 +30,4 @@ Run                 Stage reached          WNS     TNS      Hold    Overflow  DR
 .. _Power estimate: power_estimate_placement.rst
 .. _Frozen RTL tree: clock_tree_port_registers.rst
 .. _First route: first_route.rst
+.. _One-level gating: one_level_gating.rst
