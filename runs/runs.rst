@@ -7,21 +7,21 @@ until a clock tree exists. Area is the standard-cell area with taps, without the
 SRAMs' 12,449 um2. Figures that involve the SRAM rest on its typical-only view
 and are estimates.
 
-==================  =====================  ======  =======  ======  ========  =====  ==========
-Run                 Stage reached          WNS     TNS      Hold    Overflow  DRC    Area (um2)
-==================  =====================  ======  =======  ======  ========  =====  ==========
-`Trial synthesis`_  synthesis, LANES 8     \-      \-       \-      \-        \-     6,928
-`Trial synthesis`_  synthesis, LANES 9     \-      \-       \-      \-        \-     7,521
-`Trial floorplan`_  global route, LANES 8  -33.7   -3,775   -32.2   0         \-     8,004
-`Clock tree`_       clock tree, LANES 9    -127.2  -6,071   -194.5  \-        \-     9,799
-`Clock tree, LVT`_  clock tree, LANES 9    -24.5   -780     -87.6   \-        \-     9,702
-`Power estimate`_   placement, LANES 9     +0.4    0        \-      \-        \-     8,535
-`Frozen RTL tree`_  clock tree, leaf scan  -32.0   -86      +7.4    \-        \-     \-
-`Frozen RTL tree`_  clock tree, pin gates  -114.4  -4,049   +5.2    \-        \-     \-
-`First route`_      global route           -310.1  -2,432   -17.2   0         \-     \-
-`First route`_      sign-off, final        -235.7  -2,342   -9.7    0         4      9,479
-`One-level gating`_  clock tree, repaired   +1.4    0        +7.6    \-        \-     8,797
-==================  =====================  ======  =======  ======  ========  =====  ==========
+====================  =====================  ======  =======  ======  ========  =====  ==========
+Run                   Stage reached          WNS     TNS      Hold    Overflow  DRC    Area (um2)
+====================  =====================  ======  =======  ======  ========  =====  ==========
+`Trial synthesis`_    synthesis, LANES 8     \-      \-       \-      \-        \-     6,928
+`Trial synthesis`_    synthesis, LANES 9     \-      \-       \-      \-        \-     7,521
+`Trial floorplan`_    global route, LANES 8  -33.7   -3,775   -32.2   0         \-     8,004
+`Clock tree`_         clock tree, LANES 9    -127.2  -6,071   -194.5  \-        \-     9,799
+`Clock tree, LVT`_    clock tree, LANES 9    -24.5   -780     -87.6   \-        \-     9,702
+`Power estimate`_     placement, LANES 9     +0.4    0        \-      \-        \-     8,535
+`Frozen RTL tree`_    clock tree, leaf scan  -32.0   -86      +7.4    \-        \-     \-
+`Frozen RTL tree`_    clock tree, pin gates  -114.4  -4,049   +5.2    \-        \-     \-
+`First route`_        global route           -310.1  -2,432   -17.2   0         \-     \-
+`First route`_        sign-off, final        -235.7  -2,342   -9.7    0         4      9,479
+`One-level gating`_   clock tree, repaired   +1.4    0        +7.6    \-        \-     8,797
+====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Trial floorplan: trial_floorplan.rst
