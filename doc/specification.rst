@@ -558,12 +558,21 @@ and carries no hold check.
 The ``clk`` tree is rooted on the die's vertical centre line, in the nearest
 row below the SRAM block, since the centre itself lies inside the block. Its
 buffers are ``BUFx12f_ASAP7_75t_L`` and its wires are planned on M5 and
-above. The SRAM clock pins are taken off the tree before it is built and
-joined afterwards through one buffer beside each pin, fed from the tree net
-that clocks the SRAM about 50 ps ahead of the mean register arrival at the
-fast corner. The constraints are read again with the tree built and the clocks
-propagated, and setup and hold are repaired at the slow and fast corners with
-a 10 ps hold margin.
+above. The tree builder takes the clock gates as sinks of the ungated tree,
+clustered by eight over 30 um, and balances their subtrees with delay
+buffers. The SRAM clock pins are taken off the tree before it is built and
+joined afterwards through one buffer beside each pin, fed from a tree net
+early enough to clock the SRAM at least 65 ps ahead of the mean register
+arrival at the fast corner, with delay buffers in front of it for any lead
+beyond 75 ps. The SRAM's 50 ps input hold is then met by the registers' own
+clock-to-output delay. Every port register's gate, and the ungated registers'
+own subtree, is brought within 20 ps of the mean at the fast corner in the same
+way, so that each port register stays inside the port skew bar at every
+corner, and a register whose clock transition exceeds 50 ps at the slow corner
+gets a buffer of its own. The constraints are then read again with the tree
+built and the clocks propagated in a session of its own, and setup and hold
+are repaired at the slow and fast corners with a 10 ps hold margin, with the
+scan inputs timed as in the shift mode.
 
 Floorplan
 ---------
