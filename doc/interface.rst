@@ -225,8 +225,9 @@ inside that window can see your earlier writes in force and your later ones
 not yet. To change several settings for one crossing, write all of them at
 least 128 compute cycles before its ``trk_start``.
 
-``GATE_OVERRIDE`` opens clock gates only, and no write to it changes any
-output (specification, *Register map*).
+``GATE_OVERRIDE`` forces unit enables high, which only widens the clock gates'
+enables, and no write to it changes any output (specification, *Register
+map*).
 
 Resets
 ------
