@@ -37,11 +37,8 @@ Edge     Layer  Ports
 =======  =====  ===============================================================
 West     M4     ``trk_start``, ``trk_bx``, ``trk_valid``, ``trk_word0``,
                 ``trk_word1``
-North    M5     ``map_`` ports, over the three columns of SRAMs and kept 1 um
-                clear of the two SRAM channels. ``map_word[63:0]`` lie over
-                the west column, ``map_word[255:192]`` over the east column,
-                and the rest of ``map_word`` with ``map_valid``, ``map_bx``
-                and ``map_row`` over the middle column
+North    M5     ``map_`` ports, all over the middle column of SRAMs, between
+                the two SRAM channels and kept 1 um clear of them
 East     M4     ``cand_valid``, ``cand_word``
 South    M5     ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_``
                 ports and ``scan_`` ports, within 40 um of the block's
