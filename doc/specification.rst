@@ -582,10 +582,11 @@ The block is one flat level with its long side north, about 1.5:1, sized for
 with the north core edge and centred. In each row two pairs face each other
 across a 20 um channel, with the SRAM west of a channel mirrored (MY) and the
 one east of it unturned (R0), so the pins of four SRAMs face each channel and
-the middle two macros abut back to back. The two rows stand 1.08 um apart,
+the middle two macros abut back to back. The two rows stand 1.056 um apart,
 so that an upper SRAM's lowest read data pin, at its bottom edge, can be
-reached without breaking the spacing to the SRAM below. The block is 4 x
-33.25 + 2 x 20 = 173 um wide and 2 x 46.8 + 1.08 = 94.68 um tall. Each
+reached without breaking the spacing to the SRAM below, and the gap is 22 M4
+pitches, so that the lower SRAMs' pins stay on the M4 tracks. The block is 4 x
+33.25 + 2 x 20 = 173 um wide and 2 x 46.8 + 1.056 = 94.656 um tall. Each
 channel holds the map write registers and the read address and tower select
 registers of its four SRAMs. The map port's pins sit over the middle column,
 which both channels flank.

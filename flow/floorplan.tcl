@@ -66,9 +66,10 @@ set columns [list \
   [list [expr {$block_left + 3 * $sram_width + 2 * $channel}] R0]]
 
 # Place each bank by the index in its name: banks 0 to 3 west to east in the upper row, 4 to 7 in the lower
-# The rows stand 1.08 um apart, because an upper SRAM's lowest read data pin sits at its bottom edge, and with the rows
-# abutting its M4 wire broke the spacing to the SRAM below it (runs/first_route.rst).
-set row_gap 1.08
+# The rows stand 1.056 um apart, because an upper SRAM's lowest read data pin sits at its bottom edge, and with the rows
+# abutting its M4 wire broke the spacing to the SRAM below it (runs/first_route.rst). The gap is 22 M4 pitches: at
+# 1.08 um the lower SRAMs' M4 pins fell between two tracks and the detailed router found no path to them (DRT-0255).
+set row_gap 1.056
 puts [format "SRAM block %.2f x %.2f um at x %.3f" $block_width [expr {2 * $sram_height + $row_gap}] $block_left]
 foreach inst $macros {
   set name [$inst getName]
