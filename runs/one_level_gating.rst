@@ -132,5 +132,12 @@ What the ratios need is an ungated tree that costs less than about 1.5 mW in
 an empty crossing. Without the balancing buffers it would still draw about
 0.8 mW and the gates 0.7 mW, for about 21% (an estimate from the branches
 above, not a run), and the port registers then missed their skew bar.
-Smaller delay cells in place of the ``BUFx12f`` delay buffers, or fewer gates,
-are the next candidates.
+One trial took the repaired tree-stage database and swapped its 241 delay
+buffers to ``BUFx4f_ASAP7_75t_L``, with no other change. The delay buffers
+then drew 0.705 mW in place of 1.488, the empty crossing 2.830 mW of 11.088
+(25.52%) and the pileup 4.853 mW (43.77%, within its bar), but the weaker
+chains spread the arrivals (skew 190.1 ps at SS against 135.0) and put a
+``cand_`` register 56.1 ps from the mean at SS, over the port skew bar, and a
+gate enable from a port 20.2 ps short of setup. Smaller delay cells with the
+port registers tuned again after them, or fewer gates, are the next
+candidates; the flow still uses the ``BUFx12f`` chains.
