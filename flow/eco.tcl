@@ -20,6 +20,18 @@ foreach net [$block getNets] {
   }
 }
 
+# Rename each net that carries an instance's name
+# The clock tuning's insert_buffer numbers buffers and nets from one counter, and a net that took a buffer's name made
+# the written netlist declare a wire and a cell alike, which Yosys refuses.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "ECO: renamed $renamed nets that carried an instance's name"
+
 # ECO_REPAIR=0 passes the routed database through untouched, for a first pass that goes to sign-off as routed
 if {$::env(ECO_REPAIR) ni {0 1 2}} {
   error "ECO_REPAIR is $::env(ECO_REPAIR), expected 0, 1 or 2"
@@ -70,13 +82,27 @@ foreach inst [$block getInsts] {
 # and no wire changes. Buffering and sizing on a routed database made the detailed router route every net of the
 # block again (486,000 wires in track assignment, half of its first pass in 15 minutes at 4 threads), which is the
 # work of the earlier stages, not of an ECO.
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
 if {$::env(ECO_REPAIR) == 1} {
-  # Open the global router's incremental mode, since a swapped cell marks its nets for it
+  # Open the global router's incremental mode and leave it open
+  # A swapped cell marks its nets for the global router, which stops without the mode. Closing it rerouted those
+  # nets and took their detailed wires away, which left two nets open in the GDS.
+  set unrouted [unrouted_nets]
   global_route -start_incremental
   if {$setup_miss} {
     repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -max_passes 10
   }
-  global_route -end_incremental
+  if {[unrouted_nets] != $unrouted} {
+    error "ECO: [expr {[unrouted_nets] - $unrouted}] nets lost their wires in the threshold voltage swaps"
+  }
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
