@@ -4,9 +4,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 NUM_CORES ?= 8
-# ECO on the routed database: 1 swaps threshold voltages only, 2 also buffers and sizes and routes again, 0 passes
-# the database through
-ECO_REPAIR ?= 1
+# ECO on the routed database: 2 buffers, sizes and swaps threshold voltages and routes the changed nets again, 1 swaps
+# threshold voltages only, 0 passes the database through
+ECO_REPAIR ?= 2
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= $(shell command -v python3)
 BUILD := $(CURDIR)/build/flow

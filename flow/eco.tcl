@@ -78,10 +78,8 @@ foreach inst [$block getInsts] {
 }
 
 # Swap threshold voltages on the failing setup paths
-# ECO_REPAIR=1, the default, swaps only between flavours of one cell, which share their layout, so that no cell moves
-# and no wire changes. Buffering and sizing on a routed database made the detailed router route every net of the
-# block again (486,000 wires in track assignment, half of its first pass in 15 minutes at 4 threads), which is the
-# work of the earlier stages, not of an ECO.
+# ECO_REPAIR=1 swaps only between flavours of one cell, which share their layout, so that no cell moves and no wire
+# changes. It gains nothing where a path needs buffering, and it leaves hold, slew and capacitance misses as found.
 proc unrouted_nets {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -91,11 +89,11 @@ proc unrouted_nets {} {
   }
   return $count
 }
+set unrouted [unrouted_nets]
 if {$::env(ECO_REPAIR) == 1} {
   # Open the global router's incremental mode and leave it open
   # A swapped cell marks its nets for the global router, which stops without the mode. Closing it rerouted those
   # nets and took their detailed wires away, which left two nets open in the GDS.
-  set unrouted [unrouted_nets]
   global_route -start_incremental
   if {$setup_miss} {
     repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -max_passes 10
@@ -125,6 +123,9 @@ if {$::env(ECO_REPAIR) == 1} {
 }
 
 # Buffer and size, then route the changed nets again
+# ECO_REPAIR=2, the default, repairs slew, capacitance and fanout, then setup, then hold, on the extracted parasitics,
+# legalizes the new and resized cells alone and routes again the nets on them. The detailed router then passes over
+# every net of the block (486,000 wires in track assignment), which costs a full first iteration.
 if {$::env(ECO_REPAIR) == 2} {
   global_route -start_incremental
   if {$design_miss} {
@@ -177,6 +178,9 @@ if {$::env(ECO_REPAIR) == 2} {
   global_route -end_incremental
   detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -verbose 1
   global_connect
+  if {[unrouted_nets] != $unrouted} {
+    error "ECO: [expr {[unrouted_nets] - $unrouted}] more nets without wires after the ECO route"
+  }
 }
 
 # Report on extracted parasitics after the ECO
