@@ -123,11 +123,36 @@ if {$::env(ECO_REPAIR) == 1} {
 }
 
 # Buffer and size, then route the changed nets again
-# ECO_REPAIR=2, the default, repairs slew, capacitance and fanout, then setup, then hold, on the extracted parasitics,
+# ECO_REPAIR=2, the default, delays port register gates that lead the mean at the slow corner and splits leaf clock
+# nets with slow transitions (flow/eco_clock.tcl), then repairs slew, capacitance and fanout, then setup, then hold,
+# on the extracted parasitics,
 # legalizes the new and resized cells alone and routes again the nets on them. The detailed router then passes over
 # every net of the block (486,000 wires in track assignment), which costs a full first iteration.
 if {$::env(ECO_REPAIR) == 2} {
   global_route -start_incremental
+
+  # Clock steps first, so that the repairs see the clocks they will have
+  # insert_buffer places its buffer through the legalizer, which crashed (SIGFPE in pointOffMacro) in a session that
+  # had not run it: a legalization with every cell locked sets it up and moves nothing.
+  source $::env(PROJECT_DIR)/flow/eco_clock.tcl
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # Port register gates within 30 ps of the mean at the slow corner, 20 ps inside the port skew bar of 49.9 ps for
+  # the change from this extraction to sign-off's and for the route
+  eco_tune_port_gates 30.0
+  # Register clock transitions under 55 ps at the slow corner, which is about 46 ps at the typical corner where the
+  # limit of 60 ps holds (the tree stage read 50.0 ps at SS against 41.7 ps at TT)
+  eco_split_slow_clocks 55.0
+
   if {$design_miss} {
     repair_design -slew_margin 5 -cap_margin 5
   }

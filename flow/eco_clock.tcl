@@ -1,0 +1,146 @@
+# Tau slice ECO clock steps, sourced by the ECO stage and by nothing else
+# Both steps work on the timing of the session that sources them, extracted or estimated, and add buffers only; the
+# ECO stage then legalizes the new cells and routes their nets again.
+
+set eco_tree_buffer BUFx12f_ASAP7_75t_L
+set eco_delay_cell BUFx2_ASAP7_75t_R
+
+# Clock pins of the port registers, gathered by the clock gate that drives them
+# A port register captures from trk_ or map_ or launches to cand_. Its gate is found through the tree buffers
+# between them.
+proc eco_port_gates {} {
+  set block [ord::get_db_block]
+  set gates [dict create]
+  set port_registers [concat [get_fanout -from [get_ports {trk_* map_*}] -endpoints_only -flat] \
+    [get_fanin -to [get_ports {cand_*}] -startpoints_only -flat]]
+  foreach pin $port_registers {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ne $::eco_tree_buffer} break
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
+    set clock_pin "[get_full_name [$pin instance]]/CLK"
+    if {[dict exists $gates [$driver getName]] && $clock_pin in [dict get $gates [$driver getName]]} continue
+    dict lappend gates [$driver getName] $clock_pin
+  }
+  return $gates
+}
+
+# Offset in ps of each gate's registers from the mean register arrival, at the slow and the fast corner
+# Arrivals are midway between early and late at each corner, over the registers of clk, as the port budgets count
+# them (the sign-off SDC helper that the constraints source).
+proc eco_gate_offsets {gates} {
+  lassign [::clock_arrival::measure clk] name pins means
+  if {![dict size $means]} {
+    error "ECO: no mean arrival of clk, the clock is not propagated"
+  }
+  set by_name [dict create]
+  dict for {pin corners} $pins {
+    dict set by_name [get_full_name $pin] $corners
+  }
+  set offsets [dict create]
+  dict for {gate clock_pins} $gates {
+    foreach corner {slow fast} {
+      set total 0.0
+      foreach clock_pin $clock_pins {
+        if {![dict exists $by_name $clock_pin]} {
+          error "ECO: port register clock pin $clock_pin has no arrival of clk"
+        }
+        set total [expr {$total + [dict get $by_name $clock_pin $corner]}]
+      }
+      set offset [expr {($total / [llength $clock_pins] - [dict get $means $corner]) * 1e12}]
+      dict set offsets $gate $corner $offset
+    }
+  }
+  return $offsets
+}
+
+# Delay each port register gate whose registers lead the mean by more than the tolerance at the slow corner
+# The tree stage tunes these gates at the fast corner to within 20 ps, which at the slow corner left a map write
+# register 53.1 ps from the mean, beyond the port skew bar of 49.9 ps. A gate that lags is reported and left, since
+# only an earlier tree net could bring it forward.
+proc eco_tune_port_gates {tolerance} {
+  set block [ord::get_db_block]
+  set gates [eco_port_gates]
+  set inserted 0
+  for {set round 0} {$round < 8} {incr round} {
+    set offsets [eco_gate_offsets $gates]
+    set delayed 0
+    dict for {gate corners} $offsets {
+      if {[dict get $corners slow] < -$tolerance && [dict get $corners fast] < 0.0} {
+        set iterm [[$block findInst $gate] findITerm CLK]
+        lassign [$iterm getAvgXY] found x y
+        set dbu [$block getDefUnits]
+        insert_buffer -buffer_cell $::eco_delay_cell -net [get_nets [[$iterm getNet] getName]] \
+          -load_pins [list [get_pins $gate/CLK]] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name eco_clock_delay -net_name eco_clock_delay_net
+        incr delayed
+      }
+    }
+    puts "ECO round $round: delayed $delayed port register gates"
+    incr inserted $delayed
+    if {!$delayed} break
+  }
+  set offsets [eco_gate_offsets $gates]
+  set worst 0.0
+  dict for {gate corners} $offsets {
+    set slow [dict get $corners slow]
+    if {abs($slow) > abs($worst)} {
+      set worst $slow
+    }
+    if {abs($slow) > $tolerance} {
+      puts [format "ECO: port register gate %s %+.1f ps from the mean at the slow corner, %+.1f at the fast corner" \
+        $gate $slow [dict get $corners fast]]
+    }
+  }
+  puts [format "ECO: %d port register gates, %d delay buffers, farthest %+.1f ps from the mean at the slow corner" \
+    [dict size $gates] $inserted $worst]
+  return $inserted
+}
+
+# Split leaf clock nets whose registers see a slow clock transition
+# A register moved away from its leaf buffer by a later legalization saw 115.6 ps of clock transition at TT against
+# the limit of 60 ps. Registers over the threshold at the slow corner get a tree buffer of their own beside them.
+proc eco_split_slow_clocks {threshold} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set slow_nets [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    if {[get_property $pin slew_max] > $threshold} {
+      dict lappend slow_nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  foreach pin [all_registers -clock reg_clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    if {[get_property $pin slew_max] > $threshold} {
+      dict lappend slow_nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  dict for {name pins} $slow_nets {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
+      set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
+    }
+    puts [format "ECO: %d registers on %s over %.0f ps of clock transition" [llength $pins] $name $threshold]
+    insert_buffer -buffer_cell $::eco_tree_buffer -net [get_nets $name] -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_split -net_name eco_clock_split_net
+  }
+  puts "ECO: [dict size $slow_nets] leaf clock nets split"
+  return [dict size $slow_nets]
+}
