@@ -176,7 +176,9 @@ if {$::env(ECO_REPAIR) == 2} {
     }
   }
   puts "ECO: [llength $changed] new or resized cells"
-  detailed_placement
+  # The default reach of 500 sites and 100 rows left 5 of 70 hold buffers on the map bus without a free site, since
+  # every other cell is locked; the earlier stages allow the same reach as here.
+  detailed_placement -max_displacement {2000 400}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus PLACED
