@@ -73,8 +73,18 @@ if {!$design_miss && !$setup_miss && !$hold_miss} {
 
 # Record every instance and its master, to find what the repair changed
 set before [dict create]
+set connections [dict create]
+proc instance_connections {inst} {
+  set pairs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pairs [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pairs
+}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set connections [$inst getName] [instance_connections $inst]
 }
 
 # Swap threshold voltages on the failing setup paths
@@ -167,7 +177,8 @@ if {$::env(ECO_REPAIR) == 2} {
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+        && [dict get $connections $name] eq [instance_connections $inst]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }
@@ -175,7 +186,7 @@ if {$::env(ECO_REPAIR) == 2} {
       lappend changed $inst
     }
   }
-  puts "ECO: [llength $changed] new or resized cells"
+  puts "ECO: [llength $changed] new, resized or reconnected cells"
   # The default reach of 500 sites and 100 rows left 5 of 70 hold buffers on the map bus without a free site, since
   # every other cell is locked; the earlier stages allow the same reach as here.
   detailed_placement -max_displacement {2000 400}
@@ -185,7 +196,7 @@ if {$::env(ECO_REPAIR) == 2} {
     }
   }
 
-  # Reroute every net on a changed cell
+  # Reroute every net on a changed cell, and every net that a removed cell was on
   set nets {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -195,6 +206,18 @@ if {$::env(ECO_REPAIR) == 2} {
       }
     }
   }
+  set removed 0
+  dict for {name pairs} $connections {
+    if {[$block findInst $name] ne "NULL"} continue
+    incr removed
+    foreach {mterm net_name} $pairs {
+      set net [$block findNet $net_name]
+      if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $net_name $net
+      }
+    }
+  }
+  puts "ECO: $removed cells removed"
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -203,7 +226,21 @@ if {$::env(ECO_REPAIR) == 2} {
   }
   puts "ECO: [dict size $nets] nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -verbose 1
+
+  # Route only those nets
+  # The detailed router routes every net that has guides, over the wires that it already has. With the guides of
+  # the whole block in place it routed all 60,000 nets a second time over their own wires, for 2.28 million markers
+  # in its first iteration. Every other net keeps its wires and loses its guides, which the router then leaves as
+  # routed. A probe with three nets rerouted so took one pass of 10 minutes over the block.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "ECO: guides cleared on $cleared nets that keep their wires"
+  detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -droute_end_iter 10 -verbose 1
   global_connect
   if {[unrouted_nets] != $unrouted} {
     error "ECO: [expr {[unrouted_nets] - $unrouted}] more nets without wires after the ECO route"
