@@ -152,7 +152,7 @@ $(BUILD)/%.func.rpt $(BUILD)/%.shift.rpt: $(BUILD)/%.odb $(STAMPS)/report.sha256
 	tail -n 30 $(BUILD)/$*.func.rpt $(BUILD)/$*.shift.rpt; test $$func_status -eq 0 -a $$shift_status -eq 0
 
 # Sign-off: the command, then the project's own scripts, each run whatever the others gave
-signoff: $(BUILD)/final.odb $(BUILD)/final.gds
+signoff: $(BUILD)/1_synth.v $(BUILD)/final.odb $(BUILD)/final.gds
 	status=0; \
 	signoff run signoff/tau_slice.toml -j $(NUM_CORES) --record || status=1; \
 	python3 scripts/fourstate.py || status=1; \

@@ -156,6 +156,9 @@ if {$::env(ECO_REPAIR) == 2} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # A buffer at every signal port that meets logic: sign-off wants a buffer or pad at each digital port, and 205 map
+  # pins without a hold buffer went straight to the map write registers and gate enables
+  eco_buffer_ports BUFx4f_ASAP7_75t_R
   # Port register gates within 30 ps of the mean at the slow corner, 20 ps inside the port skew bar of 49.9 ps for
   # the change from this extraction to sign-off's and for the route
   eco_tune_port_gates 30.0

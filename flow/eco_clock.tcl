@@ -144,3 +144,34 @@ proc eco_split_slow_clocks {threshold} {
   puts "ECO: [dict size $slow_nets] leaf clock nets split"
   return [dict size $slow_nets]
 }
+
+# Put a buffer between each signal port and the logic that it meets
+# A port counts as buffered when every cell on its net is a buffer (the hold buffers are BUFx2). The map pins that
+# the global route stage left without hold buffers went straight to the map write registers and gate enables. Each
+# new buffer stands at its port and drives every load of the port's net; the legalization then takes it to the
+# nearest free site.
+proc eco_buffer_ports {cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || $name in {clk reg_clk}} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set logic 1
+      }
+    }
+    if {!$logic} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name eco_port_buffer -net_name eco_port_net
+    incr buffered
+  }
+  puts "ECO: $buffered ports buffered"
+  return $buffered
+}
