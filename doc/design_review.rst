@@ -242,8 +242,10 @@ run yet" until its test or run has passed.
        gates' clock lead, after the tree.
      - Tree stage at e75a5a3: worst setup at SS to the 54 gate enables
        reached from ports +3.4 ps; the map write gates lead their registers
-       by 85 to 93 ps at SS (run record *One-level clock gating*). Sign-off not
-       run yet
+       by 85 to 93 ps at SS (run record *One-level clock gating*). Closure
+       run's routed database, sign-off extraction: +7.2 ps at SS, 0 of 54
+       enables below zero, map write gates 86 to 113 ps ahead of their
+       registers at SS (run record *Closure run*)
    * - 22
      - An ICGx1 driving 32 scan flops gives about 190 ps of clock slew at SS, and the
        450-flop seed list group and the 67-flop track input groups need two or
@@ -254,7 +256,11 @@ run yet" until its test or run has passed.
      - Clock slew at the flops of the map write gates and gate lead by group, after
        the tree and at sign-off.
      - Tree stage at e75a5a3: worst clock transition at register clock pins
-       41.7 ps at TT and 50.0 ps at SS. Sign-off not run yet
+       41.7 ps at TT and 50.0 ps at SS. Closure run's routed database at
+       sign-off: one pin over, 110.1 ps at TT on an output sorter register
+       that legalization moved from its leaf buffer; every other register,
+       the map write flops among them, at 45.0 ps or less at TT (run record
+       *Closure run*)
    * - 23
      - The 1,024 map write flops are port registers. One clocked 49.9 ps ahead of the
        mean, inside the port skew bar, leaves about -28 ps of hold at the SRAM
@@ -263,7 +269,9 @@ run yet" until its test or run has passed.
      - Hold at the SRAM pins is repaired in the flow at both corners, and the SRAM
        clock lead is set for the SRAM's 50 ps hold with margin.
      - Hold at FF to every SRAM ``wd_in`` pin and the hold buffer share, at sign-off.
-     - not run yet
+     - Closure run's routed database: no hold miss at an SRAM pin at any
+       corner, SRAM clocks 65 to 96 ps ahead of the mean at FF, hold buffers
+       1.60% of cell area (run record *Closure run*)
    * - 24
      - Three or four words for one channel on consecutive cycles (rows 0, 1,
        4 and 5 of one map) make the third word's capture fall on the edge at
@@ -276,7 +284,9 @@ run yet" until its test or run has passed.
        both netlists. An out-of-order word clears its slot's flag, so it can
        never be read back, and the run reads back the map's own rows around
        it, each of which a wrong capture would change.
-     - RTL passed at 1036564. Netlists not run yet
+     - RTL passed at 1036564. Both netlists passed in sign-off's
+       ``gatesim`` (24 of 24 items) on the closure run's database (run record
+       *Closure run*)
    * - 25
      - Gate enables are deeper than an OR of valid bits and one AND: the track
        store's occupancy OR, the saturating counters' compares. Synthesis
@@ -298,7 +308,10 @@ run yet" until its test or run has passed.
        bit turns both ways over the two middle SRAMs.
      - Global route overflow over the SRAM block, and setup at SS from ``map_word``
        to the write registers.
-     - not run yet
+     - Closure run: no overflow, the map bus over the middle SRAMs the
+       hottest area of the congestion map; setup at SS from ``map_word`` to
+       the east channel's write registers -17.9 ps at sign-off, and hold
+       -45.8 ps, both open (run record *Closure run*)
    * - 27
      - Each write data mux output drives four SRAM pins, so its toggling may cost
        what the halved register clocking saves.

@@ -15,10 +15,12 @@ are specified in the Tau slice interface document, and the design in the Tau
 slice specification.
 
 The block is not signed off yet. Unless a figure names another source, it
-comes from the first routed run (run record *First routed database and
-sign-off run*). Those figures will be renewed with each routed run. Every
-timing and power figure rests on the SRAM's typical-only view and is an
-estimate (see `SRAM view`_).
+comes from the routed database of the closure run with its ECO stage passed
+through (``ECO_REPAIR=0``), from its sign-off run, and from ``make views`` on
+that database (run record *Closure run: one-level gating to sign-off*).
+Those figures will be renewed with each routed run. Every timing and power
+figure rests on the SRAM's typical-only view and is an estimate (see `SRAM
+view`_).
 
 Outline and pins
 ----------------
@@ -103,27 +105,26 @@ Clocks
 a ``BUFx12f_ASAP7_75t_L`` on the block's vertical centre line at
 (121.3, 64.5) um, in the nearest row below the SRAM block. ``reg_clk`` enters
 on the south edge as well and has its root at (57.3, 12.7) um. The tree
-buffers are ``BUFx12f_ASAP7_75t_L``, with wires on M5 and above. The SRAM clock
-pins are fed about 50 ps ahead of the mean register arrival at the fast
-corner.
+buffers are ``BUFx12f_ASAP7_75t_L``, with wires on M5 and above. Every clock
+gate hangs from the free clock, one level deep. The SRAM clock pins are fed
+65 to 96 ps ahead of the mean register arrival at the fast corner.
 
 The insertion delays below are measured from each clock's pin to the clock
 pins of the block's registers, SRAMs left out, with the constraints' derates
-(clock report of the first routed run).
+(clock report of the closure run's routed database).
 
 ===========  ==========  =========  ======  ======  ======  ======
 Clock        Corner      Registers  Min     Mean    Max     Skew
 ===========  ==========  =========  ======  ======  ======  ======
-``clk``      SS, late    10,903     378.5   568.4   685.2   306.6
-``clk``      FF, early   10,903     191.8   289.9   357.5   165.6
-``reg_clk``  SS, late    202        162.6   173.6   183.4   20.8
-``reg_clk``  FF, early   202        75.8    81.1    88.4    12.6
+``clk``      SS, late    9,623      325.4   411.9   485.8   160.4
+``clk``      FF, early   9,623      163.2   208.0   245.4   82.2
+``reg_clk``  SS, late    199        160.2   170.9   181.9   21.7
+``reg_clk``  FF, early   199        74.4    80.4    89.8    15.4
 ===========  ==========  =========  ======  ======  ======  ======
 
 All figures are in ps. The port budgets count from the mean arrival midway
-between the early and late arrivals, which the sign-off run of the first
-routed run read as 526 ps at SS and 313 ps at FF for ``clk``, and 159 ps and
-88 ps for ``reg_clk``. Balance the chip's tree so that the registers that
+between the early and late arrivals, which the sign-off run read as 381 ps
+at SS for ``clk``. Balance the chip's tree so that the registers that
 drive or capture the block's ports are clocked at that mean, and the budgets
 below are what your logic and wires may use.
 
@@ -138,7 +139,7 @@ A budget is the part of the clock period that the logic outside the block
 uses, counted from the mean clock arrival at the block's registers. An input
 must therefore reach its pin no later than the mean arrival plus its budget
 after the clock edge at the block's clock pin. For a ``trk_`` input at SS in
-the first routed run that is about 526 + 400 = 926 ps. An output is valid at
+the closure run that is about 381 + 400 = 781 ps. An output is valid at
 its pin no later than the mean arrival plus the period less its budget. The
 block's constraints
 assume that every input is driven by a ``BUFx4_ASAP7_75t_R`` and that every
@@ -163,11 +164,12 @@ Ports                          Edge   Dir.   Clock      ``func``    ``shift``
 =============================  =====  =====  =========  ==========  =========
 
 The ``func`` period is 0.998 ns for ``clk`` and 8.0 ns for ``reg_clk``. In
-``shift`` both clocks run at 10 ns. The first routed run misses the ``map_``
-setup budget by 235.7 ps at SS, because the map input register is clocked
-ahead of the mean. The ``scan_in`` ports miss hold in ``shift`` by up to
-141.8 ps at SS, because the first flop of each chain is clocked up to 100 ps
-after the mean. Both misses stand in the block's pending list.
+``shift`` both clocks run at 10 ns. The closure run's routed database misses
+the ``map_`` budgets on a few bits into the east channel's map write
+registers: setup by 17.9 ps and hold by 45.8 ps at SS. With the 5% derates
+counted against a budget from the mean arrival, a map bit must take between
+about 66 ps and 330 ps from its pin to its register. Both misses stand in the
+block's pending list. The ``scan_in`` ports meet hold in ``shift``.
 
 Resets
 ------
@@ -193,17 +195,17 @@ Full scan uses nine chains that never mix clocks. ``scan_en`` drives every
 scan flop's enable and every clock gate's test enable, and shift runs at
 100 MHz on both clocks. The ASAP7 scan flop has only an inverted output, so a
 chain with an odd number of flops inverts its data. The chain figures below
-come from the scan shift simulation of the first routed run's simulation
-netlist, which shifted every chain correctly.
+come from the scan shift simulation of the closure run's simulation netlist,
+which shifted every chain correctly.
 
 =======  ==========================  =========  =======  ==============
 Chain    Ports                       Clock      Flops    Inverts
 =======  ==========================  =========  =======  ==============
-0 to 6   ``scan_in[i]``,             clk        1,363    yes
+0 to 6   ``scan_in[i]``,             clk        1,203    yes
          ``scan_out[i]``
-7        ``scan_in[7]``,             clk        1,360    no
+7        ``scan_in[7]``,             clk        1,200    no
          ``scan_out[7]``
-8        ``scan_in[8]``,             reg_clk    200      no
+8        ``scan_in[8]``,             reg_clk    197      yes
          ``scan_out[8]``
 =======  ==========================  =========  =======  ==============
 
@@ -220,21 +222,21 @@ leave out the input driver, and your own driver's delay into the pin
 capacitance of the model adds to them.
 
 The models were compared with flat timing of the same ports on the same
-database and corner, by ``make views`` on the first routed run's database.
+database and corner, by ``make views`` on the closure run's routed database.
 The comparison shows three limits that you must allow for.
 
 * The setup and hold checks at the inputs carry no on-chip variation. They
   equal flat timing without derates to within 0.01 ps, while flat timing with
-  the block's 5% derates needs 7 to 40 ps more at SS and 5 to 25 ps more at
+  the block's 5% derates needs 7 to 27 ps more at SS and 4 to 16 ps more at
   FF on the sampled ports. Derates that you set at the chip do not reach
   inside these checks.
 * The clock-to-output arcs agree with flat timing with the block's derates
-  within -8 to +15 ps at SS and within -7 to +5 ps at FF. The tool writes the
+  within -14 to +16 ps at SS and within -9 to +5 ps at FF. The tool writes the
   same arcs with and without the derates, so the agreement does not come from
   them, and an arc can fall on either side of flat timing.
 * Each output has one clock-to-output table, the late one. Hold at the chip
-  that reads it, even from the FF model, sees an output 45 to 98 ps (SS) or
-  22 to 47 ps (FF) later than flat timing's early arrival.
+  that reads it, even from the FF model, sees an output 43 to 79 ps (SS) or
+  21 to 38 ps (FF) later than flat timing's early arrival.
 
 Time the models with propagated clocks at the chip. With an ideal clock,
 OpenSTA takes the model's clock tree delay out of every arc, as though the
@@ -253,8 +255,9 @@ SRAM view
 both corners. Its constraints derate the SRAM's cell delays by 10% early and
 late instead of the 5% used elsewhere. Every timing figure that passes
 through an SRAM rests on that view. These are the map write from the channel
-registers into the SRAMs, the gather's read, and the SRAM input hold that the
-first routed run misses by 9.7 ps at FF. The timing models' arcs end and
+registers into the SRAMs, the gather's read, and the SRAM input hold, which
+the closure run meets at every corner with the SRAM clocks 65 to 96 ps ahead
+of the mean at FF. The timing models' arcs end and
 start at registers and do not pass through an SRAM. The IR analysis takes
 2 mW for each SRAM at full access rate (specification, *Power grid*) instead
 of the view's own figure.
@@ -268,21 +271,22 @@ Power and IR drop
 -----------------
 
 The power figures are standard-cell power at SS from the power reports of the
-first routed run, on extracted parasitics and the testbench workloads. The
-SRAMs are not included.
+closure run's routed database, on extracted parasitics and the testbench
+workloads. The SRAMs are not included.
 
 ==================================  ========  ================
 Workload                            Power     Clock network
 ==================================  ========  ================
-Full load                           13.65 mW  6.22 mW
-Mean pileup (8 tracks, 2 seeds)     6.31 mW   3.79 mW
-Empty crossings                     3.82 mW   3.08 mW
+Full load                           12.82 mW  5.51 mW
+Mean pileup (8 tracks, 2 seeds)     6.17 mW   3.73 mW
+Empty crossings                     4.06 mW   3.34 mW
 ==================================  ========  ================
 
 The static IR drop at SS, with 2 mW for each SRAM and the supplies ideal at
-the bump pads given above, is 2.19% on VDD and 2.44% (15.4 mV) on VSS in the
-sign-off run of the first routed run. The block's limit is 3% of the supply on
-each rail. The block is flat and took the whole limit for itself, so the
+the bump pads given above, is 2.08% on VDD and 3.02% (19.0 mV) on VSS in the
+closure run's sign-off, the VSS figure over the block's limit of 3% of the
+supply on each rail, at the clock tree's root below the SRAM block
+(121.7, 65.3 um). The block is flat and took the whole limit for itself, so the
 chip's drop from its supply to those pads adds to the block's. Budget the
 chip's grid and package for the sum.
 
@@ -321,7 +325,8 @@ pins are register clock pins inside the block, so read them at the chip with
 the block's instance as the current instance, together with its netlist and
 SPEF. In the first routed run's database the written ``func`` constraints
 gave the same worst setup and hold slack as the block's own constraints
-(-235.67 ps and -9.73 ps).
+(-235.67 ps and -9.73 ps); that comparison was not repeated on the closure
+run's database.
 
 Two checks guard the views, and a view is copied into ``build/views`` only
 once its check passes. Their logs are kept in ``build/views/work``.
@@ -334,6 +339,7 @@ once its check passes. Their logs are kept in ``build/views/work``.
 * ``scripts/compare_timing_model.py`` compares each model's arcs on a few
   ports of each interface with flat timing, as described in `Timing models`_.
 
-On the first routed run's database, ``make -j 4 views`` took 3 minutes with
-the flow up to date. The extraction took 1 minute, each timing model and each
-mode's constraints about 2 minutes, and no session needed more than 2.2 GB.
+On the closure run's routed database, ``make -j 2 views VIEWS_THREADS=2``
+took 6 minutes beside a sign-off run. The extraction took 1.2 minutes, each
+timing model and each mode's constraints about 2 minutes, and no session
+needed more than 2.1 GB.

@@ -21,6 +21,11 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 `First route`_        global route           -310.1  -2,432   -17.2   0         \-     \-
 `First route`_        sign-off, final        -235.7  -2,342   -9.7    0         4      9,479
 `One-level gating`_   clock tree, repaired   +1.4    0        +7.6    \-        \-     8,797
+`Closure`_            clock tree, no         -100.5  -5,190   -10.8   \-        \-     \-
+                      balancing (trial)
+`Closure`_            global route           -63.9   -1,197   -23.6   0         \-     \-
+`Closure`_            sign-off, routed,      -17.9   -42      -45.8   0         0      8,827
+                      ECO passed through
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -31,3 +36,28 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 .. _Frozen RTL tree: clock_tree_port_registers.rst
 .. _First route: first_route.rst
 .. _One-level gating: one_level_gating.rst
+.. _Closure: closure.rst
+
+Stage times of the closure run
+------------------------------
+
+``make signoff NUM_CORES=8`` from an empty build folder (run record
+`Closure`_), from each stage's log:
+
+============================  ===========
+Stage                         Time
+============================  ===========
+Synthesis                     2.6 min
+Floorplan, taps, grid, scan   1.0 min
+Global placement              12.0 min
+Detailed placement            1.6 min
+Clock tree and tuning         6.7 min
+Repair after the tree         6.3 min
+Global route with repair      21.7 min
+Detailed route                47.5 min
+ECO, passed through           1.7 min
+Fill, final database, GDS     1.5 min
+Sign-off run (``-j 8``)       29.2 min
+Own scripts                   11.7 min
+Total                         143 min
+============================  ===========
