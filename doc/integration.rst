@@ -103,8 +103,8 @@ Clocks
 
 ``clk`` enters at its pin on the south edge and runs to the root of its tree,
 a ``BUFx12f_ASAP7_75t_L`` on the block's vertical centre line at
-(121.3, 64.5) um, in the nearest row below the SRAM block. ``reg_clk`` enters
-on the south edge as well and has its root at (57.3, 12.7) um. The tree
+(121.3, 63.5) um, in the nearest row below the SRAM block. ``reg_clk`` enters
+on the south edge as well and has its root at (81.1, 47.0) um. The tree
 buffers are ``BUFx12f_ASAP7_75t_L``, with wires on M5 and above. Every clock
 gate hangs from the free clock, one level deep. The SRAM clock pins are fed
 65 to 96 ps ahead of the mean register arrival at the fast corner.

@@ -186,7 +186,88 @@ router's incremental pass.
 Sign-off
 --------
 
-@SIGNOFF@
+``make signoff NUM_CORES=8 ECO_REPAIR=0`` at ``9d9a123`` ran
+``signoff run signoff/tau_slice.toml -j 8 --record`` in 29.2 minutes. It read
+``SIGNOFF FAIL``: besides the misses below, the routing and record rows of
+``signoff/pending`` had nothing left under them, and the check of the ports'
+buffers and the VSS drop were new. With ``signoff/pending`` updated from it
+(commit ``5db8dff``), the same command on the same database, run again
+beside the release run, gave these lines (notes left out, long lines cut at
+170 characters, the pending reasons dropped)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  design       14 of 14 items passed, 58 s
+    PASS  structure    7 of 7 items passed, 70 s
+    PASS  bench        16 of 16 items passed, 76 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    5 of 5 items passed, 188 s
+    PASS  coverage     3 of 3 items passed, 200 s
+    PASS  equiv        6 of 6 items passed, 219 s
+    PASS  placement    4 of 4 items passed, 391 s
+    PASS  gatesim      24 of 24 items passed, 431 s
+    PASS  grid         7 of 7 items passed, 477 s
+    PASS  lvs          7 of 7 items passed, 533 s
+    PASS  power        4 of 4 items passed, 560 s
+    OPEN  electrical   6 of 13 items passed, 600 s
+            fail slew/func/SS: 35 pins over; worst u_neutral_gather.gen_channel[1].gen_register[0].gen_tower[5].tower_word[6]$_DFF_P_/D 0.4869 ns (at most 0.32), u_neutral_ga
+            fail slew/func/TT: 14 pins over; worst u_neutral_gather.gen_channel[1].gen_register[0].gen_tower[5].tower_word[6]$_DFF_P_/D 0.4362 ns (at most 0.32), u_neutral_ga
+            fail slew/func/FF: 8 pins over; worst u_neutral_gather.gen_channel[1].gen_register[0].gen_tower[5].tower_word[6]$_DFF_P_/D 0.411 ns (at most 0.32), u_neutral_gath
+            fail slew/shift/SS: 35 pins over; worst u_neutral_gather.gen_channel[1].gen_register[0].gen_tower[5].tower_word[6]$_DFF_P_/D 0.4869 ns (at most 0.32), u_neutral_g
+            fail slew/shift/TT: 14 pins over; worst u_neutral_gather.gen_channel[1].gen_register[0].gen_tower[5].tower_word[6]$_DFF_P_/D 0.4362 ns (at most 0.32), u_neutral_g
+            fail slew/shift/FF: 8 pins over; worst u_neutral_gather.gen_channel[1].gen_register[0].gen_tower[5].tower_word[6]$_DFF_P_/D 0.411 ns (at most 0.32), u_neutral_gat
+            fail port_buffers: 205 ports meet logic with no buffer or pad between: map_row[0], map_row[1], map_row[2], map_valid, map_word[0] and 200 more
+    PASS  parasitics   3 of 3 items passed, 604 s
+    PASS  corners      11 of 11 items passed, 609 s
+    OPEN  slack        41 of 48 items passed, 610 s
+            fail setup/func/SS: -0.017942 ns (at least 0), map_word[182] to u_neutral_gather.gen_channel[1].gen_register[1].gen_tower[5].tower_word[22]$_DFF_P_/D; 7 of 22214 
+            fail hold/func/SS: -0.045753 ns (at least 0), map_word[174] to u_neutral_gather.gen_channel[1].gen_register[1].gen_tower[5].tower_word[14]$_DFF_P_/D; 7 of 22212 e
+            fail hold/func/TT: -0.039231 ns (at least 0), map_word[174] to u_neutral_gather.gen_channel[1].gen_register[1].gen_tower[5].tower_word[14]$_DFF_P_/D; 10 of 22212 
+            fail hold/func/FF: -0.036106 ns (at least 0), map_word[174] to u_neutral_gather.gen_channel[1].gen_register[1].gen_tower[5].tower_word[14]$_DFF_P_/D; 19 of 22212 
+            fail hold/shift/SS: -0.045753 ns (at least 0), map_word[174] to u_neutral_gather.gen_channel[1].gen_register[1].gen_tower[5].tower_word[14]$_DFF_P_/D; 7 of 22221 
+            fail hold/shift/TT: -0.039231 ns (at least 0), map_word[174] to u_neutral_gather.gen_channel[1].gen_register[1].gen_tower[5].tower_word[14]$_DFF_P_/D; 10 of 22221
+            fail hold/shift/FF: -0.036106 ns (at least 0), map_word[174] to u_neutral_gather.gen_channel[1].gen_register[1].gen_tower[5].tower_word[14]$_DFF_P_/D; 21 of 22221
+    PASS  macros       7 of 7 items passed, 663 s
+    OPEN  ir           1 of 2 items passed, 1121 s
+            fail drop/VSS: 3.0184 % (at most 3), 19 mV at _94335_ (121.716, 65.34)
+    PASS  rtl          6 of 6 items passed, 1228 s
+    PASS  routing      5 of 5 items passed, 1514 s
+    PASS  exceptions   3 of 3 items passed, 1553 s
+    OPEN  clocks       13 of 16 items passed, 1554 s
+            fail port_skew/func/SS/clk: 0.062792 ns (at most 0.0499), u_neutral_gather.gen_channel[0].gen_register[1].gen_tower[4].tower_word[23]$_DFF_P_/CLK at 0.3184, mean 
+            fail slew/func/TT: 110.08 ps (at most 60), u_output_sorter.candidate[7]$_DFFE_PP_/CLK; 1 of 9822 pins over
+            fail slew/shift/TT: 110.08 ps (at most 60), u_output_sorter.candidate[7]$_DFFE_PP_/CLK; 1 of 9822 pins over
+    PASS  constrained  19 of 19 items passed, 1554 s
+    PASS  sdc          21 of 21 items passed, 1555 s
+    PASS  mutants      2 of 2 items passed, 1687 s
+    PASS  drc          3 of 3 items passed, 1816 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_latency_cycles=44 bench_crossing_cycles=25 synth_cells=54060 die_area_um2=39997 core_area_um2=38392 cell_area_um2=8827.3 wire_length_um=4.6191e+05 power_mw
+    SIGNOFF OPEN tau_slice (not signed off): 24 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Against the first routed run, structure, crossings and routing now pass, the
+record is written, and the SRAM address hold and the ``scan_in`` chain heads in
+``shift`` meet hold at every corner. The worst setup path runs from
+``map_word[182]`` through three hold buffers, ``hold8513``, ``hold8493``
+(a ``BUFx2`` with 32.4 fF and a 269 ps transition) and ``hold8514`` (a
+``BUFx2`` with 18.6 fF and 218 ps of delay), into
+``u_neutral_gather.gen_channel[1].gen_register[1].gen_tower[5].tower_word[22]``,
+whose setup time is 66 ps with that input transition. The worst hold path,
+``map_word[174]`` into ``tower_word[14]`` of the same group, passes a single
+hold buffer (``hold8515``, an LVT ``BUFx2`` of 32 ps) that also drives two
+other loads. The VSS drop peaks at (121.7, 65.3) um, beside the compute
+tree's root, and the VDD drop is 2.08% at an SRAM clock tap.
+
+The release run, ``signoff run signoff/tau_slice.toml --release -j 6 --out
+build/signoff/release`` on the same database beside the run above, took 38
+minutes and read ``SIGNOFF FAIL tau_slice (not signed off): 25 passed;
+failed: ir, slack, clocks, electrical``, the same items, since a release
+allows nothing open.
 
 Own scripts on the final database
 ---------------------------------
@@ -327,6 +408,8 @@ Standard-cell area (um2)                 9,479                     8,827
 Full load, standard cells (mW)           13.65                     12.82
 Empty / full, pileup / full              27.97% / 46.22%           31.64% / 48.17%
 ``make signoff`` on 8 threads            about 5 hours             143 min
+``.ci/run`` on a fresh clone             26 to 29 min              25.6 min, beside a
+                                                                   sign-off run
 =======================================  ========================  ========================
 
 What stays open
