@@ -37,7 +37,7 @@ proc eco_port_gates {} {
 
 # Offset in ps of each gate's registers from the mean register arrival, at the slow and the fast corner
 # Arrivals are midway between early and late at each corner, over the registers of clk, as the port budgets count
-# them (the sign-off SDC helper that the constraints source).
+# them (the sign-off SDC procedures that the constraints source).
 proc eco_gate_offsets {gates} {
   lassign [::clock_arrival::measure clk] name pins means
   if {![dict size $means]} {
