@@ -9,6 +9,12 @@ read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
 source $::env(PROJECT_DIR)/flow/scan_ports.tcl
 estimate_parasitics -placement
 
+# A buffer between each input port and its logic
+# Sign-off wants a buffer or pad at every digital port that switches. Without one, 205 map pins drove the map write
+# registers and gate enables straight (runs/closure.rst), and buffering them on the routed database rerouted 2,848
+# nets. Clock ports are left to the tree, and the scan ports are free here, so that they are buffered too.
+buffer_ports -inputs -buffer_cell BUFx4f_ASAP7_75t_R
+
 # Repair slew, capacitance and fanout
 repair_design
 

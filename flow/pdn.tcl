@@ -39,8 +39,12 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
-# M5 straps cross each SRAM's M4 supply pins and join the core's M6 straps above.
-define_pdn_grid -name sram -macro -cells fakeram7_64x256 -halo {2 2 2 2}
+# M5 straps cross each SRAM's M4 supply pins and join the core's M6 straps above. The halo keeps the core's straps
+# off the SRAMs; below them it is 1.5 um, inside the rows' 2 um cut, so that the core's M5 straps reach past the
+# VSS rail on the top edge of the last row under the lower SRAMs. With 2 um they stopped on that rail without a via,
+# and the row under the two abutting middle SRAMs was fed only from the channels 60 um apart: the closure run's VSS
+# drop peaked there at 3.02% (runs/closure.rst).
+define_pdn_grid -name sram -macro -cells fakeram7_64x256 -halo {2 1.5 2 2}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
