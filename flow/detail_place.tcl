@@ -19,7 +19,9 @@ buffer_ports -inputs -buffer_cell BUFx4f_ASAP7_75t_R
 repair_design
 
 # Legalize
-detailed_placement
+# The reach of the later stages: at the default 100 rows, eight input buffers of map pins above the SRAM block found
+# no free site.
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 
@@ -30,7 +32,7 @@ report_tns -max
 
 # Repair setup by sizing, Vt swap and buffering
 repair_timing -setup -skip_last_gasp -max_utilization 70
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 
 write_db $::env(BUILD)/3_2_detail_place.odb
