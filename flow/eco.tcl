@@ -132,15 +132,12 @@ if {$::env(ECO_REPAIR) == 1} {
   }
 }
 
-# Buffer and size, then route the changed nets again
+# Buffer and size, then route the block again
 # ECO_REPAIR=2, the default, delays port register gates that lead the mean at the slow corner and splits leaf clock
 # nets with slow transitions (flow/eco_clock.tcl), then repairs slew, capacitance and fanout, then setup, then hold,
 # on the extracted parasitics,
-# legalizes the new and resized cells alone and routes again the nets on them. The detailed router then passes over
-# every net of the block (486,000 wires in track assignment), which costs a full first iteration.
+# legalizes the new and resized cells alone, and routes the block again, globally and in detail.
 if {$::env(ECO_REPAIR) == 2} {
-  global_route -start_incremental
-
   # Clock steps first, so that the repairs see the clocks they will have
   # insert_buffer places its buffer through the legalizer, which crashed (SIGFPE in pointOffMacro) in a session that
   # had not run it: a legalization with every cell locked sets it up and moves nothing.
@@ -159,9 +156,12 @@ if {$::env(ECO_REPAIR) == 2} {
   # A buffer at every signal port that meets logic: sign-off wants a buffer or pad at each digital port, and 205 map
   # pins without a hold buffer went straight to the map write registers and gate enables
   eco_buffer_ports BUFx4f_ASAP7_75t_R
-  # Port register gates within 30 ps of the mean at the slow corner, 20 ps inside the port skew bar of 49.9 ps for
-  # the change from this extraction to sign-off's and for the route
-  eco_tune_port_gates 30.0
+  # Port register gates within 20 ps of the mean at the slow corner, 30 ps inside the port skew bar of 49.9 ps for the
+  # spread of each gate's registers, the new route and sign-off's extraction. The closure run, with no ECO tuning,
+  # had registers 62.8 ps from the mean at sign-off. On its routed database a probe at 30 ps left the farthest gate
+  # at 29.0 ps with 15 delay buffers, and one at 10 ps brought every gate within 13.6 ps with 11 moves and 55 delay
+  # buffers.
+  eco_tune_port_gates 20.0
   # Register clock transitions under 55 ps at the slow corner, which is about 46 ps at the typical corner where the
   # limit of 60 ps holds (the tree stage read 50.0 ps at SS against 41.7 ps at TT)
   eco_split_slow_clocks 55.0
@@ -177,19 +177,26 @@ if {$::env(ECO_REPAIR) == 2} {
   }
 
   # Legalize only the new and resized cells
+  # A cell that only changed its connections keeps its site; its nets are routed again all the same.
   set changed {}
+  set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
-        && [dict get $connections $name] eq [instance_connections $inst]} {
+    set kept_master [expr {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]}]
+    if {$kept_master && [dict get $connections $name] eq [instance_connections $inst]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }
     } else {
       lappend changed $inst
+      if {$kept_master && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      } else {
+        incr moved
+      }
     }
   }
-  puts "ECO: [llength $changed] new, resized or reconnected cells"
+  puts "ECO: [llength $changed] new, resized or reconnected cells, $moved of them new or resized"
   # The default reach of 500 sites and 100 rows left 5 of 70 hold buffers on the map bus without a free site, since
   # every other cell is locked; the earlier stages allow the same reach as here.
   detailed_placement -max_displacement {2000 400}
@@ -199,7 +206,7 @@ if {$::env(ECO_REPAIR) == 2} {
     }
   }
 
-  # Reroute every net on a changed cell, and every net that a removed cell was on
+  # Count the nets that the changes touched: every net on a changed cell, and every net that a removed cell was on
   set nets {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -220,33 +227,29 @@ if {$::env(ECO_REPAIR) == 2} {
       }
     }
   }
-  puts "ECO: $removed cells removed"
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO: [dict size $nets] nets to route again"
-  global_route -end_incremental
+  puts "ECO: $removed cells removed, [dict size $nets] nets touched"
 
-  # Route only those nets
-  # The detailed router routes every net that has guides, over the wires that it already has. With the guides of
-  # the whole block in place it routed all 60,000 nets a second time over their own wires, for 2.28 million markers
-  # in its first iteration. Every other net keeps its wires and loses its guides, which the router then leaves as
-  # routed. A probe with three nets rerouted so took one pass of 10 minutes over the block.
-  set cleared 0
+  # Route the whole block again over the changed netlist
+  # Routing only the touched nets failed twice on this block: with the guides of every net in place the detailed
+  # router rerouted all 60,000 nets over their own wires (2.28 million markers, then a crash), and with the guides of
+  # the kept nets cleared it routed the 2,848 nets of the port buffers into 1.28 million markers by 60% of its first
+  # iteration, against wires that it could not move. Every signal wire goes, and global and detailed routing run as
+  # in their stages, whose detailed route ended at 0 markers.
+  set destroyed 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $nets [$net getName]]} {
-      $net clearGuides
-      incr cleared
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
   }
-  puts "ECO: guides cleared on $cleared nets that keep their wires"
-  detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -droute_end_iter 10 -verbose 1
+  puts "ECO: wires of $destroyed nets removed"
+  pin_access
+  global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(BUILD)/5_3_eco_congestion.rpt
+  detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
+  check_antennas -report_file $::env(BUILD)/5_3_eco_antennas.rpt
   global_connect
   if {[unrouted_nets] != $unrouted} {
-    error "ECO: [expr {[unrouted_nets] - $unrouted}] more nets without wires after the ECO route"
+    error "ECO: [unrouted_nets] nets without wires after the ECO route, $unrouted before"
   }
 }
 

@@ -64,13 +64,96 @@ proc eco_gate_offsets {gates} {
   return $offsets
 }
 
-# Delay each port register gate whose registers lead the mean by more than the tolerance at the slow corner
+# Tree buffers of the ungated tree, from the clock port through tree buffers alone, with their output's late arrival
+# at the slow corner in ps and their location
+proc eco_ungated_sources {} {
+  set block [ord::get_db_block]
+  set sources {}
+  set frontier [list [$block findBTerm clk]]
+  while {[llength $frontier]} {
+    set driver [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [[$driver getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $::eco_tree_buffer} {
+        lappend frontier [$inst findITerm Y]
+        # An SRAM's clock tap is tuned to its SRAM alone
+        if {[string match sram_clock_tap_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend sources [list $inst [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise]}] $x $y]
+      }
+    }
+  }
+  return $sources
+}
+
+# Move a lagging gate's clock input to the ungated tree net that comes earliest by the lag, or near it
+# Among the nets that arrive at least the lag earlier than the gate's own, the latest wins, a twentieth of a
+# picosecond counting against each micrometre of distance. A tree buffer or delay buffer left without loads goes.
+proc eco_move_gate_earlier {gate lag sources} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set iterm [[$block findInst $gate] findITerm CLK]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set old_net [$iterm getNet]
+  set old_driver [get_pins -of_objects [get_nets [$old_net getName]] -filter "direction == output"]
+  set wanted [expr {[get_property $old_driver arrival_max_rise] - $lag}]
+  set best ""
+  set best_cost 1e9
+  foreach source $sources {
+    lassign $source candidate arrival x y
+    if {$arrival > $wanted + 5.0} continue
+    set cost [expr {abs($wanted - $arrival) + 0.05 * (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  set net [[$best findITerm Y] getNet]
+  if {$net eq $old_net} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  # Take away the buffers that the move left without loads
+  while {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set input_net [[$driver findITerm A] getNet]
+    set old_name [$old_net getName]
+    delete_instance [get_cells [$driver getName]]
+    delete_net [get_nets $old_name]
+    set old_net $input_net
+  }
+  return 1
+}
+
+# Bring each port register gate within the tolerance of the mean at the slow corner
 # The tree stage tunes these gates at the fast corner to within 20 ps, which at the slow corner left a map write
-# register 53.1 ps from the mean, beyond the port skew bar of 49.9 ps. A gate that lags is reported and left, since
-# only an earlier tree net could bring it forward.
+# register 53.1 ps from the mean, beyond the port skew bar of 49.9 ps; in the next build it left east channel gates
+# 40 ps late at the fast corner. A gate that lags moves to an earlier net of the ungated tree, and a gate that leads
+# gets delay buffers in front of its clock input.
 proc eco_tune_port_gates {tolerance} {
   set block [ord::get_db_block]
   set gates [eco_port_gates]
+  set moved 0
+  for {set round 0} {$round < 4} {incr round} {
+    set offsets [eco_gate_offsets $gates]
+    set sources [eco_ungated_sources]
+    set moved_now 0
+    dict for {gate corners} $offsets {
+      set lag [dict get $corners slow]
+      if {$lag > $tolerance} {
+        incr moved_now [eco_move_gate_earlier $gate $lag $sources]
+      }
+    }
+    puts "ECO round $round: moved $moved_now port register gates earlier"
+    incr moved $moved_now
+    if {!$moved_now} break
+  }
   set inserted 0
   for {set round 0} {$round < 8} {incr round} {
     set offsets [eco_gate_offsets $gates]
@@ -103,8 +186,8 @@ proc eco_tune_port_gates {tolerance} {
         $gate $slow [dict get $corners fast]]
     }
   }
-  puts [format "ECO: %d port register gates, %d delay buffers, farthest %+.1f ps from the mean at the slow corner" \
-    [dict size $gates] $inserted $worst]
+  puts [format "ECO: %d port register gates, %d moved, %d delay buffers, farthest %+.1f ps from the mean at the slow corner" \
+    [dict size $gates] $moved $inserted $worst]
   return $inserted
 }
 
