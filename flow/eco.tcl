@@ -166,14 +166,16 @@ if {$::env(ECO_REPAIR) == 2} {
   # limit of 60 ps holds (the tree stage read 50.0 ps at SS against 41.7 ps at TT)
   eco_split_slow_clocks 55.0
 
+  # Margins of 10 ps for the route that follows: on the closure run's database, hold repair to 5 ps ahead of a full
+  # reroute read -37.4 ps after it, where the map bus's hold buffers drove longer wires over the SRAM block
   if {$design_miss} {
     repair_design -slew_margin 5 -cap_margin 5
   }
   if {$setup_miss} {
-    repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 5 -max_utilization 75
+    repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 5 -max_utilization 75
   }
   if {$hold_miss} {
-    repair_timing -hold -hold_margin 5 -max_utilization 75
+    repair_timing -hold -hold_margin 10 -max_utilization 75
   }
 
   # Legalize only the new and resized cells
