@@ -167,16 +167,13 @@ if {$::env(ECO_REPAIR) == 2} {
   eco_split_slow_clocks 55.0
 
   # Margins of 10 ps for the route that follows: on the closure run's database, hold repair to 5 ps ahead of a full
-  # reroute read -37.4 ps after it, where the map bus's hold buffers drove longer wires over the SRAM block
-  if {$design_miss} {
-    repair_design -slew_margin 5 -cap_margin 5
-  }
-  if {$setup_miss} {
-    repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 5 -max_utilization 75
-  }
-  if {$hold_miss} {
-    repair_timing -hold -hold_margin 10 -max_utilization 75
-  }
+  # reroute read -37.4 ps after it, where the map bus's hold buffers drove longer wires over the SRAM block.
+  # Each repair runs whatever the routed database read, since the clock steps above change setup and hold: on the
+  # second closure run's database hold read +0.01 ps before them, hold repair was skipped on that reading, and the
+  # delayed port register gates left scan paths into the map write registers 34.6 ps short after the ECO.
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 5 -max_utilization 75
+  repair_timing -hold -hold_margin 10 -max_utilization 75
 
   # Legalize only the new and resized cells
   # A cell that only changed its connections keeps its site; its nets are routed again all the same.
