@@ -245,7 +245,9 @@ run yet" until its test or run has passed.
        by 85 to 93 ps at SS (run record *One-level clock gating*). Closure
        run's routed database, sign-off extraction: +7.2 ps at SS, 0 of 54
        enables below zero, map write gates 86 to 113 ps ahead of their
-       registers at SS (run record *Closure run*)
+       registers at SS (run record *Closure run*). Second closure run's
+       routed database: +21.4 ps at SS, 0 of 54 below zero (run record
+       *Second closure run*)
    * - 22
      - An ICGx1 driving 32 scan flops gives about 190 ps of clock slew at SS, and the
        450-flop seed list group and the 67-flop track input groups need two or
@@ -260,7 +262,8 @@ run yet" until its test or run has passed.
        sign-off: one pin over, 110.1 ps at TT on an output sorter register
        that legalization moved from its leaf buffer; every other register,
        the map write flops among them, at 45.0 ps or less at TT (run record
-       *Closure run*)
+       *Closure run*). Second closure run: the same register, 99.1 ps at TT,
+       the next 51.3 ps (run record *Second closure run*)
    * - 23
      - The 1,024 map write flops are port registers. One clocked 49.9 ps ahead of the
        mean, inside the port skew bar, leaves about -28 ps of hold at the SRAM
@@ -271,7 +274,9 @@ run yet" until its test or run has passed.
      - Hold at FF to every SRAM ``wd_in`` pin and the hold buffer share, at sign-off.
      - Closure run's routed database: no hold miss at an SRAM pin at any
        corner, SRAM clocks 65 to 96 ps ahead of the mean at FF, hold buffers
-       1.60% of cell area (run record *Closure run*)
+       1.60% of cell area (run record *Closure run*). Second closure run: no
+       hold miss anywhere, SRAM clocks 74 to 92 ps ahead at FF, hold buffers
+       1.67% (run record *Second closure run*)
    * - 24
      - Three or four words for one channel on consecutive cycles (rows 0, 1,
        4 and 5 of one map) make the third word's capture fall on the edge at
@@ -311,7 +316,12 @@ run yet" until its test or run has passed.
      - Closure run: no overflow, the map bus over the middle SRAMs the
        hottest area of the congestion map; setup at SS from ``map_word`` to
        the east channel's write registers -17.9 ps at sign-off, and hold
-       -45.8 ps, both open (run record *Closure run*)
+       -45.8 ps, both open (run record *Closure run*). Second closure run,
+       with an input buffer at every pin from placement on: no overflow,
+       hold met, setup -22.4 ps at SS (``map_word[150]`` into the west
+       channel), open; the first cells on the nets of the map pins stand
+       in the channels or below the block, 31 um from their pins on average
+       and up to 117 um (run record *Second closure run*)
    * - 27
      - Each write data mux output drives four SRAM pins, so its toggling may cost
        what the halved register clocking saves.

@@ -628,7 +628,10 @@ Power grid
 
 The grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps. The
 SRAMs' M4 supply pins join M5 straps that cross them. Via stacks from M6 to M8
-sit on M7 tracks that are not reserved.
+sit on M7 tracks that are not reserved. The core's straps stay 2 um clear of
+the SRAMs, except 1.5 um below them, so that the M5 straps cross the top rail
+of the last row under the SRAM block; at 2 um that rail had no via under the
+two abutting middle SRAMs (run record *Second closure run*).
 
 The chip's bumps over the block are on a 50 um square grid for each rail.
 VDD bumps sit at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i,

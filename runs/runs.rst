@@ -26,6 +26,11 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 `Closure`_            global route           -63.9   -1,197   -23.6   0         \-     \-
 `Closure`_            sign-off, routed,      -17.9   -42      -45.8   0         0      8,827
                       ECO passed through
+`Second closure`_     global route           -11.2   -161     +8.6    0         \-     \-
+`Second closure`_     ECO with a full        -122.5  -2,523   -34.6   0         0      \-
+                      reroute (not taken)
+`Second closure`_     sign-off, routed,      -22.4   -90      +0.8    0         0      8,818
+                      ECO passed through
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -37,6 +42,7 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 .. _First route: first_route.rst
 .. _One-level gating: one_level_gating.rst
 .. _Closure: closure.rst
+.. _Second closure: second_closure.rst
 
 Stage times of the closure run
 ------------------------------
@@ -61,3 +67,31 @@ Sign-off run (``-j 8``)       29.2 min
 Own scripts                   11.7 min
 Total                         143 min
 ============================  ===========
+
+Stage times of the second closure run
+-------------------------------------
+
+``make`` to detailed route, then ``make signoff NUM_CORES=8`` with the ECO in
+its default mode and ``make signoff NUM_CORES=8 ECO_REPAIR=0`` (run record
+`Second closure`_), from each stage's log; other runs of 6 and 8 threads
+shared the machine up to the ECO:
+
+============================  ===========
+Stage                         Time
+============================  ===========
+Synthesis, floorplan, taps    kept from the closure run
+Grid and scan                 0.6 min
+Global placement              14.3 min
+Detailed placement            1.5 min
+Clock tree and tuning         6.8 min
+Repair after the tree         5.5 min
+Global route with repair      38.4 min
+Detailed route                62.7 min
+ECO, ``ECO_REPAIR=2``         69.3 min (result not taken)
+ECO passed through, fill,     2.8 min
+final database, GDS
+Sign-off run (``-j 8``)       26.9 min
+Own scripts                   9.9 min
+Total                         about 239 min from the grid on, 69 of them the ECO not taken
+============================  ===========
+
