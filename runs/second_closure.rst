@@ -190,7 +190,8 @@ minutes, ``signoff run signoff/tau_slice.toml -j 8 --record`` in 26.9
 minutes and the own scripts in 9.9. The sign-off command read ``SIGNOFF
 FAIL``, only because three rows of ``signoff/pending`` had nothing left under
 them: hold in ``func`` and in ``shift`` and the VSS drop now pass. With those
-rows removed and the rest updated (commit ``620e6c3``), the same command on
+rows removed and the rest updated (commit ``620e6c3``; ``f8707b1`` later
+reworded one reason), the same command on
 the same database, in 27.4 minutes, gave these lines (notes left out, long lines cut at 170
 characters, the pending reasons dropped)::
 
