@@ -72,11 +72,12 @@ database, in a scratch folder, with the script run directly on 6 threads.
    ================================  ==================  ==================
 
    The worst setup path after it, ``map_word[160]`` into a map write register
-   of the east channel, passes three hold buffers (``BUFx2``) that drive 37 to
-   39 fF each over the SRAM block, with transitions of 300 to 322 ps. The 251
-   port buffers that the ECO had added gave 2,848 nets whose repair ran on
+   of the east channel, starts at a pin that drives 37.1 fF and passes three
+   hold buffers (``BUFx2``), two of which drive 35.6 and 38.9 fF over the SRAM
+   block, with transitions of 300 and 322 ps. The 251 port buffers that the
+   ECO had added touched 2,848 nets; their new nets were repaired on
    wire-load estimates (EST-0027), since they had no wires yet, and their
-   route crowded the block. The port buffers therefore moved to placement,
+   routes crowded the block. The port buffers therefore moved to placement,
    and the ECO's setup and hold margins to 10 ps.
 
 Stages of the new build
@@ -160,7 +161,7 @@ Two causes, read from the paths on the ECO's extraction:
   (169.8 ps transition) to the first of three hold buffers, then the input
   buffer ``input7833`` and a ``BUFx16f`` into the register, whose data
   transition is 125.6 ps; 62 of the 100 slew misses are map write register
-  data pins. The global route stage shaped these nets over three rounds of
+  data pins. The global route stage shaped these nets over two rounds of
   repair and incremental routing; one global route of the whole block from
   scratch does not, and on the closure run's database the same reroute gave
   -337.3 ps.
