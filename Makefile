@@ -4,8 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 NUM_CORES ?= 8
-# ECO on the routed database: 2 buffers, sizes and swaps threshold voltages and routes the changed nets again, 1 swaps
-# threshold voltages only, 0 passes the database through
+# ECO on the routed database: 2 buffers, sizes and swaps threshold voltages, routes the changed nets again globally and
+# the block again in detail over the global routes, 1 swaps threshold voltages only, 0 passes the database through
 ECO_REPAIR ?= 2
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= $(shell command -v python3)

@@ -136,8 +136,28 @@ if {$::env(ECO_REPAIR) == 1} {
 # ECO_REPAIR=2, the default, delays port register gates that lead the mean at the slow corner and splits leaf clock
 # nets with slow transitions (flow/eco_clock.tcl), then repairs slew, capacitance and fanout, then setup, then hold,
 # on the extracted parasitics,
-# legalizes the new and resized cells alone, and routes the block again, globally and in detail.
+# legalizes the new and resized cells alone, routes the changed nets again globally, and routes the block again in
+# detail over the global routes.
 if {$::env(ECO_REPAIR) == 2} {
+  # Global routes of the routed database stay as they are for every net that the edits leave alone
+  # The database keeps the global route stage's guides. A fresh global route of the whole block, which this stage ran
+  # before, gave the map bus other routes than those that the global route stage had repaired for, and setup read
+  # -122.5 ps after the ECO against -21.6 ps before it on the second closure run's database. The incremental mode
+  # opens before any edit, so that it sees every net that the edits touch.
+  global_route -start_incremental
+
+  # New and changed nets are timed on their global routes, every other net on the extraction
+  # With the extraction alone, every net that an edit made or changed had no parasitics at all (EST-0027, wire-load
+  # estimates without wire), so the clock steps and repairs timed new nets as if they had no wire. On the second
+  # closure run's database the port gates' delay buffers, legalized among locked cells, then clocked their registers
+  # later after the route than the repairs had counted, and hold read -37.7 ps after the ECO against +10.0 ps at the
+  # end of hold repair. The global routes become the source that the repairs estimate changed nets from, and the
+  # extraction is read again over them for the nets as routed.
+  estimate_parasitics -global_routing
+  read_spef -corner slow $::env(BUILD)/5_3_eco_before.spef
+  read_spef -corner fast $::env(BUILD)/5_3_eco_before.spef
+  report_worst_slack -max
+  report_worst_slack -min
   # Clock steps first, so that the repairs see the clocks they will have
   # insert_buffer places its buffer through the legalizer, which crashed (SIGFPE in pointOffMacro) in a session that
   # had not run it: a legalization with every cell locked sets it up and moves nothing.
@@ -228,12 +248,13 @@ if {$::env(ECO_REPAIR) == 2} {
   }
   puts "ECO: $removed cells removed, [dict size $nets] nets touched"
 
-  # Route the whole block again over the changed netlist
-  # Routing only the touched nets failed twice on this block: with the guides of every net in place the detailed
-  # router rerouted all 60,000 nets over their own wires (2.28 million markers, then a crash), and with the guides of
-  # the kept nets cleared it routed the 2,848 nets of the port buffers into 1.28 million markers by 60% of its first
-  # iteration, against wires that it could not move. Every signal wire goes, and global and detailed routing run as
-  # in their stages, whose detailed route ended at 0 markers.
+  # Route the changed nets again globally, then every net in detail over the global routes
+  # Routing only the touched nets in detail failed twice on this block: with the guides of every net in place the
+  # detailed router rerouted all 60,000 nets over their own wires (2.28 million markers, then a crash), and with the
+  # guides of the kept nets cleared it routed the 2,848 nets of the port buffers into 1.28 million markers by 60% of
+  # its first iteration, against wires that it could not move. So every signal wire goes, and the detailed router
+  # starts from the global routes as in its own stage, whose detailed route ended at 0 markers.
+  global_route -end_incremental -congestion_report_file $::env(BUILD)/5_3_eco_congestion.rpt
   set destroyed 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -242,8 +263,13 @@ if {$::env(ECO_REPAIR) == 2} {
     }
   }
   puts "ECO: wires of $destroyed nets removed"
-  pin_access
-  global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(BUILD)/5_3_eco_congestion.rpt
+  set guided 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getGuides]]} {
+      incr guided
+    }
+  }
+  puts "ECO: $guided nets with global routes"
   detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
   check_antennas -report_file $::env(BUILD)/5_3_eco_antennas.rpt
   global_connect

@@ -88,8 +88,12 @@ proc eco_ungated_sources {} {
 }
 
 # Move a lagging gate's clock input to the ungated tree net that comes earliest by the lag, or near it
-# Among the nets that arrive at least the lag earlier than the gate's own, the latest wins, a twentieth of a
-# picosecond counting against each micrometre of distance. A tree buffer or delay buffer left without loads goes.
+# Among the nets within reach that arrive at least the lag earlier than the gate's own, the latest wins, a twentieth
+# of a picosecond counting against each micrometre of distance. A tree buffer or delay buffer left without loads goes.
+# The reach is 25 um from the gate's clock pin, Manhattan: on the second closure run's database a gate moved to a
+# tree net whose driver stood 115 um away, and its registers were clocked 97 ps later after the route than the move
+# had counted, which left scan paths into them 37.7 ps short of hold.
+set eco_move_reach 25.0
 proc eco_move_gate_earlier {gate lag sources} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -103,6 +107,7 @@ proc eco_move_gate_earlier {gate lag sources} {
   foreach source $sources {
     lassign $source candidate arrival x y
     if {$arrival > $wanted + 5.0} continue
+    if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) > $::eco_move_reach} continue
     set cost [expr {abs($wanted - $arrival) + 0.05 * (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     if {$cost < $best_cost} {
       set best $candidate
