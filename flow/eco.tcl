@@ -36,10 +36,17 @@ puts "ECO: renamed $renamed nets that carried an instance's name"
 if {$::env(ECO_REPAIR) ni {0 1 2}} {
   error "ECO_REPAIR is $::env(ECO_REPAIR), expected 0, 1 or 2"
 }
+# The routed database is written as the stage's result before any extraction, and stands unless a repair replaces it
+# extract_parasitics takes the patches off the wires in the database it extracts: the sign-off command read 23,561
+# M2 minimum area markers and 21,658 V1 enclosure markers on an ECO result that had been written after its extraction.
+write_db $::env(BUILD)/5_3_eco.odb
 if {!$::env(ECO_REPAIR)} {
   puts "ECO: repair turned off by ECO_REPAIR=0, database passed through"
-  write_db $::env(BUILD)/5_3_eco.odb
   exit
+}
+# ECO_REPAIR=1 keeps the routed wires, which the extraction below strips of their patches
+if {$::env(ECO_REPAIR) == 1} {
+  error "ECO_REPAIR=1 would write wires without their patches after the extraction; use 2 or 0"
 }
 
 # Time on extracted parasitics, one SPEF read for each corner
@@ -67,7 +74,6 @@ set setup_miss [expr {[sta::worst_slack -max] < 0}]
 set hold_miss [expr {[sta::worst_slack -min] < 0}]
 if {!$design_miss && !$setup_miss && !$hold_miss} {
   puts "ECO: no setup, hold, slew, capacitance or fanout miss, database passed through"
-  write_db $::env(BUILD)/5_3_eco.odb
   exit
 }
 
@@ -278,7 +284,7 @@ if {$::env(ECO_REPAIR) == 2} {
   }
 }
 
-# Report on extracted parasitics after the ECO
-extract_and_report after
-
+# Write the repaired database, then report on its extracted parasitics, which takes the patches off its wires in this
+# session only
 write_db $::env(BUILD)/5_3_eco.odb
+extract_and_report after
