@@ -36,13 +36,18 @@ puts "ECO: renamed $renamed nets that carried an instance's name"
 if {$::env(ECO_REPAIR) ni {0 1 2}} {
   error "ECO_REPAIR is $::env(ECO_REPAIR), expected 0, 1 or 2"
 }
-# The routed database is written as the stage's result before any extraction, and stands unless a repair replaces it
+# The routed database is written before any extraction, and becomes the stage's result where no repair replaces it
 # extract_parasitics takes the patches off the wires in the database it extracts: the sign-off command read 23,561
 # M2 minimum area markers and 21,658 V1 enclosure markers on an ECO result that had been written after its extraction.
-write_db $::env(BUILD)/5_3_eco.odb
-if {!$::env(ECO_REPAIR)} {
-  puts "ECO: repair turned off by ECO_REPAIR=0, database passed through"
+# The copy takes the result's name only on a pass-through, so that a stopped stage leaves no result behind.
+write_db $::env(BUILD)/5_3_eco_routed.odb
+proc pass_through {reason} {
+  file rename -force $::env(BUILD)/5_3_eco_routed.odb $::env(BUILD)/5_3_eco.odb
+  puts "ECO: $reason, database passed through"
   exit
+}
+if {!$::env(ECO_REPAIR)} {
+  pass_through "repair turned off by ECO_REPAIR=0"
 }
 # ECO_REPAIR=1 keeps the routed wires, which the extraction below strips of their patches
 if {$::env(ECO_REPAIR) == 1} {
@@ -73,8 +78,7 @@ set design_miss [expr {$slew_misses + $capacitance_misses + $fanout_misses > 0}]
 set setup_miss [expr {[sta::worst_slack -max] < 0}]
 set hold_miss [expr {[sta::worst_slack -min] < 0}]
 if {!$design_miss && !$setup_miss && !$hold_miss} {
-  puts "ECO: no setup, hold, slew, capacitance or fanout miss, database passed through"
-  exit
+  pass_through "no setup, hold, slew, capacitance or fanout miss"
 }
 
 # Record every instance and its master, to find what the repair changed
