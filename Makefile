@@ -55,6 +55,7 @@ $(eval $(call stamp,cts_repair,flow/cts_repair.tcl $(SETUP)))
 $(eval $(call stamp,global_route,flow/global_route.tcl flow/routing.tcl scripts/congestion_map.py $(SETUP)))
 $(eval $(call stamp,detail_route,flow/detail_route.tcl flow/routing.tcl $(SETUP)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/routing.tcl $(SETUP),ECO_REPAIR=$(ECO_REPAIR)))
+$(eval $(call stamp,eco_swap,flow/eco_swap.tcl $(SETUP)))
 $(eval $(call stamp,fill,flow/fill.tcl $(SETUP)))
 $(eval $(call stamp,final,flow/final.tcl $(SETUP)))
 $(eval $(call stamp,gds,flow/stream.py))
@@ -128,7 +129,11 @@ final: $(BUILD)/final.odb route-reports
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_detail_route.odb $(STAMPS)/eco.sha256
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
 
-$(BUILD)/6_1_fill.odb: $(BUILD)/5_3_eco.odb $(STAMPS)/fill.sha256
+# Threshold voltage swaps for the last few endpoints, timed on the ECO's extraction after its route; no wire moves
+$(BUILD)/5_4_eco_swap.odb: $(BUILD)/5_3_eco.odb $(STAMPS)/eco_swap.sha256
+	$(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(BUILD)/5_4_eco_swap.log
+
+$(BUILD)/6_1_fill.odb: $(BUILD)/5_4_eco_swap.odb $(STAMPS)/fill.sha256
 	$(OPENROAD) flow/fill.tcl 2>&1 | tee $(BUILD)/6_1_fill.log
 
 $(BUILD)/final.odb: $(BUILD)/6_1_fill.odb $(STAMPS)/final.sha256

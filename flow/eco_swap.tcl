@@ -1,0 +1,170 @@
+# Tau slice ECO by threshold voltage swaps on the repaired database
+# The ECO stage's reroute leaves a few endpoints within a picosecond or so of setup or hold. Swapping a cell between
+# its RVT and LVT flavours changes neither its outline nor its pins, so no wire moves and the routed database stays
+# as routed. The stage times on the parasitics that the ECO stage extracted from this same database after its route,
+# since an extraction in this session would take the patches off the wires that it writes.
+
+read_db $::env(BUILD)/5_3_eco.odb
+source $::env(PROJECT_DIR)/flow/setup.tcl
+set spef $::env(BUILD)/5_3_eco_after.spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(BUILD)/5_3_eco.odb]} {
+  # A pass-through ECO wrote no extraction after a route; its database is the routed one, unchanged
+  puts "ECO swaps: no extraction of the repaired database ($spef), database passed through"
+  write_db $::env(BUILD)/5_4_eco_swap.odb
+  exit
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# Constraints after the parasitics
+# The port budgets count from the register nearest the mean clock arrival, chosen when the constraints are read.
+# Read before the parasitics, on the ECO stage's repaired database, that choice gave setup -10.63 ps where the
+# sign-off command read -0.39 ps; read after them, -0.39 ps.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
+source $::env(PROJECT_DIR)/flow/scan_ports.tcl
+
+# Margin in ps that each swap aims for, and the most swaps the stage makes
+set margin 2.0
+set most_swaps 40
+
+proc slack_ps {side} {
+  return [expr {1e12 * [sta::worst_slack_cmd $side]}]
+}
+proc report_slacks {name} {
+  puts [format "ECO swaps %s: setup %+.2f ps, hold %+.2f ps" $name [slack_ps max] [slack_ps min]]
+}
+report_slacks before
+
+# The other flavour of a cell, or "" where the library has none
+proc other_flavour {master_name to} {
+  if {$to eq "L" && [regsub {_ASAP7_75t_R$} $master_name {_ASAP7_75t_L} name]} {
+  } elseif {$to eq "R" && [regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_R} name]} {
+  } else {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    return ""
+  }
+  set old [[ord::get_db] findMaster $master_name]
+  if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+    error "ECO swaps: $master_name and $name differ in outline"
+  }
+  return $master
+}
+
+# Cells on a path, from its points, with the dbInst of each
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq ""} continue
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} continue
+    if {$db_inst ni $cells} {
+      lappend cells $db_inst
+    }
+  }
+  return $cells
+}
+
+# The ECO's delay buffers in front of the clock gate of a register, found by walking its clock pin's drivers back
+# through tree buffers and the gate
+proc capture_delay_buffers {inst} {
+  set found {}
+  set iterm [$inst findITerm CLK]
+  for {set level 0} {$iterm ne "NULL" && $level < 12} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set name [[$driver getMaster] getName]
+    if {[string match eco_clock_delay* [$driver getName]]} {
+      lappend found $driver
+    }
+    if {[string match ICG* $name]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[string match BUF* $name]} {
+      set iterm [$driver findITerm A]
+    } else {
+      break
+    }
+  }
+  return $found
+}
+
+# Try each candidate swap on the worst path of a side; keep the first that improves that path's endpoint, leaves the
+# side's worst slack no worse, and takes the other side's worst slack neither below zero nor below its value before
+# where it was already below
+proc try_swaps {side to} {
+  set other [expr {$side eq "max" ? "min" : "max"}]
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    return 0
+  }
+  set endpoint [get_full_name [get_property $path endpoint]]
+  # Path slacks come in the constraints' unit, ps
+  set start_slack [get_property $path slack]
+  set other_before [slack_ps $other]
+  set cells [path_cells $path]
+  set flavours {}
+  if {$side eq "min"} {
+    # A hold path is slowed in its data path, every cell but the capturing register, to RVT; or its capturing
+    # register is clocked earlier, by the ECO's delay buffers in front of its gate, to LVT
+    set cells [lrange $cells 0 end-1]
+    foreach inst $cells {
+      lappend flavours $to
+    }
+    foreach inst [capture_delay_buffers [sta::sta_to_db_inst [[get_property $path endpoint] instance]]] {
+      lappend cells $inst
+      lappend flavours L
+    }
+  } else {
+    foreach inst $cells {
+      lappend flavours $to
+    }
+  }
+  foreach inst $cells flavour $flavours {
+    set old [$inst getMaster]
+    set new [other_flavour [$old getName] $flavour]
+    if {$new eq ""} continue
+    $inst swapMaster $new
+    set now [slack_ps $side]
+    set other_now [slack_ps $other]
+    set endpoint_path [lindex [find_timing_paths -path_delay $side -to [get_pins $endpoint] -group_path_count 1] 0]
+    set endpoint_slack [get_property $endpoint_path slack]
+    if {$endpoint_slack > $start_slack && $now >= $start_slack && $other_now >= min(0.0, $other_before)} {
+      puts [format "ECO swaps: %s %s to %s, %s endpoint %s %+.2f to %+.2f ps, worst %s %+.2f ps, %s %+.2f ps" \
+        [$inst getName] [$old getName] [$new getName] $side $endpoint $start_slack $endpoint_slack \
+        $side $now $other $other_now]
+      return 1
+    }
+    $inst swapMaster $old
+  }
+  puts [format "ECO swaps: no swap improves %s endpoint %s at %+.2f ps" $side $endpoint $start_slack]
+  return 0
+}
+
+# Setup first, to LVT on the worst setup path, then hold, to RVT on the worst hold path's data cells
+set swaps 0
+while {[slack_ps max] < $margin && $swaps < $most_swaps} {
+  if {![try_swaps max L]} break
+  incr swaps
+}
+while {[slack_ps min] < $margin && $swaps < $most_swaps} {
+  if {![try_swaps min R]} break
+  incr swaps
+}
+puts "ECO swaps: $swaps cells swapped"
+report_slacks after
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+
+write_db $::env(BUILD)/5_4_eco_swap.odb
