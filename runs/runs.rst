@@ -31,6 +31,11 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
                       reroute (not taken)
 `Second closure`_     sign-off, routed,      -22.4   -90      +0.8    0         0      8,818
                       ECO passed through
+`Third closure`_      global route           -37.4   -491     -1.2    0         \-     \-
+`Third closure`_      ECO over kept global   -0.4    -0.4     -0.5    0         0      \-
+                      routes
+`Third closure`_      sign-off, ECO and      +7.0    0        +2.3    0         0      8,851
+                      swaps, SIGNOFF PASS
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -43,6 +48,7 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 .. _One-level gating: one_level_gating.rst
 .. _Closure: closure.rst
 .. _Second closure: second_closure.rst
+.. _Third closure: third_closure.rst
 
 Stage times of the closure run
 ------------------------------
@@ -95,3 +101,30 @@ Own scripts                   9.9 min
 Total                         about 239 min from the grid on, 69 of them the ECO not taken
 ============================  ===========
 
+
+Stage times of the third closure run
+------------------------------------
+
+A fresh clone built to detailed route with ``make``, then ``make signoff
+NUM_CORES=8`` ran twice in it, first from the ECO and then from the
+threshold voltage swaps (run record `Third closure`_), from each stage's log;
+ECO trials of 6 threads shared the machine up to the ECO:
+
+============================  ===========
+Stage                         Time
+============================  ===========
+Synthesis                     2.8 min
+Floorplan, taps, grid, scan   1.2 min
+Global placement              15.7 min
+Detailed placement            2.0 min
+Clock tree and tuning         7.3 min
+Repair after the tree         5.6 min
+Global route with repair      26.2 min
+Detailed route                51.4 min
+ECO                           59.8 min
+Threshold voltage swaps       1.9 min
+Fill, final database, GDS     about 1.5 min
+Sign-off run (``-j 8``)       22.9 min
+Own scripts                   about 10 min
+Total                         about 209 min
+============================  ===========
