@@ -268,7 +268,8 @@ corners
 Hold, worst over modes and corners  +2.29 ps (FF, a scan       +0.78 ps
                                     input of the output
                                     sorter)
-Slew, worst pin at SS               305.3 ps (bar 320), 0 over 362 ps, 32 over
+Slew, worst pin at SS               305.3 ps (bar 320),        362 ps, 32 over
+                                    0 over
 Ports without a buffer              0                          4
 Port skew, ``clk`` at SS            43.5 ps (bar 49.9)         66.7 ps
 Clock slew at TT                    50.6 ps (bar 60)           99.1 ps
@@ -319,8 +320,10 @@ Scan shift                          pass, 9 chains, 9,818      \-
 Netlist shares: gated flops         99.86%                     >= 90%
 Netlist shares: SLVT cells          0.00%                      <= 32%
 Netlist shares: hold buffers        1.77% of cell area         < 8%
-Power: empty crossings / full       31.80% (4.137 / 13.009 mW) <= 15%, fail
-Power: mean pileup / full           48.48% (6.306 / 13.009 mW) <= 45%, fail
+Power: empty crossings / full       31.80% (4.137 / 13.009     <= 15%, fail
+                                    mW)
+Power: mean pileup / full           48.48% (6.306 / 13.009     <= 45%, fail
+                                    mW)
 Clock report: port registers        43.5 ps at SS              49.9 ps
 farthest from the mean
 Clock report: clock slew at TT      50.6 ps                    60 ps
