@@ -280,6 +280,13 @@ Routing, DRC, LVS                   pass                       pass
 The lock check compares the copied limits with the locked ones, which it
 looks for beside the checkout (linked there by hand for this clone).
 
+The release run, ``signoff run signoff/tau_slice.toml --release -j 8``,
+which allows nothing open, then ran in the same clone at ``f2875a4`` on the
+same database in 28.5 minutes and read ``SIGNOFF PASS tau_slice: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults``, its ``record``
+check comparing the 17 figures with ``runs/signoff.csv`` as written by the
+run above. No views and no release tag were made from this database.
+
 What this run is and is not
 ---------------------------
 
