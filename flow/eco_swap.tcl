@@ -28,6 +28,13 @@ source $::env(PROJECT_DIR)/flow/scan_ports.tcl
 set margin 2.0
 set most_swaps 40
 
+# A change of master leaves the search's stored paths pointing at freed tags, and expanding a path found after it
+# crashed (the second closure run's ECO result, a path into an SRAM write data pin): every master change is
+# followed by a full new search of arrivals
+proc swap_to {inst master} {
+  $inst swapMaster $master
+  sta::arrivals_invalid
+}
 proc slack_ps {side} {
   return [expr {1e12 * [sta::worst_slack_cmd $side]}]
 }
@@ -70,12 +77,13 @@ proc path_cells {path} {
   return $cells
 }
 
-# The ECO's delay buffers in front of the clock gate of a register, found by walking its clock pin's drivers back
-# through tree buffers and the gate
-proc capture_delay_buffers {inst} {
+# Cells on the clock path of a register that a swap to LVT clocks earlier (or to RVT later): the cell that drives its
+# clock pin (a tree buffer or a clock gate), and, within the given number of levels, the ECO's delay buffers in front
+# of its gate, found by walking the clock pin's drivers back through tree buffers and the gate
+proc clock_cells {inst {levels 12}} {
   set found {}
   set iterm [$inst findITerm CLK]
-  for {set level 0} {$iterm ne "NULL" && $level < 12} {incr level} {
+  for {set level 0} {$iterm ne "NULL" && $level < $levels} {incr level} {
     set net [$iterm getNet]
     if {$net eq "NULL"} break
     set driver ""
@@ -86,7 +94,7 @@ proc capture_delay_buffers {inst} {
     }
     if {$driver eq ""} break
     set name [[$driver getMaster] getName]
-    if {[string match eco_clock_delay* [$driver getName]]} {
+    if {$level == 0 || [string match eco_clock_delay* [$driver getName]]} {
       lappend found $driver
     }
     if {[string match ICG* $name]} {
@@ -117,14 +125,37 @@ proc try_swaps {side to} {
   set flavours {}
   if {$side eq "min"} {
     # A hold path is slowed in its data path, every cell but the capturing register, to RVT; or its capturing
-    # register is clocked earlier, by the ECO's delay buffers in front of its gate, to LVT
-    set cells [lrange $cells 0 end-1]
+    # register is clocked earlier, by the cell that drives its clock pin or by the ECO's delay buffers in front of
+    # its gate, to LVT; or the capturing register takes its other flavour, whose hold time differs
+    # An endpoint on a port or an SRAM pin has no capturing register among the cells
+    set capture [lindex $cells end]
+    set endpoint_inst [[get_property $path endpoint] instance]
+    if {$endpoint_inst eq "NULL" || $endpoint_inst eq "" || [sta::sta_to_db_inst $endpoint_inst] ne $capture} {
+      set capture ""
+    } else {
+      set cells [lrange $cells 0 end-1]
+    }
     foreach inst $cells {
       lappend flavours $to
     }
-    foreach inst [capture_delay_buffers [sta::sta_to_db_inst [[get_property $path endpoint] instance]]] {
-      lappend cells $inst
-      lappend flavours L
+    if {$capture ne ""} {
+      foreach inst [clock_cells $capture] {
+        lappend cells $inst
+        lappend flavours L
+      }
+      lappend cells $capture
+      lappend flavours [expr {[string match *_ASAP7_75t_L [[$capture getMaster] getName]] ? "R" : "L"}]
+    }
+    # Last, the launching register is clocked later by the cell that drives its clock pin, to RVT
+    set start_inst [[get_property $path startpoint] instance]
+    if {$start_inst ne "NULL" && $start_inst ne ""} {
+      set launch [sta::sta_to_db_inst $start_inst]
+      if {$launch ne "NULL" && ![[$launch getMaster] isBlock]} {
+        foreach inst [clock_cells $launch 1] {
+          lappend cells $inst
+          lappend flavours R
+        }
+      }
     }
   } else {
     foreach inst $cells {
@@ -135,7 +166,7 @@ proc try_swaps {side to} {
     set old [$inst getMaster]
     set new [other_flavour [$old getName] $flavour]
     if {$new eq ""} continue
-    $inst swapMaster $new
+    swap_to $inst $new
     set now [slack_ps $side]
     set other_now [slack_ps $other]
     set endpoint_path [lindex [find_timing_paths -path_delay $side -to [get_pins $endpoint] -group_path_count 1] 0]
@@ -146,13 +177,14 @@ proc try_swaps {side to} {
         $side $now $other $other_now]
       return 1
     }
-    $inst swapMaster $old
+    swap_to $inst $old
   }
   puts [format "ECO swaps: no swap improves %s endpoint %s at %+.2f ps" $side $endpoint $start_slack]
   return 0
 }
 
-# Setup first, to LVT on the worst setup path, then hold, to RVT on the worst hold path's data cells
+# Setup first, to LVT on the worst setup path, then hold: the worst hold path's data cells to RVT, its capturing
+# register's clock cells to LVT, the register itself to its other flavour, the launching register's clock driver to RVT
 set swaps 0
 while {[slack_ps max] < $margin && $swaps < $most_swaps} {
   if {![try_swaps max L]} break
