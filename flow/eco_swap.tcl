@@ -183,9 +183,85 @@ proc try_swaps {side to} {
   return 0
 }
 
-# Setup first, to LVT on the worst setup path, then hold: the worst hold path's data cells to RVT, its capturing
-# register's clock cells to LVT, the register itself to its other flavour, the launching register's clock driver to RVT
-set swaps 0
+# Pins over the slew limit, read from the timer's report, each once
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name] && $name ni $pins} {
+      lappend pins $name
+    }
+  }
+  if {![llength $pins] && [sta::max_slew_violation_count]} {
+    error "ECO swaps: [sta::max_slew_violation_count] slew misses, and no pin could be read from the report"
+  }
+  return $pins
+}
+
+# The cell that drives the net of a pin, or "" for a port or an SRAM
+proc pin_driver {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return ""
+  }
+  set inst [$pin instance]
+  if {$inst eq "NULL" || $inst eq ""} {
+    return ""
+  }
+  set iterm [[sta::sta_to_db_inst $inst] findITerm [lindex [split $name /] end]]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Slew misses left by the ECO stage: the driver of each pin over the limit to LVT, kept if it lowers the number of
+# pins over the limit and takes neither side's worst slack below zero or below its value before where it was below
+proc fix_slews {} {
+  set swaps 0
+  while {[set count [sta::max_slew_violation_count]] && $swaps < $::most_swaps} {
+    set setup_before [slack_ps max]
+    set hold_before [slack_ps min]
+    set kept 0
+    foreach name [slew_violators] {
+      set driver [pin_driver $name]
+      if {$driver eq ""} continue
+      set old [$driver getMaster]
+      set new [other_flavour [$old getName] L]
+      if {$new eq ""} continue
+      swap_to $driver $new
+      set count_now [sta::max_slew_violation_count]
+      set setup_now [slack_ps max]
+      set hold_now [slack_ps min]
+      if {$count_now < $count && $setup_now >= min(0.0, $setup_before) && $hold_now >= min(0.0, $hold_before)} {
+        puts [format "ECO swaps: %s %s to %s for slew at %s, %d to %d pins over the limit, setup %+.2f ps, hold %+.2f ps" \
+          [$driver getName] [$old getName] [$new getName] $name $count $count_now $setup_now $hold_now]
+        incr swaps
+        set kept 1
+        break
+      }
+      swap_to $driver $old
+    }
+    if {!$kept} {
+      puts "ECO swaps: no driver swap lowers the $count slew misses"
+      break
+    }
+  }
+  return $swaps
+}
+
+# Slew first, then setup, to LVT on the worst setup path, then hold: the worst hold path's data cells to RVT, its
+# capturing register's clock cells to LVT, the register itself to its other flavour, the launching register's clock
+# driver to RVT
+puts "ECO swaps: [sta::max_slew_violation_count] slew misses before"
+set swaps [fix_slews]
 while {[slack_ps max] < $margin && $swaps < $most_swaps} {
   if {![try_swaps max L]} break
   incr swaps
@@ -194,8 +270,9 @@ while {[slack_ps min] < $margin && $swaps < $most_swaps} {
   if {![try_swaps min R]} break
   incr swaps
 }
-puts "ECO swaps: $swaps cells swapped"
+puts "ECO swaps: $swaps cells swapped, [sta::max_slew_violation_count] slew misses after"
 report_slacks after
+report_check_types -max_slew -violators
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 
