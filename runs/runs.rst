@@ -36,6 +36,14 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
                       routes
 `Third closure`_      sign-off, ECO and      +7.0    0        +2.3    0         0      8,851
                       swaps, SIGNOFF PASS
+`Fourth closure`_     ECO over kept global   -4.2    -14      -3.9    0         0      \-
+                      routes, ``9a9fcb0``
+`Fourth closure`_     sign-off at            +3.7    0        +0.4    0         0      8,844
+                      ``9a9fcb0``, FAIL
+                      (2 slew pins)
+`Fourth closure`_     sign-off at            +3.7    0        +0.4    0         0      8,844
+                      ``21ea50a``, slew
+                      swap, SIGNOFF PASS
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -49,6 +57,7 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 .. _Closure: closure.rst
 .. _Second closure: second_closure.rst
 .. _Third closure: third_closure.rst
+.. _Fourth closure: fourth_closure.rst
 
 Stage times of the closure run
 ------------------------------
@@ -127,4 +136,32 @@ Fill, final database, GDS     about 1.5 min
 Sign-off run (``-j 8``)       22.9 min
 Own scripts                   about 10 min
 Total                         about 209 min
+============================  ===========
+
+Stage times of the fourth closure run
+-------------------------------------
+
+To detailed route from ``make signoff NUM_CORES=8`` in an empty build
+folder at ``9a9fcb0``, the ECO from the same database's ``make signoff`` at
+``9a9fcb0``, the swaps onward from ``make signoff`` at ``21ea50a`` (run
+record `Fourth closure`_), from each stage's log; detailed route and ECO ran
+side by side:
+
+============================  ===========
+Stage                         Time
+============================  ===========
+Synthesis                     3.5 min
+Floorplan, taps, grid, scan   1.3 min
+Global placement              13.4 min
+Detailed placement            2.1 min
+Clock tree and tuning         8.1 min
+Repair after the tree         5.0 min
+Global route with repair      36.3 min
+Detailed route                74.8 min
+ECO                           79.6 min
+Threshold voltage swaps       4.1 min
+Fill, final database, GDS     about 1.5 min
+Sign-off run (``-j 8``)       34.6 min
+Own scripts                   13 min
+Total                         about 278 min
 ============================  ===========
