@@ -267,6 +267,16 @@ that branch. The stages that follow are unchanged since ``f00855f``, at which
 the third closure run's ECO ran on that database; only the swap stage and
 what comes after it are new.
 
+On that branch the swap stage at ``21ea50a``, run directly (4 threads) on
+the third closure run's ECO result, found no slew miss and made the same
+three swaps as the version that signed off (setup -0.39 to +6.97 ps, hold
+-0.54 to +2.29 ps), and its database equals the third closure run's
+``5_4_eco_swap.odb`` byte for byte (MD5 884ec150). The stages after it are
+unchanged since ``f2875a4``, at which that database read ``SIGNOFF PASS``.
+So both branches lead to a database that has signed off with ``21ea50a``'s
+scripts, provided that global route, detailed route and the ECO repeat on
+that branch as they did on the other.
+
 The run had not ended when this record was written; its outcome is not
 known.
 
