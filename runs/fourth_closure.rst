@@ -92,6 +92,20 @@ and 8 threads alike, and what follows repeated where it was compared; which bran
 build takes, and why, was not found. Its log lines differ first at the
 mirroring count of the detailed placement that ends the stage.
 
+A dump of every instance's name, master, location and orientation from the
+two ``4_1_cts.odb`` databases (the second closure run's build and the third
+closure run's clone) differs in five lines: the delay buffers
+``delaybuf_235_clk`` to ``delaybuf_239_clk``, one chain of the ungated tree
+at the core's south edge, stand in the same places with other orientations
+(R180, MX, MY, MX, R180 against MX, R180, R0, R180, MX; MX, MX, R0, MX, MX in
+the tree stage's database that both started from). So the branch is taken in
+``optimize_mirroring`` after the stage's detailed placement (HPWL 393,950.3
+against 393,950.7 um), and everything after it differs through the pins'
+positions. An order of visiting that follows memory addresses would explain
+a choice between near-equal flips that changes from run to run; that was not
+confirmed. Keeping the tree's delay buffers out of that mirroring step would
+be one way to a single branch; it was not tried.
+
 ``make signoff`` from an empty folder at ``9a9fcb0``
 ----------------------------------------------------
 
