@@ -226,6 +226,14 @@ Routing, DRC, LVS                   pass                       pass
 Standard-cell area                  8,843.9 um2                8,851 um2
 ==================================  =========================  ==================
 
+The release run, ``signoff run signoff/tau_slice.toml --release -j 6``,
+which allows nothing open, then ran in the same clone at ``21ea50a`` on the
+same database in 38.3 minutes (beside the fresh clone's build) and read
+``SIGNOFF PASS tau_slice: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, its ``record`` check comparing 17 of 17 figures
+with ``runs/signoff.csv`` as written by the run above. No views and no
+release tag were made from this database.
+
 ``runs/signoff.csv`` holds this run's recorded figures. The lock check
 compares the copied limits with the locked ones, which it looks for beside
 the checkout (linked there by hand for these clones).
@@ -290,6 +298,9 @@ unchanged since ``f2875a4``, at which that database read ``SIGNOFF PASS``.
 So both branches lead to a database that has signed off with ``21ea50a``'s
 scripts, provided that global route, detailed route and the ECO repeat on
 that branch as they did on the other.
+
+Its global route database equals the third closure run's byte for byte
+(43218a01, 30.6 minutes).
 
 The run had not ended when this record was written; its outcome is not
 known.
