@@ -106,6 +106,15 @@ a choice between near-equal flips that changes from run to run; that was not
 confirmed. Keeping the tree's delay buffers out of that mirroring step would
 be one way to a single branch; it was not tried.
 
+The stage alone (``flow/cts_repair.tcl`` run directly on the second closure
+run's ``4_1_tree.odb``, three copies side by side in scratch folders on 2
+threads each, 10 minutes) gave 7bc70ba1 twice and cbb8e408 once: the branch
+changes from run to run on identical input in one environment, not with the
+clone's path or the thread count. ``detailed_placement`` and
+``optimize_mirroring`` alone on the tree database, four times on 1 thread,
+gave the same orientations every time, so the varying choice needs what the
+stage's repair does before them; where exactly was not found.
+
 ``make signoff`` from an empty folder at ``9a9fcb0``
 ----------------------------------------------------
 
