@@ -115,6 +115,16 @@ clone's path or the thread count. ``detailed_placement`` and
 gave the same orientations every time, so the varying choice needs what the
 stage's repair does before them; where exactly was not found.
 
+Three more copies of the stage (scratch folders, 2 threads each) wrote the
+database once more just before ``detailed_placement``. Those three
+databases are equal byte for byte (MD5 3e542ef8, and so are their instance
+dumps), yet the stage's results were cbb8e408 once and 7bc70ba1 twice. So
+the repair itself repeats, and the choice is made inside
+``detailed_placement`` and ``optimize_mirroring`` from state that the
+database does not hold: the session's memory after a multi-threaded repair.
+An order of visiting that follows the addresses of objects made by the
+repair's threads would fit this; it was not confirmed in the source.
+
 ``make signoff`` from an empty folder at ``9a9fcb0``
 ----------------------------------------------------
 
@@ -311,8 +321,13 @@ that branch as they did on the other.
 Its global route database equals the third closure run's byte for byte
 (43218a01, 30.6 minutes).
 
-The run had not ended when this record was written; its outcome is not
-known.
+Its detailed route database equals the third closure run's byte for byte
+too (7abc4849). Its ECO ended with no slew pin over the limit (``ECO after:
+0 slew`` in its log), and the swap stage had written ``5_4_eco_swap.odb`` by
+09:15 UTC. The machine was then shut down with the run in its last stages:
+its sign-off result, its own scripts' results and its total time were lost
+with the build folder, and were not read. Whether its ECO and swap results
+equal the third closure run's was not checked.
 
 Stage times
 -----------

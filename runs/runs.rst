@@ -44,6 +44,9 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 `Fourth closure`_     sign-off at            +3.7    0        +0.4    0         0      8,844
                       ``21ea50a``, slew
                       swap, SIGNOFF PASS
+`Fifth closure`_      make signoff from      +7.0    0        +2.3    0         0      8,851
+                      empty, ``2870401``,
+                      SIGNOFF PASS
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -58,6 +61,7 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 .. _Second closure: second_closure.rst
 .. _Third closure: third_closure.rst
 .. _Fourth closure: fourth_closure.rst
+.. _Fifth closure: fifth_closure.rst
 
 Stage times of the closure run
 ------------------------------
