@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling, twice the planned size of about 50,000 standard cells
-cells = 100000
+# Planned size from the requirements; the size check allows 1.5 times this
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0
