@@ -52,6 +52,7 @@ $(eval $(call stamp,global_place,flow/global_place.tcl flow/scan_stitch.tcl flow
 $(eval $(call stamp,detail_place,flow/detail_place.tcl $(SETUP)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/scan_stitch.tcl $(SETUP)))
 $(eval $(call stamp,cts_repair,flow/cts_repair.tcl $(SETUP)))
+$(eval $(call stamp,cts_legalize,flow/cts_legalize.tcl $(SETUP)))
 $(eval $(call stamp,global_route,flow/global_route.tcl flow/routing.tcl scripts/congestion_map.py $(SETUP)))
 $(eval $(call stamp,detail_route,flow/detail_route.tcl flow/routing.tcl $(SETUP)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/routing.tcl $(SETUP),ECO_REPAIR=$(ECO_REPAIR)))
@@ -108,8 +109,12 @@ cts: $(BUILD)/4_1_cts.odb cts-reports
 $(BUILD)/4_1_tree.odb: $(BUILD)/3_2_detail_place.odb $(STAMPS)/cts.sha256
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/4_1_tree.log
 
-$(BUILD)/4_1_cts.odb: $(BUILD)/4_1_tree.odb $(STAMPS)/cts_repair.sha256
-	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/4_1_cts.log
+$(BUILD)/4_1_repair.odb: $(BUILD)/4_1_tree.odb $(STAMPS)/cts_repair.sha256
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/4_1_repair.log
+
+# Legalization in a session of its own, which gives one database for one repaired database
+$(BUILD)/4_1_cts.odb: $(BUILD)/4_1_repair.odb $(STAMPS)/cts_legalize.sha256
+	$(OPENROAD) flow/cts_legalize.tcl 2>&1 | tee $(BUILD)/4_1_cts.log
 
 # Routing
 groute: $(BUILD)/5_1_global_route.odb

@@ -21,16 +21,8 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 8
 
-# Legalize, letting hold buffers that repair put beside the SRAM pins leave the block
-detailed_placement -max_displacement {2000 400}
-optimize_mirroring
-check_placement -verbose
-
-# Report after repair
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-
-write_db $::env(BUILD)/4_1_cts.odb
+# Write the repaired database before legalization
+# Detailed placement and mirroring in this session, after the repairs, gave one of two layouts from identical input
+# (run records Fourth closure run and Fifth closure run), while the database written here was the same in every run.
+# flow/cts_legalize.tcl legalizes it in a fresh session.
+write_db $::env(BUILD)/4_1_repair.odb
