@@ -14,13 +14,19 @@ the chip that you cannot read from its views. The ports and their behaviour
 are specified in the Tau slice interface document, and the design in the Tau
 slice specification.
 
-The block is not signed off yet. Unless a figure names another source, it
-comes from the routed database of the closure run with its ECO stage passed
-through (``ECO_REPAIR=0``), from its sign-off run, and from ``make views`` on
-that database (run record *Closure run: one-level gating to sign-off*).
-Those figures will be renewed with each routed run. Every timing and power
-figure rests on the SRAM's typical-only view and is an estimate (see `SRAM
-view`_).
+The database of release 1.0.1 passes the sign-off command: it reads
+``SIGNOFF PASS`` for ``tau_slice`` after one ``make signoff`` from an empty
+build folder in a fresh clone at commit ``93cc5c3`` (run record *Release
+1.0.1*). A release run of the command (``signoff run --release``) on the
+same database also reads ``SIGNOFF PASS``, with 29 checks passed. The block
+is still not signed off as a whole, because two power targets that the
+block's own scripts measure, standard-cell power in empty crossings and at
+mean pileup, miss their bars (see `Power and IR drop`_).
+Unless a figure names another source, it comes from the routed database of
+the ``make signoff`` run, its sign-off report and the block's own scripts in
+that run, and from ``make views`` and ``make power-reports`` on the same
+database. Every timing and power figure rests on the SRAM's typical-only view
+and is an estimate (see `SRAM view`_).
 
 Outline and pins
 ----------------
@@ -102,31 +108,32 @@ Clocks
 ------
 
 ``clk`` enters at its pin on the south edge and runs to the root of its tree,
-a ``BUFx12f_ASAP7_75t_L`` on the block's vertical centre line at
-(121.3, 63.5) um, in the nearest row below the SRAM block. ``reg_clk`` enters
-on the south edge as well and has its root at (81.1, 47.0) um. The tree
-buffers are ``BUFx12f_ASAP7_75t_L``, with wires on M5 and above. Every clock
+a ``BUFx12f_ASAP7_75t_L`` (``clkbuf_0_clk``) on the block's vertical centre
+line at (121.3, 63.5) um, just below the SRAM block. ``reg_clk`` enters on the
+south edge as well and has its root (``clkbuf_0_reg_clk``) at
+(81.1, 47.0) um. The tree buffers are ``BUFx12f_ASAP7_75t_L``, with wires
+on M5 and above. Every clock
 gate hangs from the free clock, one level deep. The SRAM clock pins are fed
-65 to 96 ps ahead of the mean register arrival at the fast corner.
+76 to 94 ps ahead of the mean register arrival at the fast corner.
 
 The insertion delays below are measured from each clock's pin to the clock
 pins of the block's registers, SRAMs left out, with the constraints' derates
-(clock report of the closure run's routed database).
+(clock report of the release 1.0.1 run).
 
 ===========  ==========  =========  ======  ======  ======  ======
 Clock        Corner      Registers  Min     Mean    Max     Skew
 ===========  ==========  =========  ======  ======  ======  ======
-``clk``      SS, late    9,623      325.4   411.9   485.8   160.4
-``clk``      FF, early   9,623      163.2   208.0   245.4   82.2
-``reg_clk``  SS, late    199        160.2   170.9   181.9   21.7
-``reg_clk``  FF, early   199        74.4    80.4    89.8    15.4
+``clk``      SS, late    9,623      354.7   417.7   518.6   163.9
+``clk``      FF, early   9,623      178.9   212.2   279.8   100.9
+``reg_clk``  SS, late    199        159.6   171.1   181.4   21.8
+``reg_clk``  FF, early   199        74.2    80.4    90.1    15.9
 ===========  ==========  =========  ======  ======  ======  ======
 
 All figures are in ps. The port budgets count from the mean arrival midway
-between the early and late arrivals, which the sign-off run read as 381 ps
-at SS for ``clk``. Balance the chip's tree so that the registers that
-drive or capture the block's ports are clocked at that mean, and the budgets
-below are what your logic and wires may use.
+between the early and late arrivals, which the release 1.0.1 sign-off read as
+387 ps at SS for ``clk`` and 156 ps for ``reg_clk``. Balance the chip's tree
+so that the registers that drive or capture the block's ports are clocked at
+that mean, and the budgets below are what your logic and wires may use.
 
 ``clk`` and ``reg_clk`` are asynchronous to each other. The block's only
 crossing between them is its settings transfer, which is synchronized
@@ -138,8 +145,8 @@ Port budgets
 A budget is the part of the clock period that the logic outside the block
 uses, counted from the mean clock arrival at the block's registers. An input
 must therefore reach its pin no later than the mean arrival plus its budget
-after the clock edge at the block's clock pin. For a ``trk_`` input at SS in
-the closure run that is about 381 + 400 = 781 ps. An output is valid at
+after the clock edge at the block's clock pin. For a ``trk_`` input at SS on
+the release database that is about 387 + 400 = 787 ps. An output is valid at
 its pin no later than the mean arrival plus the period less its budget. The
 block's constraints
 assume that every input is driven by a ``BUFx4_ASAP7_75t_R`` and that every
@@ -164,12 +171,28 @@ Ports                          Edge   Dir.   Clock      ``func``    ``shift``
 =============================  =====  =====  =========  ==========  =========
 
 The ``func`` period is 0.998 ns for ``clk`` and 8.0 ns for ``reg_clk``. In
-``shift`` both clocks run at 10 ns. The closure run's routed database misses
-the ``map_`` budgets on a few bits into the east channel's map write
-registers: setup by 17.9 ps and hold by 45.8 ps at SS. With the 5% derates
-counted against a budget from the mean arrival, a map bit must take between
-about 66 ps and 330 ps from its pin to its register. Both misses stand in the
-block's pending list. The ``scan_in`` ports meet hold in ``shift``.
+``shift`` both clocks run at 10 ns.
+
+On the release database the sign-off run's ``slack`` and ``clocks`` checks
+pass, so every budget is met in both modes and at every corner. The
+``clocks`` check also finds the port register that is clocked farthest from
+the mean arrival, midway between its early and late arrivals, and holds it to
+a limit for each mode. The ``func`` figures are in the table.
+
+===========  ======  ========  ========  =============================
+Clock        Corner  Offset    Limit     Farthest register
+===========  ======  ========  ========  =============================
+``clk``      SS      43.5 ps   49.9 ps   ``map_`` input register
+``clk``      TT      40.2 ps   49.9 ps   ``map_`` input register
+``clk``      FF      38.1 ps   49.9 ps   ``map_`` input register
+``reg_clk``  SS      10.6 ps   400 ps    ``reg_`` register
+``reg_clk``  TT      8.6 ps    400 ps    ``reg_rst_n`` synchronizer
+``reg_clk``  FF      8.4 ps    400 ps    ``reg_rst_n`` synchronizer
+===========  ======  ========  ========  =============================
+
+The report's ``port_skew_ns`` of 0.057 is the worst over both modes. It comes
+from ``port_skew/shift/SS/clk``, a register behind a scan port
+(``scan_out[5]``), which is checked against 0.5 ns in ``shift``.
 
 Resets
 ------
@@ -195,8 +218,9 @@ Full scan uses nine chains that never mix clocks. ``scan_en`` drives every
 scan flop's enable and every clock gate's test enable, and shift runs at
 100 MHz on both clocks. The ASAP7 scan flop has only an inverted output, so a
 chain with an odd number of flops inverts its data. The chain figures below
-come from the scan shift simulation of the closure run's simulation netlist,
-which shifted every chain correctly.
+come from the scan shift simulation of the release 1.0.1 run, on the simulation
+netlist of its database. It shifted 96 bits through every chain and read them
+out as they went in.
 
 =======  ==========================  =========  =======  ==============
 Chain    Ports                       Clock      Flops    Inverts
@@ -222,21 +246,21 @@ leave out the input driver, and your own driver's delay into the pin
 capacitance of the model adds to them.
 
 The models were compared with flat timing of the same ports on the same
-database and corner, by ``make views`` on the closure run's routed database.
-The comparison shows three limits that you must allow for.
+database and corner, by ``make views`` on the release database. The
+comparison shows three limits that you must allow for.
 
 * The setup and hold checks at the inputs carry no on-chip variation. They
   equal flat timing without derates to within 0.01 ps, while flat timing with
-  the block's 5% derates needs 7 to 27 ps more at SS and 4 to 16 ps more at
+  the block's 5% derates needs 10 to 34 ps more at SS and 5 to 21 ps more at
   FF on the sampled ports. Derates that you set at the chip do not reach
   inside these checks.
-* The clock-to-output arcs agree with flat timing with the block's derates
-  within -14 to +16 ps at SS and within -9 to +5 ps at FF. The tool writes the
-  same arcs with and without the derates, so the agreement does not come from
-  them, and an arc can fall on either side of flat timing.
+* The clock-to-output arcs lie between flat timing without derates and flat
+  timing with the block's derates. They are 8 to 21 ps earlier than flat
+  timing with derates at SS and 5 to 12 ps earlier at FF, so allow that much
+  for setup at the chip register that captures an output.
 * Each output has one clock-to-output table, the late one. Hold at the chip
-  that reads it, even from the FF model, sees an output 43 to 79 ps (SS) or
-  21 to 38 ps (FF) later than flat timing's early arrival.
+  that reads it, even from the FF model, sees an output 40 to 65 ps (SS) or
+  20 to 33 ps (FF) later than flat timing's early arrival.
 
 Time the models with propagated clocks at the chip. With an ideal clock,
 OpenSTA takes the model's clock tree delay out of every arc, as though the
@@ -256,8 +280,8 @@ both corners. Its constraints derate the SRAM's cell delays by 10% early and
 late instead of the 5% used elsewhere. Every timing figure that passes
 through an SRAM rests on that view. These are the map write from the channel
 registers into the SRAMs, the gather's read, and the SRAM input hold, which
-the closure run meets at every corner with the SRAM clocks 65 to 96 ps ahead
-of the mean at FF. The timing models' arcs end and
+the release database meets at every corner with the SRAM clocks 76 to 94 ps
+ahead of the mean at FF. The timing models' arcs end and
 start at registers and do not pass through an SRAM. The IR analysis takes
 2 mW for each SRAM at full access rate (specification, *Power grid*) instead
 of the view's own figure.
@@ -270,25 +294,37 @@ SRAM model under ``rtl/sim``.
 Power and IR drop
 -----------------
 
-The power figures are standard-cell power at SS from the power reports of the
-closure run's routed database, on extracted parasitics and the testbench
-workloads. The SRAMs are not included.
+The power figures are standard-cell power at SS from ``make power-reports``
+on the release database, with extracted parasitics and activity from
+gate-level simulation of the testbench workloads. The SRAMs are not included.
 
 ==================================  ========  ================
 Workload                            Power     Clock network
 ==================================  ========  ================
-Full load                           12.82 mW  5.51 mW
-Mean pileup (8 tracks, 2 seeds)     6.17 mW   3.73 mW
-Empty crossings                     4.06 mW   3.34 mW
+Full load                           13.01 mW  5.57 mW
+Mean pileup (8 tracks, 2 seeds)     6.31 mW   3.80 mW
+Empty crossings                     4.14 mW   3.40 mW
 ==================================  ========  ================
 
+The same reports give the eight SRAMs 22.64 mW at full load from their
+typical-only view. Empty crossings take 31.80% and mean pileup 48.48% of the
+full-load standard-cell power, above the block's targets of 15% and 45%. Both
+misses stand in the block's pending list.
+
 The static IR drop at SS, with 2 mW for each SRAM and the supplies ideal at
-the bump pads given above, is 2.08% on VDD and 3.02% (19.0 mV) on VSS in the
-closure run's sign-off, the VSS figure over the block's limit of 3% of the
-supply on each rail, at the clock tree's root below the SRAM block
-(121.7, 65.3 um). The block is flat and took the whole limit for itself, so the
-chip's drop from its supply to those pads adds to the block's. Budget the
-chip's grid and package for the sum.
+the bump pads given above, is within the block's limit of 3% of the supply on
+each rail in the release 1.0.1 sign-off.
+
+======  ===============  ============================================================
+Rail    Drop             Worst point
+======  ===============  ============================================================
+VDD     2.10% (13.2 mV)  A clock delay buffer between two SRAMs at (86.2, 161.7) um
+VSS     2.39% (15.1 mV)  The SRAM of ``gen_bank[2]`` at (138.4, 138.3) um
+======  ===============  ============================================================
+
+The block is flat and took the whole limit for itself, so the chip's drop
+from its supply to those pads adds to the block's. Budget the chip's grid and
+package for the sum.
 
 Building the views
 ------------------
@@ -320,13 +356,12 @@ File                       Content
 =========================  ===========================================================
 
 You can build one view alone as ``make build/views/FILE``. The SPEF equals
-the one that sign-off extracts from the same database. The constraints' reference
-pins are register clock pins inside the block, so read them at the chip with
-the block's instance as the current instance, together with its netlist and
-SPEF. In the first routed run's database the written ``func`` constraints
-gave the same worst setup and hold slack as the block's own constraints
-(-235.67 ps and -9.73 ps); that comparison was not repeated on the closure
-run's database.
+the one that sign-off extracts from the same database, apart from its date
+line. The constraints' reference pins are register clock pins inside the
+block, so read them at the chip with the block's instance as the current
+instance, together with its netlist and SPEF. On an earlier routed database the written ``func`` constraints gave the
+same worst setup and hold slack as the block's own constraints. That
+comparison was not repeated on the release database.
 
 Two checks guard the views, and a view is copied into ``build/views`` only
 once its check passes. Their logs are kept in ``build/views/work``.
@@ -339,7 +374,8 @@ once its check passes. Their logs are kept in ``build/views/work``.
 * ``scripts/compare_timing_model.py`` compares each model's arcs on a few
   ports of each interface with flat timing, as described in `Timing models`_.
 
-On the closure run's routed database, ``make -j 2 views VIEWS_THREADS=2``
-took 6 minutes beside a sign-off run. The extraction took 1.2 minutes, each
-timing model and each mode's constraints about 2 minutes, and no session
-needed more than 2.1 GB.
+On the release database, ``make -j 2 views VIEWS_THREADS=4`` took 2 min 10 s
+beside ``make power-reports`` on an otherwise mostly idle machine. The
+extraction took 29 s, each timing model 44 s, and the ``func`` and ``shift``
+constraints 50 s and 43 s. The largest session, the ``func`` constraints,
+peaked at 2.0 GiB (2,137,152 KB).

@@ -47,6 +47,9 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 `Fifth closure`_      make signoff from      +7.0    0        +2.3    0         0      8,851
                       empty, ``2870401``,
                       SIGNOFF PASS
+`Release 1.0.1`_      make signoff from      +7.0    0        +2.3    0         0      8,851
+                      empty, ``93cc5c3``,
+                      SIGNOFF PASS
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -62,6 +65,7 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 .. _Third closure: third_closure.rst
 .. _Fourth closure: fourth_closure.rst
 .. _Fifth closure: fifth_closure.rst
+.. _Release 1.0.1: release_1_0_1.rst
 
 Stage times of the closure run
 ------------------------------
