@@ -388,9 +388,11 @@ cleared by a register reset and renewed by the next transfer.
 
 ``GATE_OVERRIDE`` holds one bit for each unit's enable: bit 0 track input,
 bit 1 track store, bit 2 seed list, bit 3 cone lanes and vertex arbitration,
-bit 4 neutral gather, bit 5 output sorter. A set bit forces only that unit's
-enable high. The load enables inside the unit, which hold state, stay in
-force, so an override never changes a result.
+bit 4 neutral gather, bit 5 output sorter. A set bit holds open the unit
+clock gates that serve its unit (see `Clock gating and power`_) and forces
+the unit's enable high in its register groups' load enables. The load
+enables inside the unit, which hold state, stay in force, so an override
+never changes a result.
 
 Port protocol
 ~~~~~~~~~~~~~
@@ -445,9 +447,9 @@ Both are active low, asserted asynchronously, and released synchronously to
 their own clock, so each has an input budget and is timed into its reset
 synchronizer: 400 ps of the ``clk`` period for ``rst_n`` and, like every
 ``reg_`` port, 3.2 ns of the ``reg_clk`` period for ``reg_rst_n``. Each domain synchronizes its reset with two flops. Only control
-flops are reset. The clock gate of every group that holds reset flops opens
-while its domain's synchronized reset is asserted, so every reset flop sees
-its reset whatever its unit's enable.
+flops are reset. Every unit clock gate, and the clock gate of every group
+that holds reset flops, opens while its domain's synchronized reset is
+asserted, so every reset flop sees its reset whatever its unit's enable.
 
 Compute reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -493,22 +495,330 @@ crossing number ``trk_bx`` is taken as given.
 Clock gating and power
 ----------------------
 
-The clock is gated at one level. Every clock gate hangs from the free clock of
-its domain, and no gate sits below another. Each unit has an enable, its
-registered activity window ORed with its ``GATE_OVERRIDE`` bit, and the
-enable is ANDed into the load enable of every register group of the unit.
-Synthesis gives each distinct load enable one clock gate. A group whose flops
-are reset has its reset ORed into that enable.
+The compute clock is gated at two levels. Beside the clock root stand the
+unit gates, one for each region of the block that idles as a whole, and each
+unit gate's enable register stands beside its gate. Below each unit gate its
+unit's subtree is built, with its own balancing delay and with the gates of
+the unit's register groups, which synthesis infers from their load enables
+as before. A unit gate opens for the cycles in which its unit works on a
+crossing and stays closed through an empty crossing, so the unit's whole
+subtree stops with it. The registers that must catch a word that comes
+without notice, and crossing control, which decides when the units work,
+hang from the always-running branch of the root.
 
-Some groups load on enables of their own and take no unit enable. Crossing
-control, the synchronizers, the settings handshake and the register port run
-on every cycle that needs them. The map port's registers (the crossing and row
-register, the lead rule verdict, the sequence and slot flags, the dropped word
-counter and the SRAM write requests) serve maps that arrive while the gather is
-idle. Three groups load on port bits, because their data would otherwise
-clock in every cycle: the track input register on ``trk_start`` and
-``trk_valid``, crossing control's start registers on ``trk_start``, and the
-map registers on ``map_valid`` and ``map_row``.
+In an empty crossing only the root, the unit gates' clock pins and enable
+registers, the SRAM taps and the always-running branch are clocked. Those
+are the only clock nets that toggle in every cycle. The group gates below a
+unit gate serve a unit that is partly busy, such as a lane without a seed in
+a crossing with tracks.
+
+Unit gates
+~~~~~~~~~~
+
+Every unit gate is an instance of ``clock_gate`` in ``tau_slice``. Its clock
+input is the root net, its enable is its enable register in
+``crossing_control``, its test enable is ``scan_en`` and its reset input is
+the synchronized compute reset, so the gate passes the clock while the
+compute domain is in reset. The modules whose registers hang from a unit gate
+take the gated clock on their clock input, and a module with registers on
+two branches takes a second clock input.
+
+===================================  ====================  ==============================================  =========
+Instance                             Enable register       Registers below it                              Override
+===================================  ====================  ==============================================  =========
+``u_unit_gate_track``                ``track_enable``      Extrapolated and candidate registers of         0, 1
+                                                           ``track_input``, present bits and entries of
+                                                           ``track_store``
+``u_unit_gate_seed``                 ``seed_enable``       Every register of ``seed_list``                 2
+``gen_lane_group[g].u_unit_gate``    ``lane_enable[g]``    Every register of lanes 3\ *g* to 3\ *g* + 2    3
+``u_unit_gate_broadcast``            ``broadcast_enable``  Trunk register of ``track_store``, every        1, 3
+                                                           register of ``vertex_arbiter``
+``u_unit_gate_gather``               ``gather_enable``     Read side of ``neutral_gather``, and the read   4
+                                                           address, read request and tower select
+                                                           registers of each ``map_channel``
+``u_unit_gate_sorter``               ``sorter_enable``     Every register of ``output_sorter``, the        5
+                                                           ``cand_`` registers among them
+===================================  ====================  ==============================================  =========
+
+The lanes form ``ceil(LANES / 3)`` groups of three, so with ``LANES`` = 9
+there are three lane groups and eight unit gates. The seed list is packed at
+the top, so a group whose first lane has no seed has no seed at all. The last
+column gives the ``GATE_OVERRIDE`` bits that hold the gate open. The
+broadcast trunk belongs to the track store in the RTL but stands at the
+centre of the lane array, so it hangs from the broadcast gate with the
+arbiter.
+
+Always-running branch
+~~~~~~~~~~~~~~~~~~~~~
+
+These registers hang from the root through the always-running branch. Most
+of them sit behind group gates of their own, as before.
+
+===========================================  ======================  ===================================================
+Registers                                    Module                  Reason
+===========================================  ======================  ===================================================
+Counters, windows, crossing numbers and      ``crossing_control``    They decide when the units work
+counter of ignored starts
+Gate enable registers                        ``crossing_control``    They stand at the root, clocked with the gates
+Settings handshake, compute side             ``register_port``       The handshake runs continuously
+(request, status hold, pending and current
+settings)
+Synchronizers and reset synchronizers        ``synchronizer``,       Never gated
+                                             ``reset_synchronizer``
+Track port register (``input_valid`` and     ``track_input``         A track's first word comes without notice
+the input fields)
+Product register, first multiplier stage     ``track_input``         It loads in the cycle after a word arrives, before
+                                                                     any enable can know of it
+Map input register, write pointers, capture  ``neutral_gather``      Maps arrive while the gather is idle, in every
+record, write select, map write registers,                           crossing, empty ones too
+lead verdict, dropped word counter, row
+sequence, completion record, slot flags and
+the crossing bits kept with them
+Write address and write request              ``map_channel``         As above
+===========================================  ======================  ===================================================
+
+The product register is the only change of branch beyond the port
+registers. A word on the port in cycle *k* is registered at the end of cycle
+*k*, and the product register takes it at the end of cycle *k* + 1. A unit
+enable that passes that edge would have to be registered from the pins at the
+end of cycle *k*, at the root, and that register would then be a port
+register clocked far from the mean. The product register keeps its group
+gates, whose enables are its own valid bits, so it is clocked only for
+present tracks.
+
+Three groups on this branch load on port bits, because their data would
+otherwise be clocked in every cycle. They are the track port register on
+``trk_start`` and ``trk_valid``, crossing control's start registers on
+``trk_start``, and the map registers on ``map_valid`` and ``map_row``. A
+group whose flops are reset, on either branch, has its reset ORed into its
+load enable.
+
+Unit windows and enables
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An enable register that holds 1 in cycle *c* lets its gate pass the edge that
+ends cycle *c*. It was loaded at the edge that ends cycle *c* - 1, and the
+gate latches it while the clock is low in cycle *c*. The table therefore
+gives, in a crossing's own cycle numbers, the cycles in which each enable is
+high, which are the edges at which its unit loads. Each condition is
+evaluated by crossing control in cycle *c* - 1.
+
+=====================  ==========  ==========================================================================
+Enable register        High in     When
+=====================  ==========  ==========================================================================
+``track_enable``       2 to 15     A track word has been registered in the crossing (``input_valid`` high in
+                                   any cycle from 1 to *c* - 1)
+\                      3 to 14     The crossing's store bank still holds an earlier crossing's tracks
+                                   (``bank_occupied[write_bank]``)
+``seed_enable``        4 to 15     A track word has been registered in the crossing, or the list holds a
+                                   seed (``list_valid[0]``)
+``lane_enable[g]``     16          A track word was registered in the crossing, or lane 3\ *g* holds a seed
+                                   (its ``seed_valid``)
+\                      17 to 34    Lane 3\ *g* took a seed in cycle 16 (``list_valid[3g]`` in cycle 16)
+``broadcast_enable``   17 to 34    The read side started in cycle 16 (``read_start``)
+``gather_enable``      16 to 35    A track word was registered in the crossing
+``sorter_enable``      36 to 44    Lane 0 holds a seed in cycle 35
+=====================  ==========  ==========================================================================
+
+Each enable is also high in every cycle in which one of its override bits is
+set, and the gate wrapper ORs in the synchronized reset, so every unit gate
+passes the clock while the compute domain is in reset. ``scan_en`` drives the
+gates' test enables, so every gate passes the clock in shift. The enable
+registers are reset to 0.
+
+Crossings start at least 25 cycles apart, so the windows of one unit never
+overlap from one crossing to the next. A crossing's track and seed windows
+end before the next crossing starts, the lane, broadcast and gather windows
+end before the next crossing's cycle 16, and the sorter's before the next
+crossing's cycle 36. Crossing control
+keeps what each window needs past the next start. The gather, broadcast and
+sorter enables hold themselves to the end of their windows once set, and the
+lane windows read the lanes' own ``seed_valid``, which changes only at the
+end of cycle 16. The track window uses a bit that records a registered track word and is
+cleared by the next accepted start.
+
+The windows cover every edge at which a register of the unit can load. The
+table below lists every register group in ``rtl/``, its clock and the edges
+at which it loads for a crossing that starts in cycle 0.
+
+======================  ==============================================  =============  ==========================
+Module                  Registers                                       Clock          Loads at the end of cycles
+======================  ==============================================  =============  ==========================
+``crossing_control``    All, and the enable registers                   Always         Any
+``register_port``       Compute side                                    Always         Any
+``track_input``         Port register                                   Always         0 to 12
+``track_input``         Product register                                Always         1 to 13
+``track_input``         Extrapolated register                           Track          2 to 14
+``track_input``         Candidate register                              Track          3 to 15
+``track_store``         Present bits and entries                        Track          3 to 14
+``track_store``         Trunk register                                  Broadcast      17 to 29
+``seed_list``           Entry valid bits and fields                     Seed           4 to 15
+``cone_lane``           Seed, settings copy, totals cleared             Lane group     16
+``cone_lane``           Lane input, difference, square, claim           Lane group     18 to 33
+``cone_lane``           Totals                                          Lane group     23 to 34
+``vertex_arbiter``      Delay line, grants, granted pT and charge       Broadcast      18 to 34
+``neutral_gather``      Map port registers and slot flags               Always         Any
+``neutral_gather``      Read side (window, picks, cone tables, sums,    Gather         16 to 35
+                        miss counter)
+``map_channel``         Write address and request                       Always         Any
+``map_channel``         Read address, read request, tower select        Gather         16 to 35
+``output_sorter``       All                                             Sorter         36 to 44
+======================  ==============================================  =============  ==========================
+
+A window closes only where no register of its unit would load, or where the
+load it skips would write a register with its own value or a value that
+nothing reads.
+
+* In a crossing without a track word and with an empty list, the seed list's
+  first insert (end of cycle 4) would load zeros into zeros. A list that
+  still holds seeds opens the window and is emptied.
+* The store's present bits of a pair without a track are rewritten only
+  where they hold an earlier crossing's tracks, which the second
+  ``track_enable`` term covers.
+* In a crossing without a track word, a lane group whose first lane holds no
+  seed would load zeros into zeros in cycle 16. A group that still holds
+  seeds opens for cycle 16 and is emptied. A group without a seed loads
+  nothing in cycles 17 to 34, because every load enable of a lane needs its
+  seed.
+* In a crossing without a track word the gather is skipped whole. It would
+  clear the neutral sums, sample the slot flag and load the pending seeds,
+  but no lane holds a seed, so the sorter does not start and reads no sum,
+  the flag sample and the pending seeds are loaded again in the next
+  gathered crossing's cycle 16 before they are used, and the miss counter
+  would add zero. The read request of each channel is low at the end of the
+  gather's previous window, so a skipped crossing leaves no SRAM read on.
+* The sorter without a seed in lane 0 loads nothing, and ``cand_valid`` is
+  already low from the end of the previous window.
+* The broadcast trunk without a read start keeps ``stream_valid`` low, so
+  the arbiter loads nothing.
+
+An override bit only adds edges at which its unit loads nothing, so an
+override never changes a result, as before.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The ICG latches its enable while its clock is low and holds it while the
+clock is high. An enable register and its gate stand side by side on the root
+net, so the same edge reaches both within a few picoseconds. The path from
+the register to the gate's enable has nearly the whole period for setup, and
+its hold is the register's clock-to-output delay against the latch's hold
+at the rising edge. Each enable register drives its gate alone.
+
+The enable registers' inputs come from crossing control's counters, from the
+track port register's valid bits, from the store's occupancy, from the seed
+list's valid bits and from the lanes' ``seed_valid``, and the gate wrapper
+takes the synchronized reset. Those registers are
+clocked at the common latency of the subtrees, about 250 ps at SS after the
+root, so each path into an enable register has the period less that
+latency, the uncertainty and the register's own setup, about 600 ps at SS.
+The longest is from the track port register at the west edge, about 130 um
+from the root. The seed list's valid bits are also outputs of the insert
+loop, so they reach crossing control through one buffer and the loop sees a
+single added load. No enable is taken from a pT compare.
+
+The unit gates and the enable registers are placed before global placement,
+in the rows just below the SRAM block on the die's vertical centre line,
+where the tree stage then puts the root. The flow finds them by name
+(``u_unit_gate*`` and the ``*_enable`` registers of ``u_crossing_control``)
+and fixes them there.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from the root down in three parts, and no delay buffer
+stands between the root and a unit gate.
+
+#. The root buffer drives the unit gates' clock pins, the enable registers
+   and the first buffer of the always-running branch, all within about 15 um
+   of it, with no balancing delay on that net.
+#. Below each unit gate the tree builder builds the unit's own subtree, with
+   the unit gate's output as that tree's root. The group gates are its sinks,
+   clustered as before, and their subtrees are balanced against each other
+   with delay buffers on the unit's own nets. The always-running branch is
+   built in the same way from its first buffer.
+#. The unit subtrees and the always-running branch are then brought to one
+   common latency. The target is the mean register arrival of the deepest
+   subtree at the fast corner. Every other subtree gets delay buffers at its
+   top, between its unit gate's output and its first buffer, until its mean
+   arrival is within 10 ps of the target, and the always-running branch gets
+   them on its first net. The same spread is checked at the slow corner
+   against the port skew bar.
+
+Each delay buffer therefore sits below a unit gate, apart from the few on the
+always-running branch, and stops when its unit idles. The SRAM taps are fed
+from the always-running branch, from its net that brings them at least
+65 ps ahead of the common latency at the fast corner, and the port
+registers' gates are tuned within their own subtree, as given in `Clocks and
+constraints`_. The track and map port registers are on the always-running
+branch and the ``cand_`` registers below the sorter gate.
+
+The enable registers are clocked at the root, well ahead of the registers
+around them. They are stitched at the tail of one compute chain, so that
+their only shift path leads to ``scan_out``, and each is reached from a
+register clocked at the common latency, which is a path without a hold
+risk.
+
+The netlist check of the gates allows a group gate below a unit gate named
+``u_unit_gate*`` and no other gate below a gate, and counts a flop once
+whether one or two gates stand above it.
+
+Power in an empty crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table compares the clock network of the fifth closure run's empty
+crossing (run record *Fifth closure run*, SS, extracted parasitics) with the
+estimate for this structure. The estimate is not a run. It counts about 150
+group gates on the always-running branch of the 473, about 120 of them the
+map port's, and takes for each the fifth closure run's share of leaf buffer
+power (0.58 mW over 473 gates, 1.2 uW), plus about 0.3 uW for a closed
+``ICGx1`` (the Liberty internal energy of a closed gate at SS, with a 2.06 fF
+clock pin).
+
+=====================================================  ===============  ==========
+Owner (mW, SS)                                         Fifth closure    Estimate
+=====================================================  ===============  ==========
+Balancing delay on the ungated tree                    1.68             0
+Upper tree, now the root and its net                   0.21             0.03
+Unit gates closed, and their enable registers          \-               0.02
+Always-running branch, delay to the common latency     \-               0.03
+Always-running branch, distribution                    \-               0.12
+Leaf buffers at the clock pins of gates always         0.58             0.19
+clocked
+Gates, and the branches below them                     0.74             0.14
+SRAM taps                                              0.12             0.12
+Delay buffers in front of port register gates,         0.07             0.04
+and the rest
+Total                                                  3.40             0.69
+=====================================================  ===============  ==========
+
+With the rest of the empty crossing's 4.14 mW unchanged (0.74 mW, less the
+gather's read side), the empty crossing comes to about 1.4 mW. Full load
+loses part of its 1.68 mW of balancing delay, which now runs only while its
+unit works, so the ratio comes to about 11% against full loads of 12 to 13
+mW, under the specification's 15%. The closure run's trial without
+balancing delay agrees (run record *Closure run*, *Power*). Its empty
+crossing drew 2.16 mW with every gate fed from the ungated tree, and this
+structure takes off about 0.5 mW of the 323 gates now below unit gates and
+about 0.2 mW of the gather's read side, which leaves about 1.45 mW at
+placement. At mean pileup every crossing opens the track, seed, broadcast
+and gather windows and the first lane group, and the estimate is about 4.5
+mW, or about 36%.
+
+If the always-running branch comes out higher, its gate count is the
+reserve. The 32 slot flags and the 32 groups of kept crossing bits each have
+a gate of their own, and each set can load on one shared enable with the
+same values, which takes about 60 gates off the branch, or about 0.09 mW.
+
+Operand isolation
+~~~~~~~~~~~~~~~~~
+
+Only operands of present tracks and of lanes that hold a seed reach the
+multipliers, squarers and adders, so an empty crossing leaves the datapath
+still. At least 98% of the flops are behind a clock gate.
+
+Map write registers
+~~~~~~~~~~~~~~~~~~~
 
 Each SRAM channel holds two 256-bit map write registers, which capture the
 map word straight from the pins. Banks 0, 1, 4 and 5 face the west channel
@@ -523,14 +833,6 @@ the edge at which the SRAM samples the first. Each register is clocked by
 eight gates of 32 flops, one for each tower, so that each gate sits with its
 bits. A map row therefore clocks 256 data flops and the 16-bit crossing and
 row register.
-
-An empty crossing clocks nothing but crossing control, the synchronizers, the
-settings handshake, the map port's registers and, once per crossing, the seed
-list's valid bits. At least 98% of the flops are behind a clock gate.
-
-Only operands of present tracks and of lanes that hold a seed reach the
-multipliers, squarers and adders, so an empty crossing leaves the datapath
-still.
 
 Clocks and constraints
 ----------------------
@@ -558,16 +860,18 @@ and carries no hold check.
 The ``clk`` tree is rooted on the die's vertical centre line, in the nearest
 row below the SRAM block, since the centre itself lies inside the block. Its
 buffers are ``BUFx12f_ASAP7_75t_L`` and its wires are planned on M5 and
-above. The tree builder takes the clock gates as sinks of the ungated tree,
-clustered by eight over 30 um, and balances their subtrees with delay
-buffers. The SRAM clock pins are taken off the tree before it is built and
-joined afterwards through one buffer beside each pin, fed from a tree net
-early enough to clock the SRAM at least 65 ps ahead of the mean register
-arrival at the fast corner, with delay buffers in front of it for any lead
-beyond 75 ps. The SRAM's 50 ps input hold is then met by the registers' own
-clock-to-output delay. Every port register's gate, and the ungated registers'
-own subtree, is brought within 20 ps of the mean at the fast corner in the same
-way, so that each port register stays inside the port skew bar at every
+above. The root drives the unit gates and the always-running branch, and
+each unit's subtree is built and balanced below its unit gate, as given in
+`Clock gating and power`_. The group gates are clustered by eight over 30 um
+within each subtree. The SRAM clock pins are taken off the tree before it is
+built and joined afterwards through one buffer beside each pin, fed from a
+net of the always-running branch early enough to clock the SRAM at least
+65 ps ahead of the mean register arrival at the fast corner, with delay
+buffers in front of it for any lead beyond 75 ps. The SRAM's 50 ps input hold
+is then met by the registers' own clock-to-output delay. Every port
+register's gate, and the ungated registers' own subtree, is brought within
+20 ps of the mean at the fast corner in the same way, from nets of its own
+branch, so that each port register stays inside the port skew bar at every
 corner, and a register whose clock transition exceeds 50 ps at the slow corner
 gets a buffer of its own. The constraints are then read again with the tree
 built and the clocks propagated in a session of its own, and setup and hold
@@ -596,7 +900,10 @@ Region                 Units
 =====================  ==========================================================
 West strip             Track input beside the ``trk_`` pins, then track store and
                        seed list
-South band, centre     Cone lanes with the broadcast trunk and vertex arbitration
+South band, centre     Cone lanes with the broadcast trunk and vertex arbitration,
+                       lanes 0 to 2 in the middle, 3 to 5 west and 6 to 8 east
+Centre line, below     Clock root, unit clock gates and their enable registers
+the SRAM block
 Below the SRAM block   Map crossing and row register, gather scheduler, cluster tests, sums
 SRAM channels          Map write, read address and tower select registers
 East strip             Output sorter and the output register at the ``cand_`` pins
@@ -612,6 +919,9 @@ rows and to the 1.728 um grid where sites and M7 tracks meet, the core is
 west and east of it and 66 um below it, and the rows in each channel are 16 um
 long after a 2 um halo on each side, above the 14 um that a row needs for its
 taps.
+
+Each lane group of `Clock gating and power`_ is kept to its own part of the
+south band, so that the subtree of its unit gate covers only that part.
 
 A channel's 16 um of rows carry about 940 vertical tracks on M3, M5 and the
 free two thirds of M7 (0.036, 0.048 and 0.064 um pitches). About 420 wires
@@ -698,3 +1008,16 @@ and the map word is captured from the pins into two write registers in each
 SRAM channel (see `Clock gating and power`_). The synthesized netlist then
 holds 7,298.4 um2 of standard cells, 9,822 flops and 473 clock gates, for a
 starting utilization of 51.4% in the fixed outline.
+
+A second change is planned, for the reason of the power reports of the fifth
+closure run (run record *Fifth closure run*). Its empty crossing drew 4.137 mW
+of standard-cell power against 13.009 mW at full load, 31.80% against the
+specification's 15%, and 3.399 mW of it was the clock network, most of it in
+the balancing delay and leaf buffers of the ungated tree, which run in every
+cycle. The change puts a unit clock gate for each region that idles as a
+whole beside the clock root, above the register groups' gates, with its
+enable registered beside it by crossing control. It moves the track input's
+product register onto the always-running branch, gives the modules with
+registers on two branches a second clock input, and builds each unit's
+balancing delay below its unit gate (see `Clock gating and power`_). No
+port, register or cycle at the ports changes.
