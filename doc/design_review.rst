@@ -6,8 +6,13 @@ and each row below is covered by the test or run named in it. Rows 13 to 17
 come from a second review, and row 18 from a later reading of the
 specification. Rows 19 to 28 come from a review of the one-level clock gating
 and the new map write path, which replaced the nested gates after the first
-routed run, read by someone who had no part in either. A result reads "not
-run yet" until its test or run has passed.
+routed run, read by someone who had no part in either. Rows 29 to 41 come from a review of
+the two-level unit gating planned in the specification's *Clock gating and
+power*, worked cycle by cycle against the RTL before any change for it, by
+someone who had no part in the plan. Rows 29 and 31 break the plan and row 30
+is a risk still to be measured, and the other rows are cases that hold, with
+the test that must show them. A result reads "not run yet" until its test or
+run has passed.
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +343,204 @@ run yet" until its test or run has passed.
      - The figures are stated as counted.
      - Synthesized netlist flop count.
      - Synthesized at ba1ebc3: 9,822 flops and 473 clock gates
+   * - 29
+     - The reset term reaches the unit gates outside the enable registers.
+       Each unit gate at the root takes the synchronized compute reset
+       through the wrapper's OR, from the register that drives every reset
+       flop of the block. That net is launched at the common latency *L*,
+       and its fanout took about 470 ps to the unit gates' enables the last
+       time they stood at the top of the tree (run record *Clock tree at
+       LANES 9*, *Diagnosis*). At SS the slack is the 998 ps period less
+       30 ps of uncertainty, 1.05 *L*, 72 ps of clock to QN, 20 ps for the
+       OR, 57 ps of ENA setup and 494 ps of derated fanout. That is +62 ps
+       at the plan's 250 ps, zero at 310 ps and -37 ps at 345 ps.
+       *Enable timing* does not count this path.
+     - Moderate, breaks beyond 310 ps of latency
+     - A second output flop of the compute reset synchronizer, on the
+       always-running branch and placed with the enable registers, drives
+       only the unit gates' reset inputs. It asserts asynchronously and
+       releases at the same edge as the main output, so the reset behaviour
+       does not change. *Enable timing* gives this path and its budget.
+     - Tree stage, setup at SS and hold at FF at every unit gate ENA with
+       the reset term. Four-state run. ``test=reset_compute``.
+     - Not run yet
+   * - 30
+     - The switching current at the root grows. The plan puts the root
+       buffer, eight unit gates, eight enable registers, the always-running
+       branch's delay and the delay buffers at the top of seven subtrees
+       within about 15 um of (121.3, 63.5) um. That is where VSS dropped
+       3.02% in the closure run, with the root and the ungated tree's delay
+       chains together, before the grid change of the second closure run
+       (now 2.39% at an SRAM pin). The IR run takes ``test=workload``
+       activity, in which the windows are open 9 to 20 cycles in 25, so most
+       of the 1.68 mW that balancing drew before still flows there.
+     - Moderate, not shown to fail
+     - In *Clock tree*, the delay buffers that bring a subtree to the common
+       latency stand at the far end of its trunk, inside the unit's region,
+       and those of the always-running branch along its own trunk. Only the
+       root buffer, the unit gates and the enable registers stand at the
+       root.
+     - Static IR at SS with ``test=workload`` activity on the tree stage's
+       database, with the worst drop in the rows around the root reported,
+       then sign-off's IR check.
+     - Not run yet
+   * - 31
+     - The flow and the netlist check find the unit gates by the pattern
+       ``u_unit_gate*`` and the enable registers by ``*_enable``. The lane
+       gates are ``gen_lane_group[g].u_unit_gate``, so the pattern misses
+       three of eight gates, and the check would then report their group
+       gates as gates below a gate. Synthesized flop names carry a bit index
+       and a cell suffix (``u_register_port.pending[41]$_SDFFE_PN0P_``), so
+       ``*_enable`` matches no register.
+     - Minor, breaks
+     - Find the unit gates as the ICG cells whose clock pin is on the root's
+       net, and the enable registers as the flops that drive their enables,
+       or give every unit gate instance a name that starts with
+       ``u_unit_gate`` at the top of ``tau_slice``.
+     - ``scripts/netlist_shares.py`` on the synthesized netlist reports
+       eight unit gates and no other gate below a gate. The floorplan check
+       finds 16 fixed cells at the root.
+     - Not run yet
+   * - 32
+     - Enable paths at SS and FF. Inputs launched at the common latency
+       reach an enable register on the root with the period less the
+       uncertainty, 1.05 *L* and the register's setup, which is 430 to
+       500 ps for *L* of 250 to 330 ps, against about 150 ps
+       for the 130 um from the track port register or the store's
+       occupancy OR. Their hold has about *L* to spare. From an enable
+       register to its gate, setup has about 850 ps, and hold at FF is the
+       ``SDFHx1`` clock to QN (at least 33 ps) against the ENA hold of
+       ``ICGx1`` (-8.6 ps) and 8 ps of uncertainty, so about +30 ps less the
+       skew on the root net.
+     - Holds
+     - None to the structure. The 250 ps latency in *Enable timing* is below
+       the about 365 ps that the closure run's tree gave after the clock port, and
+       the budget should be stated for the measured latency.
+     - Tree stage, setup at SS and hold at FF into every enable register
+       and at every unit gate ENA, then sign-off.
+     - Not run yet
+   * - 33
+     - A track's first word in cycle *k* after a run of empty crossings,
+       with the track gate shut. The port register takes it at the end of
+       *k* and the product register at the end of *k* + 1, both on the
+       always-running branch. ``track_enable`` for *k* + 2 is loaded at the
+       end of *k* + 1 from ``input_valid``, so the extrapolated register
+       loads at the end of *k* + 2 for every *k* from 0 to 11, and the last
+       candidate valid bit clears at the end of cycle 15, inside the window.
+     - Holds
+     - None
+     - ``test=random`` (12 crossings with tracks after one without, 35 whose
+       first word comes after cycle 0) and ``test=reset_compute``. An
+       assertion in ``tau_slice`` that no register group below a unit gate
+       has its load enable high while the gate's enable register is low,
+       apart from the three skips that *Unit windows and enables* names.
+     - Not run yet. A monitor of the planned enables on the current RTL
+       found no needed load outside its window in all twelve bench tests
+       (the monitor is not kept)
+   * - 34
+     - A full crossing *N*, an empty *N* + 1 and a full *N* + 2. In *N* + 1
+       the seed gate opens in cycle 4 on ``list_valid[0]`` and empties the
+       list, the track gate opens in cycles 3 to 14 on ``bank_occupied`` and
+       clears the present bits of *N* - 1, each lane group with a seed opens
+       in cycle 16 and is emptied, ``read_start`` stays low, the gather is
+       skipped, and the sorter stays shut because lane 0 is empty in cycle
+       35. *N*'s sorter took its lane words in its cycle 36, before *N* + 1's
+       cycle 16. In *N* + 2 the gather reloads its flag sample and pending
+       seeds in cycle 16 and clears the sums at the end of cycle 17.
+     - Holds
+     - None
+     - ``test=random`` and the assertion of row 33.
+     - Not run yet
+   * - 35
+     - A map row in every crossing with the gather shut. Every map register
+       and the channels' write address and request are on the
+       always-running branch, the SRAM taps run every cycle, and the
+       blocking test reads ``map_bank`` on that branch. The read request is
+       cleared at the end of cycle 32, inside the gather window, so no SRAM
+       stays in a read while the gather is shut.
+     - Holds
+     - None
+     - ``test=empty``, ``test=maps`` and ``test=map_channels`` (maps with
+       ``GATE_OVERRIDE`` at 0x00 and 0x10).
+     - Not run yet
+   * - 36
+     - A compute reset while the sorter, lane and gather gates are shut. The
+       synchronizer's output falls at once and the wrapper's OR opens each
+       unit gate's latch in the next low phase, so the first edge after
+       ``rst_n`` falls reaches every reset flop, and ``cand_valid`` is
+       already low whenever the sorter gate is shut. At the release the
+       unit gates latched the low reset before the releasing edge, so the
+       reset flops take their last reset there. The enable registers are
+       reset on the root from reset flops only.
+     - Holds, with row 29
+     - None beyond row 29
+     - Four-state run. ``test=reset_compute``.
+     - Not run yet
+   * - 37
+     - ``scan_en`` in shift. The wrapper of every unit gate takes it as test
+       enable, and the scan stage connects it to every inferred group gate.
+       The first enable register of the chain's tail is reached from a
+       register at the common latency, which has no hold risk. The others
+       are reached from each other on the root net, where hold is the clock
+       to QN against a few picoseconds of skew.
+     - Holds
+     - None. The plan's sentence that each enable register is reached from
+       a register at the common latency holds for the first one only.
+     - ``scripts/scan_shift.py`` through all nine chains, and hold in
+       ``shift`` at FF, on the tree stage's database.
+     - Not run yet
+   * - 38
+     - ``GATE_OVERRIDE`` set. Each bit only holds gates open, and every group
+       load enable keeps its own valid term, so no register loads where it
+       would not without the bit. A bit that drops at a crossing start
+       cannot cut a window, since no window depends on it. Note that
+       ``test=override`` holds every gate open and so cannot show a window
+       that is too short.
+     - Holds
+     - None
+     - ``test=override`` against ``test=workload``, and the assertion of row
+       33 in every other test.
+     - Not run yet
+   * - 39
+     - A settings transfer lands while every gate is shut. The snapshot
+       goes into ``current`` on the always-running branch at the next start.
+       The threshold is compared into the track gate's candidate register
+       in cycles 3 to 15, and the lanes' and the gather's copies load in
+       cycle 16 only where they are used. The next start changes
+       ``current`` at the end of its cycle 1, after the crossing before has
+       passed its cycle 16.
+     - Holds
+     - None
+     - ``test=registers`` and ``test=reset_register``.
+     - Not run yet
+   * - 40
+     - Status counters and crossings skipped whole. ``GATHER_MISSES`` adds
+       nothing in a crossing without track words and is reset through the
+       open gate. ``IGNORED_STARTS`` and ``DROPPED_MAP_WORDS`` count on the
+       always-running branch, and an ignored start's words never set
+       ``input_valid``. The sorter window of crossing *N* ends in *N* + 1's
+       cycle 19, before *N* + 1's cycle 36, so two crossings' sorter windows
+       never overlap.
+       The insert loop gains one load from ``list_valid``, and no enable
+       depends on a pT compare.
+     - Holds
+     - None
+     - ``test=gather_worst``, ``test=maps``, ``test=registers``, and the
+       seed loop's setup at SS on the tree stage's database.
+     - Not run yet
+   * - 41
+     - The empty-crossing estimate of about 11%. From the closure run's
+       trial without balancing (2.164 mW empty, 10.525 mW full, at
+       placement), less the plan's 0.5 mW of gates below unit gates and
+       0.2 mW of the gather's read side, the empty crossing is about
+       1.46 mW, or 12.2% of 12 mW and 13.9% of that trial's full load.
+       Routing added about one point in the closure run (30.62% to 31.64%).
+     - Minor (estimate), holds with 0 to 2 points to spare
+     - None to the structure. The specification should give the range and
+       keep the shared enable of the slot flags and kept bits ready.
+     - ``scripts/power.py`` on the tree stage's database for the three
+       workloads before any routing, then the final power reports.
+     - Not run yet
 
 Three points that the plan left open are settled in the Tau slice
 specification: a ``trk_start`` closer than 25 cycles to the previous one, more
