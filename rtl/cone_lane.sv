@@ -25,7 +25,8 @@ module cone_lane (
   output logic [11:0] seed_z0,
   output logic [4:0]  track_count,
   output logic [5:0]  charge_sum,
-  output logic [15:0] pt_sum
+  output logic [15:0] pt_sum,
+  output logic        lane_load
 );
 
   logic             seed_change;
@@ -220,5 +221,8 @@ module cone_lane (
   assert property (@(posedge clk) disable iff (!reset_n) claim == 2'b00 || seed_valid);
   assert property (@(posedge clk) disable iff (!reset_n) !seed_load || track_valid == 2'b00 && difference_valid == 2'b00
                                                          && square_valid == 2'b00 && claim == 2'b00 && grant == 2'b00);
+
+  // Loads below the lane group's unit gate
+  assign lane_load = lane_active;
 
 endmodule

@@ -1,31 +1,44 @@
 // Crossing control
 
-module crossing_control (
-  input  logic        clk,
-  input  logic        reset_n,
-  input  logic        trk_start,
-  input  logic [11:0] trk_bx,
-  output logic        start_accept,
-  output logic        word_window,
-  output logic        write_window,
-  output logic [3:0]  write_pair,
-  output logic        write_bank,
-  output logic        first_insert,
-  output logic        insert_window,
-  output logic        seed_load,
-  output logic [4:0]  pick_slot,
-  input  logic [1:0]  bank_occupied,
-  output logic        read_window,
-  output logic [3:0]  read_pair,
-  output logic        read_bank,
-  output logic [4:0]  crossing_slot,
-  output logic        slot_clear,
-  output logic        port_open,
-  output logic        start_accepted,
-  output logic [11:0] start_bx,
-  output logic [11:0] last_bx,
-  output logic        crossing_seen,
-  output logic [15:0] ignored_starts
+module crossing_control #(
+  parameter int LANES = 8,
+  parameter int LANE_GROUPS = (LANES + 2) / 3
+) (
+  input  logic                   clk,
+  input  logic                   reset_n,
+  input  logic                   trk_start,
+  input  logic [11:0]            trk_bx,
+  input  logic [1:0]             word_valid,
+  input  logic [LANES-1:0]       list_valid,
+  input  logic [LANES-1:0]       seed_valid,
+  input  logic [5:0]             gate_override,
+  output logic                   unit_enable_track,
+  output logic                   unit_enable_seed,
+  output logic [LANE_GROUPS-1:0] unit_enable_lane,
+  output logic                   unit_enable_broadcast,
+  output logic                   unit_enable_gather,
+  output logic                   unit_enable_sorter,
+  output logic                   start_accept,
+  output logic                   word_window,
+  output logic                   write_window,
+  output logic [3:0]             write_pair,
+  output logic                   write_bank,
+  output logic                   first_insert,
+  output logic                   insert_window,
+  output logic                   seed_load,
+  output logic [4:0]             pick_slot,
+  input  logic [1:0]             bank_occupied,
+  output logic                   read_window,
+  output logic [3:0]             read_pair,
+  output logic                   read_bank,
+  output logic [4:0]             crossing_slot,
+  output logic                   slot_clear,
+  output logic                   port_open,
+  output logic                   start_accepted,
+  output logic [11:0]            start_bx,
+  output logic [11:0]            last_bx,
+  output logic                   crossing_seen,
+  output logic [15:0]            ignored_starts
 );
 
   logic [6:0] open_count;
@@ -38,6 +51,10 @@ module crossing_control (
   logic [5:0] back_next;
   logic       start_ignored;
   logic       read_start;
+  logic       track_seen;
+  logic       tracks;
+  logic [3:0] sorter_cycles;
+  logic       sorter_start;
 
   // Reset window
   // The counter starts in cycle 2 after the pin rises, so that the port opens in cycle 128.
@@ -204,6 +221,85 @@ module crossing_control (
       ignored_starts <= '0;
     end else if (start_ignored && ignored_starts != 16'hffff) begin
       ignored_starts <= ignored_starts + 16'd1;
+    end
+  end
+
+  // Record a registered track word until the next accepted start
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      track_seen <= 1'b0;
+    end else if (start_accept) begin
+      track_seen <= 1'b0;
+    end else if (|word_valid) begin
+      track_seen <= 1'b1;
+    end
+  end
+
+  assign tracks = track_seen | (|word_valid);
+
+  // Unit enables
+  // Each enable is loaded in the cycle before the edges that it lets through, so each window below is one cycle
+  // ahead of the loads that it covers.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      unit_enable_track <= 1'b0;
+      unit_enable_seed <= 1'b0;
+    end else begin
+      unit_enable_track <= (front_busy && front_count <= 5'd14 && tracks)
+                         | (front_busy && front_count >= 5'd2 && front_count <= 5'd13 && bank_occupied[write_bank])
+                         | gate_override[0]
+                         | gate_override[1];
+      unit_enable_seed <= (front_busy && front_count >= 5'd3 && front_count <= 5'd14 && (tracks || list_valid[0]))
+                        | gate_override[2];
+    end
+  end
+
+  for (genvar group = 0; group < LANE_GROUPS; group++) begin : gen_lane_group
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        unit_enable_lane[group] <= 1'b0;
+      end else begin
+        unit_enable_lane[group] <= (front_busy && front_count == 5'd15 && (track_seen || seed_valid[3*group]))
+                                 | (seed_load && list_valid[3*group])
+                                 | (back_busy && back_count <= 6'd33 && seed_valid[3*group])
+                                 | gate_override[3];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      unit_enable_broadcast <= 1'b0;
+      unit_enable_gather <= 1'b0;
+    end else begin
+      unit_enable_broadcast <= read_start
+                             | (unit_enable_broadcast && back_busy && back_count <= 6'd33)
+                             | gate_override[1]
+                             | gate_override[3];
+      unit_enable_gather <= (front_busy && front_count == 5'd15 && track_seen)
+                          | (unit_enable_gather && (seed_load || (back_busy && back_count <= 6'd34)))
+                          | gate_override[4];
+    end
+  end
+
+  // Sorter window, cycles 36 to 44
+  assign sorter_start = back_busy && back_count == 6'd35 && seed_valid[0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sorter_cycles <= '0;
+    end else if (sorter_start) begin
+      sorter_cycles <= 4'd8;
+    end else if (sorter_cycles != 4'd0) begin
+      sorter_cycles <= sorter_cycles - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      unit_enable_sorter <= 1'b0;
+    end else begin
+      unit_enable_sorter <= sorter_start | (sorter_cycles != 4'd0) | gate_override[5];
     end
   end
 

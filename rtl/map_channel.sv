@@ -2,6 +2,7 @@
 
 module map_channel (
   input  logic         clk,
+  input  logic         gather_clk,
   input  logic         gather_open,
   input  logic         reset_n,
   input  logic         write_load,
@@ -17,7 +18,8 @@ module map_channel (
   output logic         sram_chip_enable,
   output logic         sram_write_enable,
   output logic [5:0]   sram_address,
-  output logic [31:0]  tower
+  output logic [31:0]  tower,
+  output logic         read_load
 );
 
   logic       write_request;
@@ -39,11 +41,11 @@ module map_channel (
       write_request <= write_load;
 
   // Read address register
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (read_window)
       read_address_q <= read_address;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (!reset_n)
       read_request <= 1'b0;
     else if (read_request || read_window)
@@ -56,17 +58,20 @@ module map_channel (
   assign sram_address = write_request ? write_address_q : read_address_q;
 
   // Tower select register, loaded only for a read of this SRAM, so that each channel keeps its own copy
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (gather_open && select_load && read_request)
       column <= select_column;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (gather_open && select_load)
       column_valid <= read_request;
 
   // Select the seed's tower from the read word
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (gather_open && tower_load)
       tower <= column_valid ? sram_read_data[32*column +: 32] : 32'd0;
+
+  // Loads below the gather unit gate
+  assign read_load = read_window | read_request | (gather_open & (select_load | tower_load));
 
 endmodule

@@ -4,6 +4,7 @@ module neutral_gather #(
   parameter int LANES = 8
 ) (
   input  logic                clk,
+  input  logic                gather_clk,
   input  logic                reset_n,
   input  logic                scan_en,
   input  logic                gate_override,
@@ -26,7 +27,8 @@ module neutral_gather #(
   input  logic [15:0]         neutral_r2,
   output logic [LANES*16-1:0] neutral_sum,
   output logic [15:0]         dropped_map_words,
-  output logic [15:0]         gather_misses
+  output logic [15:0]         gather_misses,
+  output logic                gather_load
 );
 
   typedef struct packed {
@@ -254,18 +256,19 @@ module neutral_gather #(
   logic [16:0] miss_total;
 
   // Gather enable
-  // Folded into the load enable of each gather register below, whose clock gate hangs from the free clock. The map
-  // port's registers load on their own enables, because maps arrive while the gather is idle.
+  // Folded into the load enable of each gather register below, whose clock gate hangs from the gather unit gate. The
+  // map port's registers stay on the root clock and load on their own enables, because maps arrive while the gather is
+  // idle.
   assign unit_open = seed_pick || gather_active || gate_override;
 
   // Gather window, cycles 17 to 35
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (unit_open && seed_pick)
       crossing_cycle <= 6'd17;
     else if (gather_active)
       crossing_cycle <= crossing_cycle + 6'd1;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (!reset_n) begin
       gather_active <= 1'b0;
       pick_window <= 1'b0;
@@ -302,7 +305,7 @@ module neutral_gather #(
   logic [7:0]               picked_row_bit;
 
   // Crossing settings and slot flag. In cycle 16 the latest accepted crossing is this one, so last_bx is its trk_bx.
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (unit_open && seed_pick) begin
       flag_sample <= slot_complete[crossing_slot];
       kept_sample <= slot_crossing[crossing_slot];
@@ -320,7 +323,7 @@ module neutral_gather #(
     assign incoming[lane] = window_of(seed_eta[11*lane +: 11], seed_phi[11*lane +: 11]);
 
     // Latch the seed with the list
-    always_ff @(posedge clk)
+    always_ff @(posedge gather_clk)
       if (unit_open && seed_pick && seed_valid[lane])
         held[lane] <= incoming[lane];
 
@@ -362,7 +365,7 @@ module neutral_gather #(
   end
 
   // Pending seeds
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (unit_open && picking)
       pending <= (pick_window ? pending : seed_valid) & ~grant;
 
@@ -373,11 +376,11 @@ module neutral_gather #(
       pending_count = pending_count + 4'(pending[lane]);
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (unit_open && miss_check)
       miss_count <= pending_count;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (!reset_n)
       miss_add <= 1'b0;
     else if (unit_open && gather_window)
@@ -385,7 +388,7 @@ module neutral_gather #(
 
   assign miss_total = {1'b0, gather_misses} + 17'(miss_count);
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (!reset_n)
       gather_misses <= 16'd0;
     else if (unit_open && miss_add)
@@ -395,10 +398,11 @@ module neutral_gather #(
   logic [LANES-1:0] pick_lane;
   seed_window_t     picked;
   logic [7:0][31:0] tower;
+  logic [7:0]       read_load;
   logic             limit_valid;
 
   // Pick register
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (unit_open && picking)
       pick_lane <= grant;
 
@@ -419,6 +423,7 @@ module neutral_gather #(
 
     map_channel u_map_channel (
       .clk              (clk),
+      .gather_clk       (gather_clk),
       .gather_open      (unit_open),
       .reset_n          (reset_n),
       .write_load       (busy_bank[bank]),
@@ -434,7 +439,8 @@ module neutral_gather #(
       .sram_chip_enable (chip_enable),
       .sram_write_enable(write_enable),
       .sram_address     (address),
-      .tower            (tower[bank])
+      .tower            (tower[bank]),
+      .read_load        (read_load[bank])
     );
 
     map_sram u_map_sram (
@@ -469,7 +475,7 @@ module neutral_gather #(
     assign limit_next[crystal] = {1'b0, radius_limit} - {4'd0, phi_square};
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (unit_open && pick_valid) begin
       limit <= limit_next;
       limit_lane <= pick_lane;
@@ -507,7 +513,7 @@ module neutral_gather #(
     assign cone_bank_next[offset] = 8'd1 << 3'(limit_row + 3'(offset) + 3'd7);
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (unit_open && limit_valid) begin
       cone_table <= cone_table_next;
       cone_bank <= cone_bank_next;
@@ -556,7 +562,7 @@ module neutral_gather #(
     assign cluster_carry_next[half] = (first & second) | (first & third) | (second & third);
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (unit_open && cone_valid) begin
       cluster_sum <= cluster_sum_next;
       cluster_carry <= cluster_carry_next;
@@ -572,7 +578,7 @@ module neutral_gather #(
 
   // Clear the sums at the end of cycle 17 rather than 16, which keeps seed_pick off 160 flops. No sum loads before
   // cycle 20, and the sorter of the previous crossing has read its sums in that crossing's cycle 36.
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (!reset_n)
       sum_clear <= 1'b0;
     else if (unit_open && gather_window)
@@ -580,13 +586,13 @@ module neutral_gather #(
 
   // An incomplete slot never loads a sum, so its lanes keep the zero of the clear.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_sum
-    always_ff @(posedge clk)
+    always_ff @(posedge gather_clk)
       if (unit_open && (sum_clear || (cluster_valid && cluster_lane[lane] && crossing_complete)))
         neutral_sum[16*lane +: 16] <= sum_clear ? 16'd0 : window_sum;
   end
 
   // Pipeline valid bits
-  always_ff @(posedge clk)
+  always_ff @(posedge gather_clk)
     if (!reset_n) begin
       pick_valid <= 1'b0;
       limit_valid <= 1'b0;
@@ -599,5 +605,9 @@ module neutral_gather #(
       cone_valid <= limit_valid;
       cluster_valid <= cone_valid;
     end
+
+  // Loads below the gather unit gate
+  assign gather_load = seed_pick | gather_active | picking | miss_check | miss_add | pick_valid | limit_valid
+                     | cone_valid | cluster_valid | sum_clear | (|read_load);
 
 endmodule

@@ -17,7 +17,8 @@ module output_sorter #(
   input  logic [16*LANES-1:0] neutral_sum,
   input  logic [4:0]          crossing_slot,
   output logic                cand_valid,
-  output logic [63:0]         cand_word
+  output logic [63:0]         cand_word,
+  output logic                sorter_load
 );
 
   localparam int PAIRS = LANES * (LANES - 1) / 2;
@@ -205,5 +206,8 @@ module output_sorter #(
   // Check the sort sequence
   assert property (@(posedge clk) disable iff (!reset_n) !classify || !(classified | compared | counted | |slot_turn));
   assert property (@(posedge clk) disable iff (!reset_n) slot_turn == 4'b0000 || (slot_filled & (slot_filled + 1'b1)) == 4'b0000);
+
+  // Loads below the sorter unit gate
+  assign sorter_load = sorter_active;
 
 endmodule

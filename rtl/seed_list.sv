@@ -16,7 +16,8 @@ module seed_list #(
   output logic [LANES-1:0]       seed_valid,
   output logic [LANES*11-1:0]    seed_eta,
   output logic [LANES*11-1:0]    seed_phi,
-  output logic [LANES*12-1:0]    seed_z0
+  output logic [LANES*12-1:0]    seed_z0,
+  output logic                   entry_load
 );
 
   logic                         insert_load;
@@ -143,5 +144,8 @@ module seed_list #(
       end
     end
   end
+
+  // Loads below the seed unit gate
+  assign entry_load = list_load;
 
 endmodule

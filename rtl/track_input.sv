@@ -2,6 +2,7 @@
 
 module track_input (
   input  logic        clk,
+  input  logic        track_clk,
   input  logic        reset_n,
   input  logic        gate_override,
   input  logic        start_accept,
@@ -20,7 +21,9 @@ module track_input (
   output logic [31:0] candidate_pt,
   output logic [21:0] candidate_eta,
   output logic [21:0] candidate_phi,
-  output logic [23:0] candidate_z0
+  output logic [23:0] candidate_z0,
+  output logic [1:0]  word_valid,
+  output logic        track_load
 );
 
   localparam int PHI_WIDTH = 22;
@@ -289,7 +292,7 @@ module track_input (
   end
 
   // Extrapolated register valid bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     if (!reset_n) begin
       extrapolated_valid <= '0;
     end else if (unit_open && ((|product_valid) | (|extrapolated_valid))) begin
@@ -299,7 +302,7 @@ module track_input (
 
   // Extrapolated register, second multiplier stage
   for (genvar slot = 0; slot < 2; slot++) begin : gen_extrapolated
-    always_ff @(posedge clk) begin
+    always_ff @(posedge track_clk) begin
       if (unit_open && product_valid[slot]) begin
         extrapolated_phi[slot] <= phi_total[slot][PHI_WIDTH-1:8];
         extrapolated_eta[slot] <= eta_total[slot][ETA_WIDTH-1:7];
@@ -333,7 +336,7 @@ module track_input (
   assign swap = ~seed_candidate[0] | (seed_candidate[1] & (extrapolated_pt[1] > extrapolated_pt[0]));
 
   // Candidate register valid bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     if (!reset_n) begin
       candidate_valid <= '0;
     end else if (unit_open && ((|extrapolated_valid) | (|candidate_valid))) begin
@@ -342,7 +345,7 @@ module track_input (
   end
 
   // Higher-ranked candidate
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     if (unit_open && |extrapolated_valid) begin
       candidate_pt[15:0] <= swap ? extrapolated_pt[1] : extrapolated_pt[0];
       candidate_eta[10:0] <= swap ? face_eta[1] : face_eta[0];
@@ -352,7 +355,7 @@ module track_input (
   end
 
   // Lower-ranked candidate
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     if (unit_open && &extrapolated_valid) begin
       candidate_pt[31:16] <= swap ? extrapolated_pt[0] : extrapolated_pt[1];
       candidate_eta[21:11] <= swap ? face_eta[0] : face_eta[1];
@@ -360,5 +363,9 @@ module track_input (
       candidate_z0[23:12] <= swap ? extrapolated_z0[0] : extrapolated_z0[1];
     end
   end
+
+  // Loads below the track unit gate
+  assign word_valid = input_valid;
+  assign track_load = (|product_valid) | (|extrapolated_valid) | (|candidate_valid);
 
 endmodule

@@ -1,7 +1,8 @@
 // Track store
 
 module track_store (
-  input  logic        clk,
+  input  logic        track_clk,
+  input  logic        broadcast_clk,
   input  logic        reset_n,
   input  logic        gate_override,
   input  logic        write_window,
@@ -22,7 +23,9 @@ module track_store (
   output logic [21:0] stream_phi,
   output logic [23:0] stream_z0,
   output logic [31:0] stream_pt,
-  output logic [1:0]  stream_negative
+  output logic [1:0]  stream_negative,
+  output logic        write_load,
+  output logic        trunk_load
 );
 
   localparam int PAIRS = 12;
@@ -41,6 +44,7 @@ module track_store (
   track_t [4*PAIRS-1:0]   entry;
   logic [5:0]             read_index;
   logic [1:0]             read_present;
+  logic [2*PAIRS-1:0]     pair_load;
 
   // Entries are indexed {pair, bank, slot}
   always_comb begin
@@ -67,16 +71,18 @@ module track_store (
       assign pair_write = write_window & (write_pair == 4'(pair)) & (write_bank == 1'(bank));
 
       // Present bits, rewritten only when they change
-      always_ff @(posedge clk) begin
+      assign pair_load[2*pair + bank] = pair_write && ((|store_valid) || (|present[4*pair + 2*bank +: 2]));
+
+      always_ff @(posedge track_clk) begin
         if (!reset_n) begin
           present[4*pair + 2*bank +: 2] <= '0;
-        end else if (unit_open && pair_write && ((|store_valid) || (|present[4*pair + 2*bank +: 2]))) begin
+        end else if (unit_open && pair_load[2*pair + bank]) begin
           present[4*pair + 2*bank +: 2] <= store_valid;
         end
       end
 
       for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
-        always_ff @(posedge clk) begin
+        always_ff @(posedge track_clk) begin
           if (unit_open && pair_write && store_valid[slot]) begin
             entry[4*pair + 2*bank + slot].eta <= store_eta[11*slot +: 11];
             entry[4*pair + 2*bank + slot].phi <= store_phi[11*slot +: 11];
@@ -94,7 +100,7 @@ module track_store (
   assign read_present = read_window ? present[read_index +: 2] : 2'b00;
 
   // Trunk register valid bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge broadcast_clk) begin
     if (!reset_n) begin
       stream_valid <= '0;
     end else if (unit_open && ((|read_present) || (|stream_valid))) begin
@@ -108,7 +114,7 @@ module track_store (
 
     assign selected = entry[read_index + 6'(slot)];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge broadcast_clk) begin
       if (unit_open && read_present[slot]) begin
         stream_eta[11*slot +: 11] <= selected.eta;
         stream_phi[11*slot +: 11] <= selected.phi;
@@ -118,5 +124,9 @@ module track_store (
       end
     end
   end
+
+  // Loads below the track and broadcast unit gates
+  assign write_load = |pair_load;
+  assign trunk_load = (|read_present) | (|stream_valid);
 
 endmodule

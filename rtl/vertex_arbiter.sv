@@ -12,7 +12,8 @@ module vertex_arbiter #(
   input  logic [1:0]         stream_negative,
   output logic [2*LANES-1:0] grant,
   output logic [31:0]        accumulate_pt,
-  output logic [1:0]         accumulate_negative
+  output logic [1:0]         accumulate_negative,
+  output logic               arbiter_load
 );
 
   logic             arbiter_active;
@@ -98,5 +99,8 @@ module vertex_arbiter #(
     // Check that one lane wins
     assert property (@(posedge clk) disable iff (!reset_n) (slot_grant & (slot_grant - 1'b1)) == '0);
   end
+
+  // Loads below the broadcast unit gate
+  assign arbiter_load = arbiter_active;
 
 endmodule
