@@ -254,17 +254,23 @@ module crossing_control #(
     end
   end
 
+  // Hold each lane group's enable in a scalar of its own, so that synthesis names the flop after this register and
+  // not after the gate's enable pin.
   for (genvar group = 0; group < LANE_GROUPS; group++) begin : gen_lane_group
+    logic unit_enable_group;
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        unit_enable_lane[group] <= 1'b0;
+        unit_enable_group <= 1'b0;
       end else begin
-        unit_enable_lane[group] <= (front_busy && front_count == 5'd15 && (track_seen || seed_valid[3*group]))
-                                 | (seed_load && list_valid[3*group])
-                                 | (back_busy && back_count <= 6'd33 && seed_valid[3*group])
-                                 | gate_override[3];
+        unit_enable_group <= (front_busy && front_count == 5'd15 && (track_seen || seed_valid[3*group]))
+                           | (seed_load && list_valid[3*group])
+                           | (back_busy && back_count <= 6'd33 && seed_valid[3*group])
+                           | gate_override[3];
       end
     end
+
+    assign unit_enable_lane[group] = unit_enable_group;
   end
 
   always_ff @(posedge clk) begin

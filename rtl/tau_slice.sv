@@ -32,7 +32,7 @@ module tau_slice #(
 
   logic                   reset_n;
   logic                   reg_reset_n;
-  logic                   gate_reset;
+  logic                   unit_gate_reset;
 
   logic                   unit_enable_track;
   logic                   unit_enable_seed;
@@ -135,7 +135,7 @@ module tau_slice #(
     .clk        (clk),
     .reset_in_n (rst_n),
     .reset_out_n(reset_n),
-    .gate_reset (gate_reset)
+    .gate_reset (unit_gate_reset)
   );
 
   reset_synchronizer u_reg_reset_synchronizer (
@@ -150,7 +150,7 @@ module tau_slice #(
     .clk        (clk),
     .enable     (unit_enable_track),
     .test_enable(scan_en),
-    .reset_n    (~gate_reset),
+    .reset_n    (~unit_gate_reset),
     .gated_clk  (track_clk)
   );
 
@@ -158,7 +158,7 @@ module tau_slice #(
     .clk        (clk),
     .enable     (unit_enable_seed),
     .test_enable(scan_en),
-    .reset_n    (~gate_reset),
+    .reset_n    (~unit_gate_reset),
     .gated_clk  (seed_clk)
   );
 
@@ -166,7 +166,7 @@ module tau_slice #(
     .clk        (clk),
     .enable     (unit_enable_lane),
     .test_enable(scan_en),
-    .reset_n    (~gate_reset),
+    .reset_n    (~unit_gate_reset),
     .gated_clk  (lane_clk)
   );
 
@@ -174,7 +174,7 @@ module tau_slice #(
     .clk        (clk),
     .enable     (unit_enable_broadcast),
     .test_enable(scan_en),
-    .reset_n    (~gate_reset),
+    .reset_n    (~unit_gate_reset),
     .gated_clk  (broadcast_clk)
   );
 
@@ -182,7 +182,7 @@ module tau_slice #(
     .clk        (clk),
     .enable     (unit_enable_gather),
     .test_enable(scan_en),
-    .reset_n    (~gate_reset),
+    .reset_n    (~unit_gate_reset),
     .gated_clk  (gather_clk)
   );
 
@@ -190,7 +190,7 @@ module tau_slice #(
     .clk        (clk),
     .enable     (unit_enable_sorter),
     .test_enable(scan_en),
-    .reset_n    (~gate_reset),
+    .reset_n    (~unit_gate_reset),
     .gated_clk  (sorter_clk)
   );
 
