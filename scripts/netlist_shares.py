@@ -2,6 +2,7 @@
 # Netlist shares of gated flops, SLVT cells and hold buffers
 
 import argparse
+import fnmatch
 import gzip
 import os
 import re
@@ -19,6 +20,8 @@ LIBRARY_DIR = PLATFORM_DIR / "lib/NLDM"
 GATED_SHARE_MIN = 90.0
 SLVT_SHARE_MAX = 32.0
 HOLD_AREA_SHARE_LIMIT = 8.0
+# Unit gates stand at the top of tau_slice, and only a group gate may hang below one
+UNIT_GATE_PATTERN = "u_unit_gate_*"
 LOOP_REGISTERS = re.compile(r"\bu_seed_list\.(entry_pt|candidate_pt)|\b(entry_pt|candidate_pt)\[")
 
 # Repair_timing -hold in OpenROAD 26Q2 names each buffer it inserts "hold" followed by a number.
@@ -476,6 +479,10 @@ def enable_cone(connectivity, cells, instance, pin):
     return starts
 
 
+def is_unit_gate(instance_name):
+    return fnmatch.fnmatchcase(instance_name, UNIT_GATE_PATTERN)
+
+
 def unit_of(instance_name):
     match = re.match(r"(?:gen_lane\[\d+\]\.)?(u_[a-z_]+)", instance_name)
     if match:
@@ -499,7 +506,7 @@ def measure(netlist, cells, hold_prefix):
     results["slvt_share"] = 100.0 * counts.get("SLVT", 0) / max(len(standard), 1)
     progress("Threshold flavours: " + ", ".join(f"{name} {count}" for name, count in sorted(counts.items())))
 
-    # Trace every flop's clock
+    # Connect the nets
     connectivity = Connectivity(netlist, cells)
     results["conflicts"] = connectivity.conflicts
     for conflict in connectivity.conflicts:
@@ -507,15 +514,48 @@ def measure(netlist, cells, hold_prefix):
     flops = [(instance, cell) for instance, cell in standard if cell.is_sequential()]
     if not flops:
         raise ShareError("the netlist has no flip-flops")
+
+    # Trace every gate's clock
+    # A group gate may hang below a unit gate and below nothing else, and a unit gate hangs from the root.
+    gates = [(instance, cell) for instance, cell in standard if cell.clock_gate]
+    parent = {}
+    nested = []
+    for instance, cell in gates:
+        clock_pin = cell.clock_gate_pins.get("clock")
+        if clock_pin is None or cell.clock_gate_pins.get("enable") is None:
+            raise ShareError(f"{instance.cell}: Liberty names no clock or enable pin of the clock gate")
+        kind, source = trace_clock(connectivity, cells, instance, clock_pin)
+        if kind == "clock gate":
+            parent[instance.name] = source
+            if is_unit_gate(instance.name) or not is_unit_gate(source):
+                nested.append(f"{instance.name} below {source}")
+    unit_gates = sorted(instance.name for instance, cell in gates if is_unit_gate(instance.name))
+    results["unit_gates"] = unit_gates
+    results["nested_gates"] = nested
+    below_unit = sum(1 for gate, source in parent.items() if is_unit_gate(source) and not is_unit_gate(gate))
+    progress(f"{len(unit_gates)} unit gates ({UNIT_GATE_PATTERN}), {below_unit} group gates below one, "
+             f"{len(nested)} gates below a gate that they may not hang from")
+
+    # Trace every flop's clock to the nearest gate, so that a flop counts once whatever number of gates stands above it
     sources = {}
     ungated = {}
     failures = []
+    levels = {"unit gate alone": 0, "group gate below a unit gate": 0, "group gate on the root": 0,
+              "gate below a gate that it may not hang from": 0}
     for instance, cell in flops:
         kind, source = trace_clock(connectivity, cells, instance, cell.clock_pin())
         sources[kind] = sources.get(kind, 0) + 1
         if kind in ("undriven", "unconnected", "loop", "two drivers"):
             failures.append(f"{instance.name}: clock {kind} at {source}")
-        elif kind != "clock gate":
+        elif kind == "clock gate":
+            if source not in parent:
+                level = "unit gate alone" if is_unit_gate(source) else "group gate on the root"
+            elif is_unit_gate(parent[source]) and not is_unit_gate(source):
+                level = "group gate below a unit gate"
+            else:
+                level = "gate below a gate that it may not hang from"
+            levels[level] += 1
+        else:
             key = (unit_of(instance.name), kind, source)
             ungated[key] = ungated.get(key, 0) + 1
     if failures:
@@ -523,26 +563,20 @@ def measure(netlist, cells, hold_prefix):
     gated = sources.get("clock gate", 0)
     results["flops"] = len(flops)
     results["gated_flops"] = gated
-    results["clock_gates"] = sum(1 for instance, cell in standard if cell.clock_gate)
+    results["gate_levels"] = levels
+    results["clock_gates"] = len(gates)
     results["gated_share"] = 100.0 * gated / len(flops)
     results["ungated"] = ungated
-    progress(f"{gated} of {len(flops)} flops are behind a clock gate")
+    progress(f"{gated} of {len(flops)} flops are behind a clock gate: "
+             + ", ".join(f"{count} behind a {name}" for name, count in levels.items()))
 
-    # Check the gates' clocks and enables
-    # Every gate hangs from the free clock, and no gate's enable may start at the seed list's entries or candidate,
-    # because that would put the insert loop through a clock gate.
-    nested = []
+    # Check the gates' enables
+    # No gate's enable may start at the seed list's entries or candidate, because that would put the insert loop
+    # through a clock gate.
     loop_enables = []
     pin_enables = {}
-    gates = [(instance, cell) for instance, cell in standard if cell.clock_gate]
     for instance, cell in gates:
-        clock_pin = cell.clock_gate_pins.get("clock")
         enable_pin = cell.clock_gate_pins.get("enable")
-        if clock_pin is None or enable_pin is None:
-            raise ShareError(f"{instance.cell}: Liberty names no clock or enable pin of the clock gate")
-        kind, source = trace_clock(connectivity, cells, instance, clock_pin)
-        if kind == "clock gate":
-            nested.append(f"{instance.name} below {source}")
         starts = enable_cone(connectivity, cells, instance, enable_pin)
         if not starts:
             raise ShareError(f"{instance.name}: enable cone has no start point")
@@ -551,11 +585,10 @@ def measure(netlist, cells, hold_prefix):
         ports = sorted(name for kind, name in starts if kind == "port" and name != "scan_en")
         if ports:
             pin_enables[instance.name] = ports
-    results["nested_gates"] = nested
     results["loop_enables"] = loop_enables
     results["pin_enables"] = pin_enables
-    progress(f"{len(gates)} clock gates, {len(nested)} below another gate, {len(pin_enables)} with a port in their "
-             f"enable cone, {len(loop_enables)} with the seed list's entries or candidate in it")
+    progress(f"{len(gates)} clock gates, {len(pin_enables)} with a port in their enable cone, {len(loop_enables)} "
+             "with the seed list's entries or candidate in it")
 
     # Sum hold buffer area
     total_area = sum(cell.area for instance, cell in standard)
@@ -575,7 +608,7 @@ def measure(netlist, cells, hold_prefix):
 
 def judge(results):
     checks = [
-        ("Clock gates below another gate", len(results["nested_gates"]), "= 0", not results["nested_gates"]),
+        ("Clock gates below a gate not allowed", len(results["nested_gates"]), "= 0", not results["nested_gates"]),
         ("Gate enables from the insert loop", len(results["loop_enables"]), "= 0", not results["loop_enables"]),
         ("Flops behind clock gates", results["gated_share"], f">= {GATED_SHARE_MIN:.0f}%",
          results["gated_share"] >= GATED_SHARE_MIN),
@@ -599,14 +632,18 @@ def write_report(path, netlist_path, source, results, checks, hold_prefix):
                                                  for name, count in sorted(results["thresholds"].items())))
     lines.append(f"Flops: {results['flops']}, behind a clock gate: {results['gated_flops']}, "
                  f"clock gate cells: {results['clock_gates']}")
-    lines.append("A flop counts as gated when its clock pin traces back through buffers and inverters only to an "
-                 "integrated clock gate cell.")
+    lines.append(f"Unit gates ({UNIT_GATE_PATTERN}): {len(results['unit_gates'])}, "
+                 + " ".join(results["unit_gates"]))
+    lines.append("Gated flops by their nearest gate: " + ", ".join(f"{name} {count}"
+                                                                  for name, count in results["gate_levels"].items()))
+    lines.append("A flop counts as gated, once, when its clock pin traces back through buffers and inverters only to "
+                 "an integrated clock gate cell. A group gate may hang below a unit gate, and no gate below any other.")
     if results["ungated"]:
         lines.append("Flops not behind a clock gate (unit, clock source, flops):")
         for (unit, kind, source), count in sorted(results["ungated"].items(), key=lambda item: -item[1]):
             lines.append(f"  {unit:<20} {kind} {source:<40} {count}")
     for gate in results["nested_gates"][:20]:
-        lines.append(f"  Gate below a gate: {gate}")
+        lines.append(f"  Gate below a gate that it may not hang from: {gate}")
     for gate in results["loop_enables"][:20]:
         lines.append(f"  Gate enable from the insert loop: {gate}")
     lines.append(f"Clock gates with a port in their enable cone ({len(results['pin_enables'])}):")
