@@ -449,7 +449,10 @@ synchronizer: 400 ps of the ``clk`` period for ``rst_n`` and, like every
 ``reg_`` port, 3.2 ns of the ``reg_clk`` period for ``reg_rst_n``. Each domain synchronizes its reset with two flops. Only control
 flops are reset. Every unit clock gate, and the clock gate of every group
 that holds reset flops, opens while its domain's synchronized reset is
-asserted, so every reset flop sees its reset whatever its unit's enable.
+asserted, so every reset flop sees its reset whatever its unit's enable. The
+unit gates take the reset from a second output flop of the compute
+synchronizer, which releases at the same edge as the main output (see `Unit
+gates`_).
 
 Compute reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -517,28 +520,44 @@ Unit gates
 
 Every unit gate is an instance of ``clock_gate`` in ``tau_slice``. Its clock
 input is the root net, its enable is its enable register in
-``crossing_control``, its test enable is ``scan_en`` and its reset input is
-the synchronized compute reset, so the gate passes the clock while the
-compute domain is in reset. The modules whose registers hang from a unit gate
-take the gated clock on their clock input, and a module with registers on
-two branches takes a second clock input.
+``crossing_control``, its test enable is ``scan_en`` and its reset input is a
+copy of the synchronized compute reset, so the gate passes the clock while the
+compute domain is in reset. The copy is a second output flop of the compute
+reset synchronizer (``u_reset_synchronizer.gate_reset``), beside the root,
+and it drives only the unit gates. It is active high on a set flop, so that
+synthesis cannot merge it with the main output, and it asserts and releases
+with that output. The modules whose registers hang from a unit gate take the
+gated clock on their clock input, and a module with registers on two
+branches takes a second clock input. These are ``track_input`` (``clk`` and
+``track_clk``), ``track_store`` (``track_clk`` and ``broadcast_clk``),
+``neutral_gather`` and ``map_channel`` (``clk`` and ``gather_clk``).
 
-===================================  ====================  ==============================================  =========
-Instance                             Enable register       Registers below it                              Override
-===================================  ====================  ==============================================  =========
-``u_unit_gate_track``                ``track_enable``      Extrapolated and candidate registers of         0, 1
-                                                           ``track_input``, present bits and entries of
-                                                           ``track_store``
-``u_unit_gate_seed``                 ``seed_enable``       Every register of ``seed_list``                 2
-``gen_lane_group[g].u_unit_gate``    ``lane_enable[g]``    Every register of lanes 3\ *g* to 3\ *g* + 2    3
-``u_unit_gate_broadcast``            ``broadcast_enable``  Trunk register of ``track_store``, every        1, 3
-                                                           register of ``vertex_arbiter``
-``u_unit_gate_gather``               ``gather_enable``     Read side of ``neutral_gather``, and the read   4
-                                                           address, read request and tower select
-                                                           registers of each ``map_channel``
-``u_unit_gate_sorter``               ``sorter_enable``     Every register of ``output_sorter``, the        5
-                                                           ``cand_`` registers among them
-===================================  ====================  ==============================================  =========
+=============================  =========================================  ==============================================  =========
+Instance                       Enable register                            Registers below it                              Override
+=============================  =========================================  ==============================================  =========
+``u_unit_gate_track``          ``unit_enable_track``                      Extrapolated and candidate registers of         0, 1
+                                                                          ``track_input``, present bits and entries of
+                                                                          ``track_store``
+``u_unit_gate_seed``           ``unit_enable_seed``                       Every register of ``seed_list``                 2
+``u_unit_gate_lane[g]``        ``gen_lane_group[g].unit_enable_group``    Every register of lanes 3\ *g* to 3\ *g* + 2    3
+``u_unit_gate_broadcast``      ``unit_enable_broadcast``                  Trunk register of ``track_store``, every        1, 3
+                                                                          register of ``vertex_arbiter``
+``u_unit_gate_gather``         ``unit_enable_gather``                     Read side of ``neutral_gather``, and the read   4
+                                                                          address, read request and tower select
+                                                                          registers of each ``map_channel``
+``u_unit_gate_sorter``         ``unit_enable_sorter``                     Every register of ``output_sorter``, the        5
+                                                                          ``cand_`` registers among them
+=============================  =========================================  ==============================================  =========
+
+The lane gates are one instance array, so every unit gate's flat name
+matches ``u_unit_gate_*`` (the cell is ``u_unit_gate_lane[0].u_cell``, for
+example). The enable registers stand in ``u_crossing_control`` and every
+flat name matches ``u_crossing_control.*unit_enable_*``. In the synthesized
+netlist a flop is named after the register that it holds, with a suffix for
+its type (``u_crossing_control.gen_lane_group[0].unit_enable_group$_SDFF_PN0_``),
+which the pattern also matches. Each lane group's enable is a register of its
+own in a generate block because synthesis would otherwise name its flop after
+the gate's enable pin.
 
 The lanes form ``ceil(LANES / 3)`` groups of three, so with ``LANES`` = 9
 there are three lane groups and eight unit gates. The seed list is packed at
@@ -603,26 +622,26 @@ gives, in a crossing's own cycle numbers, the cycles in which each enable is
 high, which are the edges at which its unit loads. Each condition is
 evaluated by crossing control in cycle *c* - 1.
 
-=====================  ==========  ==========================================================================
-Enable register        High in     When
-=====================  ==========  ==========================================================================
-``track_enable``       2 to 15     A track word has been registered in the crossing (``input_valid`` high in
-                                   any cycle from 1 to *c* - 1)
-\                      3 to 14     The crossing's store bank still holds an earlier crossing's tracks
-                                   (``bank_occupied[write_bank]``)
-``seed_enable``        4 to 15     A track word has been registered in the crossing, or the list holds a
-                                   seed (``list_valid[0]``)
-``lane_enable[g]``     16          A track word was registered in the crossing, or lane 3\ *g* holds a seed
-                                   (its ``seed_valid``)
-\                      17 to 34    Lane 3\ *g* took a seed in cycle 16 (``list_valid[3g]`` in cycle 16)
-``broadcast_enable``   17 to 34    The read side started in cycle 16 (``read_start``)
-``gather_enable``      16 to 35    A track word was registered in the crossing
-``sorter_enable``      36 to 44    Lane 0 holds a seed in cycle 35
-=====================  ==========  ==========================================================================
+=========================  ==========  ==========================================================================
+Enable register            High in     When
+=========================  ==========  ==========================================================================
+``unit_enable_track``      2 to 15     A track word has been registered in the crossing (``input_valid`` high in
+                                       any cycle from 1 to *c* - 1)
+\                          3 to 14     The crossing's store bank still holds an earlier crossing's tracks
+                                       (``bank_occupied[write_bank]``)
+``unit_enable_seed``       4 to 15     A track word has been registered in the crossing, or the list holds a
+                                       seed (``list_valid[0]``)
+``unit_enable_group``      16          A track word was registered in the crossing, or lane 3\ *g* holds a seed
+                                       (its ``seed_valid``)
+\                          17 to 34    Lane 3\ *g* took a seed in cycle 16 (``list_valid[3g]`` in cycle 16)
+``unit_enable_broadcast``  17 to 34    The read side started in cycle 16 (``read_start``)
+``unit_enable_gather``     16 to 35    A track word was registered in the crossing
+``unit_enable_sorter``     36 to 44    Lane 0 holds a seed in cycle 35
+=========================  ==========  ==========================================================================
 
-Each enable is also high in every cycle in which one of its override bits is
-set, and the gate wrapper ORs in the synchronized reset, so every unit gate
-passes the clock while the compute domain is in reset. ``scan_en`` drives the
+Each enable register also loads 1 while one of its override bits is set, and
+the gate wrapper ORs in the reset copy, so every unit gate passes the clock
+while the compute domain is in reset. ``scan_en`` drives the
 gates' test enables, so every gate passes the clock in shift. The enable
 registers are reset to 0.
 
@@ -630,12 +649,15 @@ Crossings start at least 25 cycles apart, so the windows of one unit never
 overlap from one crossing to the next. A crossing's track and seed windows
 end before the next crossing starts, the lane, broadcast and gather windows
 end before the next crossing's cycle 16, and the sorter's before the next
-crossing's cycle 36. Crossing control
-keeps what each window needs past the next start. The gather, broadcast and
-sorter enables hold themselves to the end of their windows once set, and the
-lane windows read the lanes' own ``seed_valid``, which changes only at the
-end of cycle 16. The track window uses a bit that records a registered track word and is
-cleared by the next accepted start.
+crossing's cycle 36. Crossing control keeps what each window needs past the
+next start. The gather and broadcast enables hold themselves to the end of
+their windows once set, with the back counter marking the end. The sorter
+window is counted by a register of its own, loaded with 8 in cycle 35 and
+counted down to 0, because the back counter stops in cycle 36. The lane
+windows read the lanes' own ``seed_valid``, which changes only at the end of
+cycle 16. The track, seed, lane and gather windows use a bit
+(``track_seen``) that records a registered track word and is cleared by the
+next accepted start.
 
 The windows cover every edge at which a register of the unit can load. The
 table below lists every register group in ``rtl/``, its clock and the edges
@@ -674,12 +696,12 @@ nothing reads.
   still holds seeds opens the window and is emptied.
 * The store's present bits of a pair without a track are rewritten only
   where they hold an earlier crossing's tracks, which the second
-  ``track_enable`` term covers.
+  ``unit_enable_track`` term covers.
 * In a crossing without a track word, a lane group whose first lane holds no
-  seed would load zeros into zeros in cycle 16. A group that still holds
-  seeds opens for cycle 16 and is emptied. A group without a seed loads
-  nothing in cycles 17 to 34, because every load enable of a lane needs its
-  seed.
+  seed loads nothing in cycle 16, because a lane's seed registers load only
+  where the lane or the list holds a seed. A group that still holds seeds
+  opens for cycle 16 and is emptied. A group without a seed loads nothing in
+  cycles 17 to 34, because every load enable of a lane needs its seed.
 * In a crossing without a track word the gather is skipped whole. It would
   clear the neutral sums, sample the slot flag and load the pending seeds,
   but no lane holds a seed, so the sorter does not start and reads no sum,
@@ -695,6 +717,15 @@ nothing reads.
 An override bit only adds edges at which its unit loads nothing, so an
 override never changes a result, as before.
 
+Assertions in ``tau_slice`` check in every bench run that no register group
+below a unit gate has its load enable high in a cycle in which the gate's
+enable register is low. Each module with registers below a unit gate gives
+the OR of their load enables for this check, and synthesis removes it with
+the assertions. Two loads are left out of the check, because the windows
+skip them on purpose: the seed list's first insert into an empty list
+without a candidate, and the gather's loads in cycle 16 of a crossing whose
+list is empty.
+
 Enable timing
 ~~~~~~~~~~~~~
 
@@ -707,8 +738,8 @@ at the rising edge. Each enable register drives its gate alone.
 
 The enable registers' inputs come from crossing control's counters, from the
 track port register's valid bits, from the store's occupancy, from the seed
-list's valid bits and from the lanes' ``seed_valid``, and the gate wrapper
-takes the synchronized reset. Those registers are
+list's valid bits, from the lanes' ``seed_valid`` and from the
+``GATE_OVERRIDE`` bits. Those registers are
 clocked at the common latency of the subtrees, about 250 ps at SS after the
 root, so each path into an enable register has the period less that
 latency, the uncertainty and the register's own setup, about 600 ps at SS.
@@ -717,11 +748,40 @@ from the root. The seed list's valid bits are also outputs of the insert
 loop, so they reach crossing control through one buffer and the loop sees a
 single added load. No enable is taken from a pT compare.
 
-The unit gates and the enable registers are placed before global placement,
-in the rows just below the SRAM block on the die's vertical centre line,
-where the tree stage then puts the root. The flow finds them by name
-(``u_unit_gate*`` and the ``*_enable`` registers of ``u_crossing_control``)
-and fixes them there.
+The reset term reaches the unit gates from the reset copy, not from the main
+output of the reset synchronizer, whose fanout to every reset flop took
+about 470 ps to the unit gates' enables when they last stood at the top of
+the tree (run record *Clock tree at LANES 9*, *Diagnosis*). The copy stands
+at the root beside the enable registers and drives only the eight gates,
+through the OR in each gate wrapper. Its path to ENA is budgeted at SS as
+follows, from a launch and a capture on the root net.
+
+====================================================  =========
+Item                                                  ps
+====================================================  =========
+Period                                                998
+Setup uncertainty                                     -30
+Clock to output of the copy, loaded by eight ORs      about -125
+OR of the reset into the enable                       about -20
+Wire to the eight gates, within about 15 um           about -15
+ENA setup of ``ICGx1``                                -57
+Skew on the root net and 5% derate                    about -25
+Slack                                                 about +725
+====================================================  =========
+
+The budget does not depend on the common latency. The copy's data input
+comes from the synchronizer's first stage, which is clocked at the common
+latency, so that path has the period less that latency, as the enable
+registers' inputs do, and its hold has about the latency to spare. Both
+outputs take their data from the first stage at the same edge, so the unit
+gates' reset term and the reset of the flops release together.
+
+The unit gates, the enable registers and the reset copy are placed before
+global placement, in the rows just below the SRAM block on the die's
+vertical centre line, where the tree stage then puts the root. The flow finds
+them by name (``u_unit_gate_*``, ``u_crossing_control.*unit_enable_*`` and
+``u_reset_synchronizer.gate_reset*``) and fixes them there, 17 cells at
+``LANES`` = 9.
 
 Clock tree
 ~~~~~~~~~~
@@ -729,8 +789,8 @@ Clock tree
 The tree is built from the root down in three parts, and no delay buffer
 stands between the root and a unit gate.
 
-#. The root buffer drives the unit gates' clock pins, the enable registers
-   and the first buffer of the always-running branch, all within about 15 um
+#. The root buffer drives the unit gates' clock pins, the enable registers,
+   the reset copy and the first buffer of the always-running branch, all within about 15 um
    of it, with no balancing delay on that net.
 #. Below each unit gate the tree builder builds the unit's own subtree, with
    the unit gate's output as that tree's root. The group gates are its sinks,
@@ -759,9 +819,10 @@ their only shift path leads to ``scan_out``, and each is reached from a
 register clocked at the common latency, which is a path without a hold
 risk.
 
-The netlist check of the gates allows a group gate below a unit gate named
-``u_unit_gate*`` and no other gate below a gate, and counts a flop once
-whether one or two gates stand above it.
+The netlist check of the gates allows a group
+gate below a unit gate whose name matches ``u_unit_gate_*`` and no other
+gate below a gate, counts a flop once whether one or two gates stand above
+it, and prints the number of unit gates.
 
 Power in an empty crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -804,6 +865,10 @@ about 0.2 mW of the gather's read side, which leaves about 1.45 mW at
 placement. At mean pileup every crossing opens the track, seed, broadcast
 and gather windows and the first lane group, and the estimate is about 4.5
 mW, or about 36%.
+
+The synthesized netlist of the change holds 164 group gates on the
+always-running branch and 312 below the unit gates, against the about 150
+and 323 counted above, so the estimate stands to within about 0.02 mW.
 
 If the always-running branch comes out higher, its gate count is the
 reserve. The 32 slot flags and the 32 groups of kept crossing bits each have
@@ -997,8 +1062,8 @@ From the freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, and its commit names that reason. The outline
 stays fixed, so a change of area shows as a change of utilization.
 
-One change has been made since the freeze, for the reason of the first routed
-run (run record *First routed database and sign-off run*). Its nested clock
+Two changes have been made since the freeze. The first was made for the
+reason of the first routed run (run record *First routed database and sign-off run*). Its nested clock
 gates, a unit gate above the gates of the unit's register groups, gave a mean
 clock arrival of 587 ps at the slow corner, chains of delay buffers on every
 ungated branch and most of an empty crossing's power in the clock network, and
@@ -1009,15 +1074,20 @@ SRAM channel (see `Clock gating and power`_). The synthesized netlist then
 holds 7,298.4 um2 of standard cells, 9,822 flops and 473 clock gates, for a
 starting utilization of 51.4% in the fixed outline.
 
-A second change is planned, for the reason of the power reports of the fifth
-closure run (run record *Fifth closure run*). Its empty crossing drew 4.137 mW
-of standard-cell power against 13.009 mW at full load, 31.80% against the
-specification's 15%, and 3.399 mW of it was the clock network, most of it in
-the balancing delay and leaf buffers of the ungated tree, which run in every
-cycle. The change puts a unit clock gate for each region that idles as a
-whole beside the clock root, above the register groups' gates, with its
-enable registered beside it by crossing control. It moves the track input's
-product register onto the always-running branch, gives the modules with
-registers on two branches a second clock input, and builds each unit's
-balancing delay below its unit gate (see `Clock gating and power`_). No
-port, register or cycle at the ports changes.
+The second was made for the reason of the power reports of the fifth
+closure run (run record *Fifth closure run*). It is a change of the
+clock architecture. The empty crossing drew 4.137 mW of standard-cell power
+against 13.009 mW at full load, 31.80% against the specification's 15%, and
+3.399 mW of it was the clock network, most of it in the balancing delay and
+leaf buffers of the ungated tree, which run in every cycle. The change puts a
+unit clock gate for each region that idles as a whole beside the clock root,
+above the register groups' gates, with its enable registered beside it by
+crossing control and its reset taken from a second output of the compute
+reset synchronizer. It keeps the track input's product register on the
+always-running branch, gives the modules with registers on two branches a
+second clock input, and builds each unit's balancing delay below its unit
+gate (see `Clock gating and power`_). No port, register or cycle at the
+ports changes, and the bench passes unchanged. The synthesized netlist then
+holds 7,286.4 um2 of standard cells, 9,845 flops and 484 clock gates, eight
+of them unit gates, with 99.8% of the flops behind a gate, for a starting
+utilization of 51.4% in the fixed outline.
