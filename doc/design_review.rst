@@ -12,7 +12,7 @@ power*, worked cycle by cycle against the RTL before any change for it, by
 someone who had no part in the plan. Rows 29 and 31 break the plan and row 30
 is a risk still to be measured, and the other rows are cases that hold, with
 the test that must show them. A result reads "not run yet" until its test or
-run has passed.
+run has passed, and a part not yet run is named.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +363,11 @@ run has passed.
        does not change. *Enable timing* gives this path and its budget.
      - Tree stage, setup at SS and hold at FF at every unit gate ENA with
        the reset term. Four-state run. ``test=reset_compute``.
-     - Not run yet
+     - RTL at d3742be: bench (``test=reset_compute`` among the 12 runs)
+       and the four-state run pass on the RTL, and every run passes on the
+       synthesized netlist. The copy is ``u_reset_synchronizer.gate_reset``,
+       a set flop that synthesis keeps apart from the main output. Tree
+       stage timing not run yet
    * - 30
      - The switching current at the root grows. The plan puts the root
        buffer, eight unit gates, eight enable registers, the always-running
@@ -400,7 +404,11 @@ run has passed.
      - ``scripts/netlist_shares.py`` on the synthesized netlist reports
        eight unit gates and no other gate below a gate. The floorplan check
        finds 16 fixed cells at the root.
-     - Not run yet
+     - Unit gates named ``u_unit_gate_*`` (the lanes as one instance array),
+       enable registers ``u_crossing_control.*unit_enable_*``. The
+       netlist check on the synthesized netlist at d3742be finds eight unit
+       gates, 312 group gates below them and no other gate below a gate.
+       Floorplan check not run yet (17 cells at the root with the reset copy)
    * - 32
      - Enable paths at SS and FF. Inputs launched at the common latency
        reach an enable register on the root with the period less the
@@ -434,9 +442,10 @@ run has passed.
        assertion in ``tau_slice`` that no register group below a unit gate
        has its load enable high while the gate's enable register is low,
        apart from the three skips that *Unit windows and enables* names.
-     - Not run yet. A monitor of the planned enables on the current RTL
-       found no needed load outside its window in all twelve bench tests
-       (the monitor is not kept)
+     - The assertions stand in ``tau_slice`` at 4168fc8 and pass in all
+       twelve bench runs. They leave out two skips, not three, because a
+       lane without a seed loads nothing in cycle 16. Seen failing with the
+       gather window or the sorter window one cycle short
    * - 34
      - A full crossing *N*, an empty *N* + 1 and a full *N* + 2. In *N* + 1
        the seed gate opens in cycle 4 on ``list_valid[0]`` and empties the
@@ -450,7 +459,7 @@ run has passed.
      - Holds
      - None
      - ``test=random`` and the assertion of row 33.
-     - Not run yet
+     - ``test=random`` passes with the assertions at d3742be
    * - 35
      - A map row in every crossing with the gather shut. Every map register
        and the channels' write address and request are on the
@@ -462,7 +471,8 @@ run has passed.
      - None
      - ``test=empty``, ``test=maps`` and ``test=map_channels`` (maps with
        ``GATE_OVERRIDE`` at 0x00 and 0x10).
-     - Not run yet
+     - The three runs pass at d3742be, on the RTL and on the synthesized
+       netlist
    * - 36
      - A compute reset while the sorter, lane and gather gates are shut. The
        synchronizer's output falls at once and the wrapper's OR opens each
@@ -475,7 +485,8 @@ run has passed.
      - Holds, with row 29
      - None beyond row 29
      - Four-state run. ``test=reset_compute``.
-     - Not run yet
+     - ``test=reset_compute`` passes on the RTL and on the synthesized
+       netlist at d3742be, and the four-state run passes
    * - 37
      - ``scan_en`` in shift. The wrapper of every unit gate takes it as test
        enable, and the scan stage connects it to every inferred group gate.
@@ -500,7 +511,8 @@ run has passed.
      - None
      - ``test=override`` against ``test=workload``, and the assertion of row
        33 in every other test.
-     - Not run yet
+     - ``test=override`` and every other run pass with the assertions at
+       d3742be
    * - 39
      - A settings transfer lands while every gate is shut. The snapshot
        goes into ``current`` on the always-running branch at the next start.
@@ -512,7 +524,7 @@ run has passed.
      - Holds
      - None
      - ``test=registers`` and ``test=reset_register``.
-     - Not run yet
+     - Both runs pass at d3742be
    * - 40
      - Status counters and crossings skipped whole. ``GATHER_MISSES`` adds
        nothing in a crossing without track words and is reset through the
@@ -527,7 +539,7 @@ run has passed.
      - None
      - ``test=gather_worst``, ``test=maps``, ``test=registers``, and the
        seed loop's setup at SS on the tree stage's database.
-     - Not run yet
+     - The three runs pass at d3742be. Seed loop setup not run yet
    * - 41
      - The empty-crossing estimate of about 11%. From the closure run's
        trial without balancing (2.164 mW empty, 10.525 mW full, at
