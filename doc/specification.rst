@@ -509,10 +509,10 @@ subtree stops with it. The registers that must catch a word that comes
 without notice, and crossing control, which decides when the units work,
 hang from the always-running branch of the root.
 
-In an empty crossing only the root, the unit gates' clock pins and enable
-registers, the SRAM taps and the always-running branch are clocked. Those
-are the only clock nets that toggle in every cycle. The group gates below a
-unit gate serve a unit that is partly busy, such as a lane without a seed in
+In an empty crossing only the root, the unit gates' clock pins, their enable
+registers and reset copy, the SRAM taps and the always-running branch are
+clocked. Those are the only clock nets that toggle in every cycle. The group
+gates below a unit gate serve a unit that is partly busy, such as a lane without a seed in
 a crossing with tracks.
 
 Unit gates
