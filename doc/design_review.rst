@@ -6,12 +6,12 @@ and each row below is covered by the test or run named in it. Rows 13 to 17
 come from a second review, and row 18 from a later reading of the
 specification. Rows 19 to 28 come from a review of the one-level clock gating
 and the new map write path, which replaced the nested gates after the first
-routed run, read by someone who had no part in either. Rows 29 to 41 come from a review of
-the two-level unit gating planned in the specification's *Clock gating and
-power*, worked cycle by cycle against the RTL before any change for it, by
-someone who had no part in the plan. Rows 29 and 31 break the plan and row 30
-is a risk still to be measured, and the other rows are cases that hold, with
-the test that must show them. A result reads "not run yet" until its test or
+routed run, read by someone who had no part in either. Rows 29 to 41 come
+from a review of the two-level unit gating planned in the specification's
+*Clock gating and power*, made apart from the plan's writing and worked cycle
+by cycle against the RTL before any change for it. Rows 29 and 31 break the
+plan and row 30 is a risk still to be measured, and the other rows are cases
+that hold, with the test that must show them. A result reads "not run yet" until its test or
 run has passed, and a part not yet run is named.
 
 .. list-table::
