@@ -149,10 +149,26 @@ proc serpentine {items} {
 }
 
 # Order one chain's flops
-# By location, each flop follows its neighbour. By clock, which needs the built tree, the flops of one leaf clock net
-# stay together, so that a chain crosses from one clock branch to another only between leaf groups, where hold
-# repair then buffers the few links whose branches are far apart in time.
+# The unit gates' enable registers, the only fixed flops, are clocked at the root, well ahead of every other register,
+# so they end the chain: a path from them to a register clocked at the common latency would be a hold risk, and the
+# paths into them are not. By location, each other flop follows its neighbour. By clock, which needs the built tree,
+# the flops of one leaf clock net stay together, so that a chain crosses from one clock branch to another only
+# between leaf groups, where hold repair then buffers the few links whose branches are far apart in time.
 proc chain_order {flops order} {
+  set tail {}
+  set body {}
+  foreach flop $flops {
+    if {[[lindex $flop 0] getPlacementStatus] eq "FIRM"} {
+      lappend tail $flop
+    } else {
+      lappend body $flop
+    }
+  }
+  return [concat [body_order $body $order] [lsort -integer -index 1 $tail]]
+}
+
+# Order the flops of a chain ahead of its tail
+proc body_order {flops order} {
   if {$order eq "location"} {
     return [serpentine $flops]
   }
