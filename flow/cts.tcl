@@ -25,31 +25,102 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected the clock pins of [llength $srams] SRAMs from [$sram_clock_net getName]"
 
+# Find the unit gates, their enable registers and the reset copy
+# The placement stage fixed them beside the root's site, and the registers are the only fixed flops.
+set unit_gates {}
+set root_registers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] && [string match u_unit_gate_* [$inst getName]]} {
+    lappend unit_gates $inst
+  } elseif {[regexp {^(SDFH|DFF)} $master] && [$inst getPlacementStatus] eq "FIRM"} {
+    lappend root_registers $inst
+  }
+}
+puts "Unit gates [llength $unit_gates], registers on the root net [llength $root_registers]"
+
+# Hang the always-running branch from a buffer of its own
+# The tree builder takes the buffer for a sink of the root's tree and builds the branch below it as a tree of its own,
+# as it does below each unit gate.
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set block_bottom [tcl::mathfunc::min {*}[lmap inst $srams {[$inst getBBox] yMin}]]
+set root_y [expr {$block_bottom - round(4.0 * $dbu)}]
+set clock_net [[$block findBTerm clk] getNet]
+set root_pins [concat [lmap gate $unit_gates {$gate findITerm CLK}] [lmap flop $root_registers {$flop findITerm CLK}]]
+set always [odb::dbInst_create $block [$db findMaster $tree_buffer] clock_always]
+$always setLocation $centre_x [expr {$root_y - 270}]
+$always setPlacementStatus PLACED
+set always_net [odb::dbNet_create $block clock_always_net]
+$always_net setSigType CLOCK
+[$always findITerm Y] connect $always_net
+set always_loads 0
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [lsearch -exact $root_pins $iterm] < 0} {
+    $iterm disconnect
+    $iterm connect $always_net
+    incr always_loads
+  }
+}
+[$always findITerm A] connect $clock_net
+puts "Always-running branch: $always_loads clock pins"
+
 # Build both trees
 # Leaf clusters of at most 30 um, because the channel registers' leaves, clustered at the default 50 um, reached them
 # over long wires and broke the clock slew limit at TT (runs/first_route.rst). The tree builder takes the clock gates
 # for macro sinks, which it clusters by four over up to 94 um, and which gave 212 um of wire from a leaf buffer to a
-# gate: they are clustered by eight over 30 um. The builder balances the gates' subtrees with about 250 delay buffers
-# on the ungated tree, which toggle every cycle. Without them (-no_insertion_delay) the registers' arrival at SS
-# spread over 146 ps from the 1st to the 99th percentile against 87 ps, and the port registers' gates, late by up to
-# 60 ps at the fast corner, could not be brought to the mean from the few nets of the ungated tree.
+# gate: they are clustered by eight over 30 um. The builder balances each gate's subtree with delay buffers on the
+# net above the gate. Below a unit gate that is the unit's own net, which stops with the unit. Above a unit gate it
+# is the root's net, which never stops, so those buffers are taken out once the tree is built.
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 16 -sink_clustering_max_diameter 30 -macro_clustering_size 8 \
   -macro_clustering_max_diameter 30 -apply_ndr none -dont_use_dummy_load
 
 # Root the compute tree on the die's centre line
-# The H-tree's first buffer is the root, and a chain of delay buffers beside it serves the few ungated registers.
-# The die centre lies inside the SRAM block, where the middle two macros abut, so the root takes the nearest row
-# below the block on the same vertical line.
+# The root tree's first buffer is the root. The die centre lies inside the SRAM block, where the middle two macros
+# abut, so the root takes the nearest row below the block on the same vertical line.
 set root [$block findInst clkbuf_0_clk]
-set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set block_bottom [tcl::mathfunc::min {*}[lmap inst $srams {[$inst getBBox] yMin}]]
 lassign [$root getLocation] x y
 puts [format "Tree root [$root getName] placed at (%.2f, %.2f), die centre (%.2f, %.2f)" \
   [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
-$root setLocation [expr {$centre_x - [[$root getMaster] getWidth] / 2}] [expr {$block_bottom - round(4.0 * $dbu)}]
+$root setLocation [expr {$centre_x - [[$root getMaster] getWidth] / 2}] $root_y
+
+# Hang the unit gates, the enable registers, the reset copy and the always-running branch straight from the root
+# The tree builder balanced the shallower subtrees with delay buffers between the root and their first cell. Those
+# buffers go, together with the root tree's own buffers, and each subtree is brought to the common latency below its
+# gate further on.
+set root_net [[$root findITerm Y] getNet]
+foreach iterm [concat $root_pins [list [$always findITerm A]]] {
+  if {[$iterm getNet] ne $root_net} {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+}
+
+# Remove clock buffers left without loads, as far back as they go
+proc remove_unloaded_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $::tree_buffer && ![string match clock_delay* [$inst getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+set removed [remove_unloaded_clock_buffers]
+puts "Root net [$root_net getName]: [llength [$root_net getITerms]] pins; removed $removed buffers above the subtrees"
 
 # Legalize, letting a gated tree's root leave the SRAM block
 detailed_placement -max_displacement {2000 400}
@@ -69,21 +140,7 @@ read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
 source $::env(PROJECT_DIR)/flow/scan_ports.tcl
 estimate_parasitics -placement
 
-# Collect the compute registers and the ungated tree
-# The ungated tree runs from the root through tree buffers alone, up to the clock gates.
-set ungated {}
-set frontier [list [$block findBTerm clk]]
-while {[llength $frontier]} {
-  set driver [lindex $frontier 0]
-  set frontier [lrange $frontier 1 end]
-  foreach iterm [[$driver getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $tree_buffer} {
-      lappend ungated $inst
-      lappend frontier [$inst findITerm Y]
-    }
-  }
-}
+# Collect the compute registers
 set compute_pins {}
 foreach pin [all_registers -clock clk -clock_pins] {
   if {[regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -97,11 +154,242 @@ proc mean_arrival {pins property} {
   }
   return [expr {$total / [llength $pins]}]
 }
+
+# Collect the registers below each unit gate and below the always-running branch
+proc registers_below {output} {
+  set pins {}
+  set frontier [list [$output getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master]} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      } elseif {[string match ICG* $master]} {
+        lappend frontier [[$inst findITerm GCLK] getNet]
+      } elseif {[string match BUF* $master]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $pins
+}
+set tops [dict create]
+foreach gate $unit_gates {
+  dict set tops [$gate getName] [$gate findITerm GCLK]
+}
+dict set tops clock_always [$always findITerm Y]
+set top_pins [dict create]
+dict for {name output} $tops {
+  dict set top_pins $name [registers_below $output]
+}
+
+# Take the builder's surplus delay out of each subtree
+# The builder balances the group gates of a subtree with chains of delay buffers, which came out too long: on the
+# always-running branch a gate's registers were about 4 ps later at the fast corner for each delay buffer above it
+# than those of the gates without one, up to 75 ps for 12 buffers. A gate whose registers are more than 10 ps later
+# than the registers of the gates without delay buffers moves up its own chain, to a net within 40 um that is that
+# many picoseconds earlier, give or take 10 ps.
+proc chain_gates {output} {
+  set gates {}
+  set frontier [list [list [$output getNet] 0]]
+  while {[llength $frontier]} {
+    lassign [lindex $frontier 0] net delayed
+    set frontier [lrange $frontier 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend gates [list $inst $delayed [registers_below [$inst findITerm GCLK]]]
+      } elseif {[string match BUF* $master]} {
+        set delayed_below [expr {$delayed || [string match delaybuf* [$inst getName]]}]
+        lappend frontier [list [[$inst findITerm Y] getNet] $delayed_below]
+      }
+    }
+  }
+  return $gates
+}
+proc move_up_chain {gate late} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set input [$gate findITerm CLK]
+  lassign [$gate getLocation] gate_x gate_y
+  set now [get_property [get_pins [$gate getName]/CLK] arrival_min_rise]
+  set best ""
+  set net [$input getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lassign [$driver getLocation] x y
+    set arrival [get_property [get_pins [$driver getName]/Y] arrival_min_rise]
+    if {$arrival < $now - $late - 10.0} break
+    if {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu) <= 40.0 && $arrival <= $now - $late + 5.0} {
+      set best $driver
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  $input disconnect
+  $input connect [[$best findITerm Y] getNet]
+  return 1
+}
+dict for {name output} $tops {
+  set gates [chain_gates $output]
+  set reference {}
+  foreach entry $gates {
+    lassign $entry gate delayed pins
+    if {!$delayed} {
+      set reference [concat $reference $pins]
+    }
+  }
+  if {![llength $reference]} continue
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set reference_mean [mean_arrival $reference arrival_min_rise]
+    set moved 0
+    foreach entry $gates {
+      lassign $entry gate delayed pins
+      if {!$delayed || ![llength $pins]} continue
+      set late [expr {[mean_arrival $pins arrival_min_rise] - $reference_mean}]
+      if {$late > 10.0} {
+        incr moved [move_up_chain $gate $late]
+      }
+    }
+    puts [format "Subtree %s: %d gates moved up their chains toward %.1f ps at the fast corner" $name $moved \
+      $reference_mean]
+    if {!$moved} {
+      break
+    }
+  }
+}
+puts "Removed [remove_unloaded_clock_buffers] delay buffers left without loads"
+
+# Bring the unit subtrees and the always-running branch to one latency
+# The target is the mean register arrival of the latest subtree at the fast corner. Every other subtree gets tree
+# buffers at its top, between its gate and its first buffer, until its mean is within 10 ps of the target. They stand
+# beside the first buffer, at the far end of the trunk from the root, so that the root's rows carry only the root,
+# the unit gates and the enable registers.
+proc delay_subtree {output count} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set location ""
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$output getNet]
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x / double($dbu)}]
+        set y [expr {$y + $pin_y / double($dbu)}]
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {$location eq ""} {
+      set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+    }
+    insert_buffer -buffer_cell $::tree_buffer -net [get_nets [$net getName]] -load_pins $pins -location $location \
+      -buffer_name clock_latency -net_name clock_latency_net
+  }
+}
+set latency_tolerance 10.0
+estimate_parasitics -placement
+set means [dict create]
+dict for {name pins} $top_pins {
+  dict set means $name [mean_arrival $pins arrival_min_rise]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set added [dict create]
+set gains [dict create]
+for {set round 0} {$round < 10} {incr round} {
+  set delayed 0
+  set before $means
+  dict for {name mean} $means {
+    set lag [expr {$target - $mean}]
+    if {$lag <= $latency_tolerance} continue
+    set count 1
+    if {[dict exists $gains $name]} {
+      set count [expr {max(1, int($lag / [dict get $gains $name]))}]
+    }
+    delay_subtree [dict get $tops $name] $count
+    dict incr added $name $count
+    dict set gains $name [list pending $count]
+    incr delayed
+  }
+  puts [format "Round %d: %d subtrees delayed toward %.1f ps at the fast corner" $round $delayed $target]
+  if {!$delayed} {
+    break
+  }
+  estimate_parasitics -placement
+  dict for {name pins} $top_pins {
+    dict set means $name [mean_arrival $pins arrival_min_rise]
+  }
+
+  # Take each subtree's gain for one buffer from the last round, clamped
+  dict for {name entry} $gains {
+    if {[lindex $entry 0] eq "pending"} {
+      set gain [expr {([dict get $means $name] - [dict get $before $name]) / [lindex $entry 1]}]
+      dict set gains $name [expr {min(30.0, max(8.0, $gain))}]
+    }
+  }
+}
+
+# Report the register arrivals of each subtree
+proc report_subtrees {} {
+  dict for {name pins} $::top_pins {
+    set early [lsort -real [lmap pin $pins {get_property $pin arrival_min_rise}]]
+    set count [llength $early]
+    puts [format "Subtree %-34s %5d registers, FF mean %6.1f, 1%% to 99%% %6.1f to %6.1f, SS mean %6.1f, %d at top" \
+      $name $count [mean_arrival $pins arrival_min_rise] [lindex $early [expr {$count / 100}]] \
+      [lindex $early [expr {$count * 99 / 100}]] [mean_arrival $pins arrival_max_rise] \
+      [expr {[dict exists $::added $name] ? [dict get $::added $name] : 0}]]
+  }
+}
+report_subtrees
+
 set flop_early [mean_arrival $compute_pins arrival_min_rise]
 set flop_late [mean_arrival $compute_pins arrival_max_rise]
 puts [format "Compute registers %d, mean clock arrival %.1f ps early at the fast corner, %.1f ps late at the slow corner" \
   [llength $compute_pins] $flop_early $flop_late]
-puts "Ungated tree buffers [llength $ungated]"
+
+# Collect the tree buffers of each subtree above its group gates
+# The SRAM taps and the port registers' gates move only among the nets of their own subtree.
+set subtree_buffers [dict create]
+set top_of [dict create]
+dict for {name output} $tops {
+  set buffers {}
+  if {$name eq "clock_always"} {
+    lappend buffers $always
+  }
+  set frontier [list [$output getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $tree_buffer} {
+        lappend buffers $inst
+        lappend frontier [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  dict set subtree_buffers $name $buffers
+  foreach inst $buffers {
+    dict set top_of [$inst getName] $name
+  }
+  puts "Subtree $name: [llength $buffers] tree buffers above its group gates"
+}
 
 # Join each SRAM to the tree through a buffer beside its clock pin
 # Each buffer is fed from the ungated tree net that brings the SRAM about 65 ps ahead of the mean register arrival
@@ -122,30 +410,36 @@ foreach sram $srams {
   $tap_net setSigType CLOCK
   [$tap findITerm Y] connect $tap_net
   [$sram findITerm clk] connect $tap_net
-  [$tap findITerm A] connect [[[lindex $ungated 0] findITerm Y] getNet]
+  [$tap findITerm A] connect [[$always findITerm Y] getNet]
   lappend taps [list $sram $tap $pin_x $pin_y]
 }
 global_connect
 
-# Tune the SRAM clocks
-# Each tap first moves to the ungated tree net that brings its SRAM at least 65 ps ahead, then delay buffers in front
-# of it take off what it leads by beyond that. The ungated tree has too few nets for a move alone to hit a lead.
-set sources {}
-foreach candidate $ungated {
-  lassign [$candidate getLocation] x y
-  lappend sources [list $candidate [get_property [get_pins [$candidate getName]/Y] arrival_min_rise] $x $y]
+# Measure the nets that a clock input may move to
+proc collect_sources {} {
+  set ::sources [dict create]
+  dict for {name buffers} $::subtree_buffers {
+    foreach candidate $buffers {
+      lassign [$candidate getLocation] x y
+      set arrival [get_property [get_pins [$candidate getName]/Y] arrival_min_rise]
+      dict lappend ::sources $name [list $candidate $arrival $x $y]
+    }
+  }
 }
+collect_sources
 set delay_cell BUFx2_ASAP7_75t_R
 
-# Connect a clock input to the latest ungated tree net at the fast corner that is not later than the wanted arrival,
-# a twentieth of a picosecond counting against each micrometre of distance, or else to the earliest one
-proc move_clock_input {iterm wanted pin_x pin_y} {
+# Connect a clock input to the latest net of a subtree at the fast corner that is not later than the wanted arrival,
+# a quarter of a picosecond counting against each micrometre of distance, or else to the earliest one
+# At a twentieth, the port registers' gates moved up to 100 um onto the first nets of the always-running branch, whose
+# added wire and load made the whole branch 25 ps later at the fast corner.
+proc move_clock_input {iterm wanted pin_x pin_y top} {
   set dbu [[ord::get_db_block] getDefUnits]
   set best ""
   set best_cost 1e9
   set earliest ""
   set earliest_arrival 1e9
-  foreach source $::sources {
+  foreach source [dict get $::sources $top] {
     lassign $source candidate arrival x y
     if {$arrival < $earliest_arrival} {
       set earliest $candidate
@@ -153,14 +447,14 @@ proc move_clock_input {iterm wanted pin_x pin_y} {
     }
     if {$arrival > $wanted} continue
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set cost [expr {$wanted - $arrival + 0.05 * $distance}]
+    set cost [expr {$wanted - $arrival + 0.25 * $distance}]
     if {$cost < $best_cost} {
       set best $candidate
       set best_cost $cost
     }
   }
   if {$best eq ""} {
-    puts [format "No ungated tree net reaches %s by %.1f ps, the earliest is taken" [[$iterm getInst] getName] $wanted]
+    puts [format "No net of %s reaches %s by %.1f ps, the earliest is taken" $top [[$iterm getInst] getName] $wanted]
     set best $earliest
   }
   set net [[$best findITerm Y] getNet]
@@ -179,7 +473,7 @@ proc delay_clock_input {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   insert_buffer -buffer_cell $::delay_cell -net [get_nets [[$iterm getNet] getName]] -load_pins [list $pin] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_delay \
-    -net_name clock_delay
+    -net_name clock_delay_net
 }
 
 proc sram_lead {sram} {
@@ -189,43 +483,6 @@ proc source_arrival {iterm} {
   set driver [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == output"]
   return [get_property $driver arrival_min_rise]
 }
-estimate_parasitics -placement
-foreach entry $taps {
-  lassign $entry sram tap pin_x pin_y
-  move_clock_input [$tap findITerm A] [expr {$flop_early - $sram_lead - 20.0}] $pin_x $pin_y
-}
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set moved 0
-  foreach entry $taps {
-    lassign $entry sram tap pin_x pin_y
-    set lead [sram_lead $sram]
-    if {$lead < $sram_lead} {
-      set input [$tap findITerm A]
-      incr moved [move_clock_input $input [expr {[source_arrival $input] - ($sram_lead - $lead) - 5.0}] $pin_x $pin_y]
-    }
-  }
-  puts "Round $round: moved $moved SRAM clocks earlier"
-  if {!$moved} {
-    break
-  }
-}
-for {set round 0} {$round < 12} {incr round} {
-  estimate_parasitics -placement
-  set delayed 0
-  foreach entry $taps {
-    lassign $entry sram tap
-    if {[sram_lead $sram] > $sram_lead + 10.0} {
-      delay_clock_input [$tap findITerm A]
-      incr delayed
-    }
-  }
-  puts "Round $round: delayed $delayed SRAM clocks"
-  if {!$delayed} {
-    break
-  }
-}
-
 # Clock the port registers' gates a little ahead of the mean
 # A pin of trk_ or map_ may change at the mean register arrival (0 ps minimum input delay), so a register that
 # captures it must be clocked ahead of that mean at the fast corner by its own hold time and the margins, and every
@@ -238,6 +495,7 @@ for {set round 0} {$round < 12} {incr round} {
 set pin_lead 0.0
 set pin_tolerance 20.0
 set gates [dict create]
+set gate_top [dict create]
 set port_registers [concat [get_fanout -from [get_ports {trk_* map_*}] -endpoints_only -flat] \
   [get_fanin -to [get_ports {cand_*}] -startpoints_only -flat]]
 foreach pin $port_registers {
@@ -262,14 +520,15 @@ foreach pin $port_registers {
       set source_driver [$iterm getInst]
     }
   }
-  if {[lsearch -exact $ungated $source_driver] < 0} {
-    puts "Pin register gate [$driver getName] hangs below another gate and stays"
+  if {$source_driver eq "" || ![dict exists $top_of [$source_driver getName]]} {
+    puts "Pin register gate [$driver getName] hangs from no tree buffer of a subtree and stays"
     continue
   }
   if {[dict exists $gates [$driver getName]] && [lsearch -exact [dict get $gates [$driver getName]] $clock_pin] >= 0} continue
   dict lappend gates [$driver getName] $clock_pin
+  dict set gate_top [$driver getName] [dict get $top_of [$source_driver getName]]
 }
-puts "Pin register gates on the ungated tree: [dict size $gates]"
+puts "Pin register gates: [dict size $gates]"
 
 # Move each gate to a net that clocks its registers at least the wanted lead ahead, then delay it into the lead
 proc gate_lead {pins} {
@@ -279,7 +538,7 @@ proc gate_lead {pins} {
   }
   return [expr {$::flop_early - $total / [llength $pins]}]
 }
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set moved 0
   dict for {name pins} $gates {
@@ -288,7 +547,7 @@ for {set round 0} {$round < 4} {incr round} {
     set lead [gate_lead $pins]
     if {$lead < $pin_lead - $pin_tolerance} {
       incr moved [move_clock_input $clock_input [expr {[source_arrival $clock_input] + $lead - $pin_lead - 5.0}] \
-        $pin_x $pin_y]
+        $pin_x $pin_y [dict get $gate_top $name]]
     }
   }
   puts "Round $round: moved $moved pin register gates earlier"
@@ -312,12 +571,18 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # Bring the ungated registers' own tree to the mean
-# The builder feeds the few ungated registers (synchronizers, the reset registers of rst_n) through a tree of their
-# own behind a chain of delay buffers, which clocked them 83 ps after the mean at the slow corner, beyond the port
-# skew bar for rst_n.
-set register_root [$block findInst clkbuf_regs_0_clk]
-if {$register_root eq "NULL"} {
-  error "the tree has no root buffer clkbuf_regs_0_clk for the ungated registers"
+# The builder feeds the few ungated registers of the always-running branch (synchronizers, the reset registers of
+# rst_n) through a tree of their own, named after the branch's net, behind a chain of delay buffers, which clocked them
+# 83 ps after the mean at the slow corner, beyond the port skew bar for rst_n.
+set register_net [$block findNet [$always_net getName]_regs]
+if {$register_net eq "NULL"} {
+  error "the tree has no net [$always_net getName]_regs for the ungated registers"
+}
+set register_root ""
+foreach iterm [$register_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set register_root [$iterm getInst]
+  }
 }
 set register_pins {}
 set frontier [list $register_root]
@@ -341,7 +606,8 @@ for {set round 0} {$round < 6} {incr round} {
   set lead [gate_lead $register_pins]
   lassign [$input getAvgXY] found pin_x pin_y
   if {$lead < $pin_lead - $pin_tolerance} {
-    if {![move_clock_input $input [expr {[source_arrival $input] + $lead - $pin_lead - 5.0}] $pin_x $pin_y]} break
+    if {![move_clock_input $input [expr {[source_arrival $input] + $lead - $pin_lead - 5.0}] $pin_x $pin_y \
+      clock_always]} break
   } elseif {$lead > $pin_lead + $pin_tolerance} {
     delay_clock_input $input
   } else {
@@ -384,31 +650,101 @@ dict for {name pins} $slow_nets {
     set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
   }
   insert_buffer -buffer_cell $tree_buffer -net $net -load_pins $pins -location [list $x $y] \
-    -buffer_name clock_split -net_name clock_split
+    -buffer_name clock_split -net_name clock_split_net
   incr split
 }
 puts "Slow register clocks: $split leaf nets split, $strengthened clock gates strengthened"
 
-# Remove tree buffers that the moves left without loads
-set tree_names [lmap candidate $ungated {$candidate getName}]
-set removed 1
-set removed_total 0
-while {$removed} {
-  set removed 0
-  foreach name $tree_names {
-    set candidate [$block findInst $name]
-    if {$candidate eq "NULL"} continue
-    set net [[$candidate findITerm Y] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      set net_name [$net getName]
-      delete_instance [get_cells $name]
-      delete_net [get_nets $net_name]
-      incr removed
-      incr removed_total
+# Tune the SRAM clocks last
+# Each tap first moves to the net of the always-running branch that brings its SRAM at least 65 ps ahead, then delay
+# buffers in front of it take off what it leads by beyond that. The port registers' gates and the ungated registers
+# move onto the same branch, and tuned before them the SRAMs ended 51 to 71 ps ahead, so the mean and the nets are
+# measured again first.
+estimate_parasitics -placement
+set flop_early [mean_arrival $compute_pins arrival_min_rise]
+set flop_late [mean_arrival $compute_pins arrival_max_rise]
+collect_sources
+foreach entry $taps {
+  lassign $entry sram tap pin_x pin_y
+  move_clock_input [$tap findITerm A] [expr {$flop_early - $sram_lead - 20.0}] $pin_x $pin_y clock_always
+}
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach entry $taps {
+    lassign $entry sram tap pin_x pin_y
+    set lead [sram_lead $sram]
+    if {$lead < $sram_lead} {
+      set input [$tap findITerm A]
+      incr moved [move_clock_input $input [expr {[source_arrival $input] - ($sram_lead - $lead) - 5.0}] $pin_x $pin_y \
+        clock_always]
     }
   }
+  puts "Round $round: moved $moved SRAM clocks earlier"
+  if {!$moved} {
+    break
+  }
 }
-puts "Removed $removed_total tree buffers left without loads"
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set delayed 0
+  foreach entry $taps {
+    lassign $entry sram tap
+    if {[sram_lead $sram] > $sram_lead + 10.0} {
+      delay_clock_input [$tap findITerm A]
+      incr delayed
+    }
+  }
+  puts "Round $round: delayed $delayed SRAM clocks"
+  if {!$delayed} {
+    break
+  }
+}
+
+# Remove tree buffers that the moves left without loads
+puts "Removed [remove_unloaded_clock_buffers] tree buffers left without loads"
+
+# Count the delay buffers of each subtree
+# The builder's delay buffers balance the group gates within a subtree, and the latency buffers stand at its top.
+set buffer_counts [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne $tree_buffer && ![string match clock_delay* [$inst getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  set top root
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    if {[dict exists $tops [$driver getName]]} {
+      set top [$driver getName]
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  set kind tree
+  regexp {^(delaybuf|clock_latency|clock_delay|clock_split|sram_clock_tap)} [$inst getName] -> kind
+  dict incr buffer_counts "$top $kind"
+}
+dict for {key count} [lsort -stride 2 $buffer_counts] {
+  puts [format "Clock buffers %-55s %5d" $key $count]
+}
+set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+lassign [$root getLocation] root_x root_y
+set farthest 0.0
+foreach iterm $root_loads {
+  lassign [[$iterm getInst] getLocation] x y
+  set farthest [expr {max($farthest, (abs($x - $root_x) + abs($y - $root_y)) / double($dbu))}]
+}
+puts [format "Root net: %d loads, the farthest %.1f um from the root" [llength $root_loads] $farthest]
 dict for {name pins} $gates {
   set total 0.0
   foreach pin $pins {
@@ -420,6 +756,7 @@ dict for {name pins} $gates {
 
 detailed_placement
 estimate_parasitics -placement
+report_subtrees
 
 # Measure the SRAMs' lead on the registers
 foreach entry $taps {
