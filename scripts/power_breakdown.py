@@ -25,7 +25,9 @@ MAP_WRITE_REGISTERS = re.compile(r"u_neutral_gather\.(gen_bank\[\d+\]\.u_map_cha
 LANE_REGISTER = re.compile(r"gen_lane\[(\d+)\]\.u_cone_lane\.(?!\w+_in[\[$])")
 LANE_NUMBER = re.compile(r"gen_lane\[(\d+)\]\.")
 LANE_SEED_VALID = re.compile(r"gen_lane\[(\d+)\]\.u_cone_lane\.seed_valid\$")
-TRACK_INPUT_VALID = re.compile(r"u_track_input\.input_valid\[(\d+)\]\$")
+# Synthesis names the track port's valid register after the crossing control input that it feeds, where the unit
+# gate enables take it.
+TRACK_INPUT_VALID = re.compile(r"(?:u_track_input\.input_valid|u_crossing_control\.word_valid)\[(\d+)\]\$")
 PRODUCT_REGISTER = re.compile(r"u_track_input\.product_(phi_sum|phi_carry|phi_negate|eta_sum|eta_carry|eta_negate)"
                               r"\[\d+\]\$")
 
