@@ -47,6 +47,9 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 `Fifth closure`_      make signoff from      +7.0    0        +2.3    0         0      8,851
                       empty, ``2870401``,
                       SIGNOFF PASS
+`Unit gates, tree`_   clock tree, repaired,  -110.7  -5,697   +4.8    \-        \-     8,874
+                      unit gates at the
+                      root (draft)
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -57,6 +60,7 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 .. _Frozen RTL tree: clock_tree_port_registers.rst
 .. _First route: first_route.rst
 .. _One-level gating: one_level_gating.rst
+.. _Unit gates, tree: unit_gating_tree.rst
 .. _Closure: closure.rst
 .. _Second closure: second_closure.rst
 .. _Third closure: third_closure.rst
