@@ -39,6 +39,21 @@ foreach inst [$block getInsts] {
 }
 puts "Unit gates [llength $unit_gates], registers on the root net [llength $root_registers]"
 
+# Size up the group gates of more than 32 registers
+# The deepest group gates set the latency that the builder pads every other gate of a subtree to. On the
+# always-running branch the product register's gate of 122 registers took 89 ps from its clock pin to its registers at
+# the fast corner, from ICGx1, against about 10 ps below the gates of one register.
+set sized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R" || [lsearch -exact $unit_gates $inst] >= 0} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 33} {
+    $inst swapMaster [$db findMaster ICGx5_ASAP7_75t_R]
+    incr sized
+  }
+}
+puts "Group gates sized up: $sized"
+
 # Hang the always-running branch from a buffer of its own
 # The tree builder takes the buffer for a sink of the root's tree and builds the branch below it as a tree of its own,
 # as it does below each unit gate.
