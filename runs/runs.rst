@@ -47,7 +47,7 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 `Fifth closure`_      make signoff from      +7.0    0        +2.3    0         0      8,851
                       empty, ``2870401``,
                       SIGNOFF PASS
-`Unit gates, tree`_   clock tree, repaired,  -110.7  -5,697   +4.8    \-        \-     8,874
+`Unit gates, tree`_   clock tree, repaired,  -34.1   -119     +8.0    \-        \-     8,810
                       unit gates at the
                       root (draft)
 ====================  =====================  ======  =======  ======  ========  =====  ==========
