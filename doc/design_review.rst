@@ -552,9 +552,29 @@ run has passed, and a part not yet run is named.
        keep the shared enable of the slot flags and kept bits ready.
      - ``scripts/power.py`` on the tree stage's database for the three
        workloads before any routing, then the final power reports.
-     - Not run yet
+     - Tree stage at 16.65% empty and 42.06% pileup (run record *Unit clock
+       gates at the root, judged at the tree stage*), above the estimate.
+       Final power reports not run yet
 
 Three points that the plan left open are settled in the Tau slice
 specification: a ``trk_start`` closer than 25 cycles to the previous one, more
 than 24 track words, and equal pT. Their outcome at the ports is given in the
 Tau slice interface, under *Where requests meet*.
+
+Surviving mutants
+-----------------
+
+On the unit gate RTL the sign-off command's mutant run catches 28 of 30
+mutants (5 more proved equivalent) and 19 of 20 control mutants, above its
+bars. Three survive. The testbench and its cases are locked, so no test can
+be added for them, and they stand here as known weaknesses.
+
+======  ==================================================  ============================================
+Mutant  Change                                              Why the testbench misses it
+======  ==================================================  ============================================
+7       The seed list's insert load held at 1               It only adds loads of unchanged values
+11      A lane unit gate's reset term inverted, so the      The bench starts from zeros, and the
+        gate is shut in reset and open after it             four-state run also passes with this fault
+103     The sorter window counter's stop test inverted      It only widens the sorter's window, which
+                                                            costs power and changes no result
+======  ==================================================  ============================================
