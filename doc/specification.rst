@@ -752,9 +752,13 @@ The reset term reaches the unit gates from the reset copy, not from the main
 output of the reset synchronizer, whose fanout to every reset flop took
 about 470 ps to the unit gates' enables when they last stood at the top of
 the tree (run record *Clock tree at LANES 9*, *Diagnosis*). The copy stands
-at the root beside the enable registers and drives only the eight gates,
-through the OR in each gate wrapper. Its path to ENA is budgeted at SS as
-follows, from a launch and a capture on the root net.
+beside the root with the enable registers and drives only the eight gates,
+through the OR in each gate wrapper. It is set from ``rst_n``, so it is a
+port register of ``rst_n`` and is clocked from the always-running branch at
+the common latency, within the port skew bar of the mean. Its path to ENA is
+budgeted at SS as follows, launched at the common latency (422 ps at SS in
+run record *Unit clock gates at the root, judged at the tree stage*) and
+captured at a gate on the root net.
 
 ====================================================  =========
 Item                                                  ps
@@ -765,14 +769,12 @@ Clock to output of the copy, loaded by eight ORs      about -125
 OR of the reset into the enable                       about -20
 Wire to the eight gates, within about 15 um           about -15
 ENA setup of ``ICGx1``                                -57
-Skew on the root net and 5% derate                    about -25
-Slack                                                 about +725
+Common latency of the launch and 5% derate            about -445
+Slack                                                 about +280
 ====================================================  =========
 
-The budget does not depend on the common latency. The copy's data input
-comes from the synchronizer's first stage, which is clocked at the common
-latency, so that path has the period less that latency, as the enable
-registers' inputs do, and its hold has about the latency to spare. Both
+The copy's data input comes from the synchronizer's first stage, which is
+clocked at the same latency, so that path has about the whole period. Both
 outputs take their data from the first stage at the same edge, so the unit
 gates' reset term and the reset of the flops release together.
 
@@ -789,8 +791,8 @@ Clock tree
 The tree is built from the root down in three parts, and no delay buffer
 stands between the root and a unit gate.
 
-#. The root buffer drives the unit gates' clock pins, the enable registers,
-   the reset copy and the first buffer of the always-running branch, all within about 15 um
+#. The root buffer drives the unit gates' clock pins, the enable registers
+   and the first buffer of the always-running branch, all within about 15 um
    of it, with no balancing delay on that net.
 #. Below each unit gate the tree builder builds the unit's own subtree, with
    the unit gate's output as that tree's root. The group gates are its sinks,

@@ -25,15 +25,19 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected the clock pins of [llength $srams] SRAMs from [$sram_clock_net getName]"
 
-# Find the unit gates, their enable registers and the reset copy
-# The placement stage fixed them beside the root's site, and the registers are the only fixed flops.
+# Find the unit gates and their enable registers
+# The placement stage fixed them and the reset copy beside the root's site, and those registers are the only fixed
+# flops. The reset copy is set from rst_n, so it is a port register of rst_n and must be clocked near the mean: it
+# stays on the always-running branch. Clocked at the root, it stood 300 ps ahead of the mean at SS (run record Unit
+# clock gates at the root, judged at the tree stage).
 set unit_gates {}
 set root_registers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master] && [string match u_unit_gate_* [$inst getName]]} {
     lappend unit_gates $inst
-  } elseif {[regexp {^(SDFH|DFF)} $master] && [$inst getPlacementStatus] eq "FIRM"} {
+  } elseif {[regexp {^(SDFH|DFF)} $master] && [$inst getPlacementStatus] eq "FIRM"
+      && ![string match u_reset_synchronizer.gate_reset* [$inst getName]]} {
     lappend root_registers $inst
   }
 }
@@ -101,7 +105,7 @@ puts [format "Tree root [$root getName] placed at (%.2f, %.2f), die centre (%.2f
   [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
 $root setLocation [expr {$centre_x - [[$root getMaster] getWidth] / 2}] $root_y
 
-# Hang the unit gates, the enable registers, the reset copy and the always-running branch straight from the root
+# Hang the unit gates, the enable registers and the always-running branch straight from the root
 # The tree builder balanced the shallower subtrees with delay buffers between the root and their first cell. Those
 # buffers go, together with the root tree's own buffers, and each subtree is brought to the common latency below its
 # gate further on.

@@ -5,7 +5,7 @@ This draft record judges the two-level clock gating of the specification
 (*Clock gating and power*, *Clock tree*) at the tree stage, after
 ``flow/cts_repair.tcl`` and ``flow/cts_legalize.tcl``, before any routing. The
 RTL is the unit gate change (commits ``4168fc8`` and ``d3742be``, merged), and
-the flow is this branch at ``216afa7``. The placement came from ``make
+the flow is that of ``216afa7``. The placement came from ``make
 build/flow/4_1_cts.odb NUM_CORES=6`` in an empty build folder, and the tree stage
 was then run again on it, with its repair and legalization, as the method below
 was worked out. The comparison is the fifth closure run's tree-stage database
@@ -126,6 +126,37 @@ By unit, the empty crossing's largest owners are the neutral gather 0.592, the
 map write path 0.514, the shared clock tree 0.335 and crossing control 0.133 mW,
 and the cone lanes fell from 0.381 to 0.114 mW.
 
+Reset copy on the always-running branch
+---------------------------------------
+
+A ``make build/flow/4_1_cts.odb NUM_CORES=6`` in the main checkout's build
+folder at ``221c8a8``, with the flow of ``216afa7``, gave the same
+``4_1_cts.odb`` as the measured tree (MD5 ``198022dc``), so the figures above
+rebuild from the committed files. The reset copy's offset then came from the
+flow alone: it is fixed beside the root, and ``flow/cts.tcl`` hung it on the
+root's net. The flow now leaves it on the always-running branch, still fixed beside the root, so that it is clocked with the other
+``rst_n`` registers. Its path to the unit gates stays a few micrometres long.
+The tree stage run again on the same ``3_2_detail_place.odb`` at 6 threads,
+and measured in the same way, gave:
+
+=============================================  =====================  =====================
+Item (tree stage, placement parasitics)        Reset copy at root     Reset copy on branch
+=============================================  =====================  =====================
+Full load, pileup, empty (mW, SS)              11.252, 4.733, 1.873   11.248, 4.730, 1.870
+Empty / full, pileup / full                    16.65%, 42.06%         16.62%, 42.05%
+``rst_n`` registers SS / TT / FF (ps)          300.0 / 219.5 / 175.2  10.9 / 1.5 / 2.8
+Farthest ``map_`` register SS / TT / FF (ps)   40.7 / 35.2 / 31.9     51.0 / 36.8 / 30.2
+SRAM clock lead at FF (ps, at least 65)        54.2 to 66.5           59.4 to 66.6
+Setup WNS, TNS after repair (ps, SS)           -34.1, -119            -24.2, -47
+Hold WNS after repair (ps, FF)                 +8.0                   +8.9
+=============================================  =====================  =====================
+
+The ``rst_n`` registers now stand within 11 ps of the mean at every corner.
+The tree below moved with the new sink, and the farthest map write register
+is now 51.0 ps from the mean at SS, 1.1 ps over the port skew bar. The
+setup misses are still at the map registers' gate enables (-25.2 ps in the
+clock report).
+
 What failed or went unchecked
 -----------------------------
 
@@ -144,10 +175,10 @@ What failed or went unchecked
 * The SRAMs lead by 54.2 to 66.5 ps at FF in the clock report, six of eight
   below the 65 ps that the SRAM's input hold needs.
 * The reset copy ``u_reset_synchronizer.gate_reset`` is set from ``rst_n`` and
-  is therefore a port register of ``rst_n``, but the specification clocks it at
-  the root, 300 ps ahead of the mean at SS, far outside the port skew bar. This
-  needs a change of the RTL or of the plan (for example a copy whose assertion
-  is not a path from ``rst_n``), which this record does not make.
+  is therefore a port register of ``rst_n``. Clocked at the root it stood
+  300 ps ahead of the mean at SS. The flow now leaves it on the always-running
+  branch (section above). The specification's *Enable timing* still places it
+  at the root.
 * The common latency is 422 ps at SS, not the 250 ps that *Enable timing*
   assumes. The enable registers met setup after repair, by 10.6 ps at
   ``unit_enable_track``.
@@ -160,9 +191,9 @@ What failed or went unchecked
   folder and copied into the build folder, and its repair and legalization
   were run with the Makefile's commands. No ``make`` from an empty folder at
   the committed flow has reproduced these figures yet.
-* The reset copy could also stay as it is in the RTL and hang from the
-  always-running branch at the common latency, beside the root, since its
-  path to the eight unit gates is short. That was not tried.
+* The tree with the reset copy on the branch was built from the same
+  placement by the tree, repair and legalization scripts run by hand, not by
+  ``make``.
 * Not run: the IR drop around the root (design review row 30), the scan shift
   through the chains with the enable registers at their tails, the floorplan
   check, the ``shift`` mode reports and anything after the tree stage.
