@@ -53,6 +53,8 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 `Unit gates, tree`_   clock tree, repaired,  -34.1   -119     +8.0    \-        \-     8,810
                       unit gates at the
                       root (draft)
+`Unit gates, tree`_   clock tree, reset      -24.2   -47      +8.9    \-        \-     \-
+                      copy on the branch
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
