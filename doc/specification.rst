@@ -808,12 +808,46 @@ stands between the root and a unit gate.
    against the port skew bar.
 
 Each delay buffer therefore sits below a unit gate, apart from the few on the
-always-running branch, and stops when its unit idles. The SRAM taps are fed
-from the always-running branch, from its net that brings them at least
-65 ps ahead of the common latency at the fast corner, and the port
-registers' gates are tuned within their own subtree, as given in `Clocks and
+always-running branch, and stops when its unit idles. The port registers'
+gates are tuned within their own subtree, as given in `Clocks and
 constraints`_. The track and map port registers are on the always-running
 branch and the ``cand_`` registers below the sorter gate.
+
+The tree buffers are ``BUFx12f`` (LVT). Before the tree is built, the root
+buffer's net is split: the unit gates, their enable registers and the reset
+copy stay on it, and every other clock pin moves to a buffer of its own,
+``clock_always``, beside the root, which the builder then takes as the root of
+the always-running branch. Group gates of more than 32 registers are sized up
+to ``ICGx5``, because the deepest gates set the latency that the builder pads
+every other gate of a subtree to.
+
+The always-running branch is the only part of the tree that runs in an empty
+crossing, so after the build three things are done to it alone.
+
+* A gate of ``map_`` port registers with at most 32 registers and only tree
+  buffers below it drives its registers itself, as an ``ICGx5`` where it has
+  more than 12, and a buffer takes those of its registers whose clock
+  transition would exceed 50 ps at the slow corner. Below two buffer levels the
+  map write gates stood about 90 ps ahead of their registers at the slow
+  corner, which the enables decoded from ``map_valid`` and ``map_row`` could
+  not meet.
+* Its buffers below the group gates, and its delay buffers that drive a single
+  load, are sized down to ``BUFx6f`` wherever their loads' transition stays
+  within 40 ps at the slow corner. ``BUFx6f`` has half the internal power and
+  half the input capacitance of ``BUFx12f``. Its other buffers above the group
+  gates keep ``BUFx12f``, because the port registers' gates move onto them.
+* A gate fed by delay buffers that feed nothing else moves to a net of the
+  branch above the group gates, within 40 um, whose arrival at the fast corner
+  lies within 4 ps of its own, and the chain goes. A net below another group
+  gate would put the gate behind that gate's enable.
+
+The SRAMs' clocks come from two feed buffers on the root's net, beside the
+root, one for each SRAM channel, each driving the taps of its channel's four
+SRAMs. Delay buffers go in front of a feed while all four of its
+SRAMs lead the common latency by more than 80 ps at the fast corner, and then
+in front of each tap that still does, so that each SRAM leads by at least
+65 ps. Fed from the branch's nets, the taps had loaded them with eight long
+branches and made the whole branch about 30 ps later than the units.
 
 The enable registers are clocked at the root, well ahead of the registers
 around them. They are stitched at the tail of one compute chain, so that

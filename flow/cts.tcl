@@ -10,6 +10,20 @@ set dbu [$block getDefUnits]
 # Against RVT on the same placement they took 120 ps off the mean register arrival and halved the setup misses that
 # the unit clock gates' lead over their registers leaves (runs/clock_tree_lvt.rst), for about 0.07 mW of leakage.
 set tree_buffer BUFx12f_ASAP7_75t_L
+# The always-running branch's buffers with a light load are sized down to this one after the tree is built
+set light_tree_buffer BUFx6f_ASAP7_75t_L
+# Repair also uses BUFx6f on signal nets, so a BUFx6f counts as a tree buffer only on a clock net
+proc is_tree_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  if {$master eq $::tree_buffer} {
+    return 1
+  }
+  if {$master ne $::light_tree_buffer} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+}
 
 # Take the SRAM clock pins off the compute clock
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well away from the registers that feed
@@ -125,7 +139,7 @@ proc remove_unloaded_clock_buffers {} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne $::tree_buffer && ![string match clock_delay* [$inst getName]]} continue
+      if {![is_tree_buffer $inst] && ![string match clock_delay* [$inst getName]]} continue
       set net [[$inst findITerm Y] getNet]
       if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
       odb::dbInst_destroy $inst
@@ -140,6 +154,110 @@ proc remove_unloaded_clock_buffers {} {
 }
 set removed [remove_unloaded_clock_buffers]
 puts "Root net [$root_net getName]: [llength [$root_net getITerms]] pins; removed $removed buffers above the subtrees"
+
+# Drive the port registers of the always-running branch straight from their gates
+# The builder hung two levels of tree buffers below each gate of 32 map write registers, so that the gate stood about
+# 90 ps ahead of its registers at the slow corner. The port register tuning then clocked such a gate up to 138 ps
+# ahead of the mean, and its enable, decoded from map_valid and map_row within the 500 ps that the ports' input
+# delay leaves, missed setup by 59.5 ps at the tree stage. A gate of the branch with at most 32 map port registers
+# below it, and only tree buffers between them, now drives its registers itself, as an ICGx5 where it has more than
+# 12. Its registers then come one or two buffer delays earlier, which the port register tuning further on takes up,
+# and the enables met setup by 9.7 ps. The gates of the track port registers keep their buffers: collapsed as well,
+# a crossing start register came out 80.0 ps from the mean at the slow corner, over the port skew bar.
+# Walk a clock net down through tree buffers, and through clock gates if asked. Returns the register clock pins, the
+# tree buffers above any gate, those below one, the gates and the other loads.
+proc walk_clock {net through_gates} {
+  set registers {}
+  set upper {}
+  set lower {}
+  set gates {}
+  set other {}
+  set frontier [list [list $net 0]]
+  while {[llength $frontier]} {
+    lassign [lindex $frontier 0] net gated
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master]} {
+        lappend registers $iterm
+      } elseif {[string match ICG* $master]} {
+        lappend gates $inst
+        if {$through_gates} {
+          lappend frontier [list [[$inst findITerm GCLK] getNet] 1]
+        }
+      } elseif {[is_tree_buffer $inst]} {
+        if {$gated} {
+          lappend lower $inst
+        } else {
+          lappend upper $inst
+        }
+        lappend frontier [list [[$inst findITerm Y] getNet] $gated]
+      } else {
+        lappend other $inst
+      }
+    }
+  }
+  return [list $registers $upper $lower $gates $other]
+}
+# The first cell above a clock input that is no tree buffer, or "" where a port or nothing drives it
+proc driver_above_buffers {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![is_tree_buffer $driver]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+proc collapse_gate {gate} {
+  set output_net [[$gate findITerm GCLK] getNet]
+  lassign [walk_clock $output_net 0] registers buffers lower gates other
+  if {[llength $gates] || [llength $other]} {
+    return 0
+  }
+  if {[llength $registers] > 32 || ![llength $buffers]} {
+    return 0
+  }
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  if {[llength $registers] > 12} {
+    $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+  }
+  return 1
+}
+set branch_gate_names [lmap gate [lindex [walk_clock [[$always findITerm Y] getNet] 0] 3] {$gate getName}]
+set port_gates [dict create]
+foreach pin [get_fanout -from [get_ports {map_*}] -endpoints_only -flat] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL" || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+  set driver [driver_above_buffers [$inst findITerm CLK]]
+  if {$driver ne "" && [lsearch -exact $branch_gate_names [$driver getName]] >= 0} {
+    dict set port_gates [$driver getName] $driver
+  }
+}
+set collapsed 0
+dict for {name gate} $port_gates {
+  incr collapsed [collapse_gate $gate]
+}
+puts "Port register gates on the always-running branch: [dict size $port_gates], $collapsed now drive their registers themselves"
 
 # Legalize, letting a gated tree's root leave the SRAM block
 detailed_placement -max_displacement {2000 400}
@@ -294,6 +412,121 @@ dict for {name output} $tops {
 }
 puts "Removed [remove_unloaded_clock_buffers] delay buffers left without loads"
 
+# Size down the always-running branch and take out its delay chains that feed one gate alone
+# The always-running branch is the only part of the compute tree that runs in an empty crossing. In the first tree
+# with unit gates it drew 1.13 mW of the empty crossing's 1.87 mW (run record Unit clock gates at the root, judged at
+# the tree stage): 62 delay buffers drew 0.37 mW of it, 13 of them in one chain above the gate of a single register,
+# and every tree buffer was a BUFx12f, which draws about 4.6 uW at 1 GHz in itself. Half of the branch's 491 tree
+# buffers drove less than about 5 fF, such as the buffer below a gate of seven registers. A BUFx6f has half the
+# internal power and half the input capacitance of a BUFx12f. The branch's buffers below its group gates, and its
+# delay buffers that drive a single load, are tried as BUFx6f and keep it where their loads' transition stays within
+# 40 ps at the slow corner. The branch's other buffers above the group gates keep BUFx12f, because the SRAM taps and
+# the port registers' gates later move onto them: with those sized down too, the added loads made the whole branch
+# 27 ps later at the fast corner. The units' subtrees keep BUFx12f: they stop with their unit gates.
+proc load_count {inst} {
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+set light_transition 40.0
+proc load_transition {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# A gate fed by delay buffers that feed nothing else moves to a net of the branch above the group gates, within 40 um,
+# whose arrival at the fast corner lies within 4 ps of its own, and its chain goes. A net below another group gate
+# would put the gate behind that gate's enable; the gate-level simulation of the workload failed when the moves were
+# allowed there.
+proc exclusive_chain {gate} {
+  set chain {}
+  set net [[$gate findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || ![string match delaybuf* [$driver getName]]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+lassign [walk_clock [[$always findITerm Y] getNet] 1] branch_registers branch_upper branch_lower branch_gates
+set chains [dict create]
+set chained [dict create]
+foreach gate $branch_gates {
+  set chain [exclusive_chain $gate]
+  if {[llength $chain]} {
+    dict set chains [$gate getName] $chain
+    foreach buffer $chain {
+      dict set chained [$buffer getName] 1
+    }
+  }
+}
+set chain_moves 0
+foreach gate $branch_gates {
+  if {![dict exists $chains [$gate getName]]} continue
+  set input [$gate findITerm CLK]
+  set wanted [get_property [get_pins [$gate getName]/CLK] arrival_min_rise]
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  set best_distance 40.0
+  foreach candidate $branch_upper {
+    if {[dict exists $chained [$candidate getName]]} continue
+    lassign [$candidate getLocation] x y
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+    if {$distance > $best_distance} continue
+    set arrival [get_property [get_pins [$candidate getName]/Y] arrival_min_rise]
+    if {abs($arrival - $wanted) <= 4.0} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} continue
+  $input disconnect
+  $input connect [[$best findITerm Y] getNet]
+  incr chain_moves
+}
+set removed_chain [remove_unloaded_clock_buffers]
+puts "Always-running branch: $chain_moves gates moved off delay chains of their own, $removed_chain delay buffers removed"
+
+lassign [walk_clock [[$always findITerm Y] getNet] 1] branch_registers branch_upper branch_lower branch_gates
+set light {}
+foreach inst [concat $branch_lower $branch_upper] {
+  if {[lsearch -exact $branch_lower $inst] >= 0 || ([string match delaybuf* [$inst getName]] && [load_count $inst] == 1)} {
+    lappend light $inst
+    $inst swapMaster [$db findMaster $light_tree_buffer]
+  }
+}
+estimate_parasitics -placement
+set restored 0
+foreach inst $light {
+  if {[load_transition $inst] > $light_transition} {
+    $inst swapMaster [$db findMaster $tree_buffer]
+    incr restored
+  }
+}
+estimate_parasitics -placement
+puts [format "Always-running branch: %d of %d tree buffers sized down to %s, %d tried and kept %s" \
+  [expr {[llength $light] - $restored}] [expr {[llength $branch_upper] + [llength $branch_lower]}] $light_tree_buffer \
+  $restored $tree_buffer]
+
 # Bring the unit subtrees and the always-running branch to one latency
 # The target is the mean register arrival of the latest subtree at the fast corner. Every other subtree gets tree
 # buffers at its top, between its gate and its first buffer, until its mean is within 10 ps of the target. They stand
@@ -397,7 +630,7 @@ dict for {name output} $tops {
     set frontier [lrange $frontier 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $tree_buffer} {
+      if {[$iterm isInputSignal] && [is_tree_buffer $inst]} {
         lappend buffers $inst
         lappend frontier [[$inst findITerm Y] getNet]
       }
@@ -417,6 +650,30 @@ dict for {name output} $tops {
 # pins 9.7 ps short of hold at sign-off (runs/first_route.rst).
 set sram_lead 65.0
 set taps {}
+
+# Feed the SRAM taps from a buffer of their own at the mouth of each SRAM channel
+# Moved onto the always-running branch's nets, the taps loaded them with eight long branches: where no branch net was
+# early enough they hung on the branch's first net, which made the whole branch 33 ps later at the fast corner than
+# the units. Banks 0, 1, 4 and 5 face the west channel and banks 2, 3, 6 and 7 the east one. Each channel's feed
+# stands beside the root and is driven from the root's net; standing at the channel's mouth, 45 um away, it slowed
+# the root net's transition so that its registers needed a buffer of their own. Fed from the branch's first net, the
+# upper SRAMs led by only 60.5 to 61.4 ps at the fast corner. The taps are brought to their leads by delay buffers
+# alone.
+set feeds [dict create]
+foreach {side banks} {west {0 1 4 5} east {2 3 6 7}} {
+  set feed [odb::dbInst_create $block [$db findMaster $tree_buffer] sram_clock_feed_$side]
+  lassign [$root getLocation] root_x
+  set offset [expr {($side eq "west" ? -1 : 1) * round(3.0 * $dbu)}]
+  $feed setLocation [expr {$root_x + $offset}] $root_y
+  $feed setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block sram_clock_feed_net_$side]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  [$feed findITerm A] connect $root_net
+  foreach bank $banks {
+    dict set feeds $bank $feed
+  }
+}
 foreach sram $srams {
   regexp {gen_bank\\?\[(\d)\\?\]} [$sram getName] -> bank
   lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
@@ -429,8 +686,8 @@ foreach sram $srams {
   $tap_net setSigType CLOCK
   [$tap findITerm Y] connect $tap_net
   [$sram findITerm clk] connect $tap_net
-  [$tap findITerm A] connect [[$always findITerm Y] getNet]
-  lappend taps [list $sram $tap $pin_x $pin_y]
+  [$tap findITerm A] connect [[[dict get $feeds $bank] findITerm Y] getNet]
+  lappend taps [list $sram $tap $pin_x $pin_y [dict get $feeds $bank]]
 }
 global_connect
 
@@ -521,17 +778,7 @@ foreach pin $port_registers {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
   set clock_pin [get_pins -of_objects [$pin instance] -filter "name == CLK"]
-  set net [[$inst findITerm CLK] getNet]
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [[$driver getMaster] getName] ne $tree_buffer} break
-    set net [[$driver findITerm A] getNet]
-  }
+  set driver [driver_above_buffers [$inst findITerm CLK]]
   if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
   set source_driver ""
   foreach iterm [[[$driver findITerm CLK] getNet] getITerms] {
@@ -611,7 +858,7 @@ while {[llength $frontier]} {
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal]} continue
-    if {[[$inst getMaster] getName] eq $tree_buffer} {
+    if {[is_tree_buffer $inst]} {
       lappend frontier $inst
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
       lappend register_pins [get_pins [$inst getName]/CLK]
@@ -649,8 +896,11 @@ foreach pin $compute_pins {
     dict set slow_net_objects [get_full_name $net] $net
   }
 }
+# The gates are strengthened first and the parasitics estimated again before any buffer goes in, because the
+# resizer's insert_buffer stops (EST-0104) on parasitics that a change of master has left stale.
 set split 0
 set strengthened 0
+set to_split [dict create]
 dict for {name pins} $slow_nets {
   set net [dict get $slow_net_objects $name]
   set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -661,6 +911,11 @@ dict for {name pins} $slow_nets {
     incr strengthened
     continue
   }
+  dict set to_split $name $pins
+}
+estimate_parasitics -placement
+dict for {name pins} $to_split {
+  set net [dict get $slow_net_objects $name]
   set x 0.0
   set y 0.0
   foreach pin $pins {
@@ -675,32 +930,31 @@ dict for {name pins} $slow_nets {
 puts "Slow register clocks: $split leaf nets split, $strengthened clock gates strengthened"
 
 # Tune the SRAM clocks last
-# Each tap first moves to the net of the always-running branch that brings its SRAM at least 65 ps ahead, then delay
-# buffers in front of it take off what it leads by beyond that. The port registers' gates and the ungated registers
-# move onto the same branch, and tuned before them the SRAMs ended 51 to 71 ps ahead, so the mean and the nets are
-# measured again first.
+# Delay buffers first go in front of a channel's feed while all four of its SRAMs lead by more than 15 ps beyond the
+# 65 ps, and then in front of each tap that still does. One delay buffer takes 10 to 13 ps at the fast corner: at a
+# bound of 10 ps the lower SRAMs ended 62.1 to 63.9 ps ahead. The port registers' gates and the ungated registers move onto
+# the branch before, so the mean is measured again first.
 estimate_parasitics -placement
 set flop_early [mean_arrival $compute_pins arrival_min_rise]
 set flop_late [mean_arrival $compute_pins arrival_max_rise]
-collect_sources
-foreach entry $taps {
-  lassign $entry sram tap pin_x pin_y
-  move_clock_input [$tap findITerm A] [expr {$flop_early - $sram_lead - 20.0}] $pin_x $pin_y clock_always
-}
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
-  set moved 0
-  foreach entry $taps {
-    lassign $entry sram tap pin_x pin_y
-    set lead [sram_lead $sram]
-    if {$lead < $sram_lead} {
-      set input [$tap findITerm A]
-      incr moved [move_clock_input $input [expr {[source_arrival $input] - ($sram_lead - $lead) - 5.0}] $pin_x $pin_y \
-        clock_always]
+  set delayed 0
+  foreach feed [lsort -unique [dict values $feeds]] {
+    set least 1e9
+    foreach entry $taps {
+      lassign $entry sram tap pin_x pin_y tap_feed
+      if {$tap_feed eq $feed} {
+        set least [expr {min($least, [sram_lead $sram])}]
+      }
+    }
+    if {$least > $sram_lead + 15.0} {
+      delay_clock_input [$feed findITerm A]
+      incr delayed
     }
   }
-  puts "Round $round: moved $moved SRAM clocks earlier"
-  if {!$moved} {
+  puts "Round $round: delayed $delayed SRAM clock feeds"
+  if {!$delayed} {
     break
   }
 }
@@ -709,7 +963,7 @@ for {set round 0} {$round < 12} {incr round} {
   set delayed 0
   foreach entry $taps {
     lassign $entry sram tap
-    if {[sram_lead $sram] > $sram_lead + 10.0} {
+    if {[sram_lead $sram] > $sram_lead + 15.0} {
       delay_clock_input [$tap findITerm A]
       incr delayed
     }
@@ -728,7 +982,7 @@ puts "Removed [remove_unloaded_clock_buffers] tree buffers left without loads"
 set buffer_counts [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master ne $tree_buffer && ![string match clock_delay* [$inst getName]]} continue
+  if {![is_tree_buffer $inst] && ![string match clock_delay* [$inst getName]]} continue
   set net [[$inst findITerm A] getNet]
   set top root
   while {$net ne "NULL"} {
@@ -750,7 +1004,7 @@ foreach inst [$block getInsts] {
     set net [$input getNet]
   }
   set kind tree
-  regexp {^(delaybuf|clock_latency|clock_delay|clock_split|sram_clock_tap)} [$inst getName] -> kind
+  regexp {^(delaybuf|clock_latency|clock_delay|clock_split|sram_clock_tap|sram_clock_feed)} [$inst getName] -> kind
   dict incr buffer_counts "$top $kind"
 }
 dict for {key count} [lsort -stride 2 $buffer_counts] {

@@ -3,6 +3,8 @@
 # ECO stage then legalizes the new cells and routes their nets again.
 
 set eco_tree_buffer BUFx12f_ASAP7_75t_L
+# The tree stage sizes the always-running branch's lightly loaded buffers down to this one
+set eco_light_tree_buffer BUFx6f_ASAP7_75t_L
 set eco_delay_cell BUFx2_ASAP7_75t_R
 
 # Clock pins of the port registers, gathered by the clock gate that drives them
@@ -24,7 +26,7 @@ proc eco_port_gates {} {
           set driver [$iterm getInst]
         }
       }
-      if {$driver eq "" || [[$driver getMaster] getName] ne $::eco_tree_buffer} break
+      if {$driver eq "" || [lsearch -exact [list $::eco_tree_buffer $::eco_light_tree_buffer] [[$driver getMaster] getName]] < 0} break
       set net [[$driver findITerm A] getNet]
     }
     if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
@@ -75,10 +77,10 @@ proc eco_ungated_sources {} {
     set frontier [lrange $frontier 1 end]
     foreach iterm [[$driver getNet] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $::eco_tree_buffer} {
+      if {[$iterm isInputSignal] && [lsearch -exact [list $::eco_tree_buffer $::eco_light_tree_buffer] [[$inst getMaster] getName]] >= 0} {
         lappend frontier [$inst findITerm Y]
-        # An SRAM's clock tap is tuned to its SRAM alone
-        if {[string match sram_clock_tap_* [$inst getName]]} continue
+        # An SRAM's clock tap and its channel's feed are tuned to their SRAMs alone
+        if {[string match sram_clock_* [$inst getName]]} continue
         lassign [$inst getLocation] x y
         lappend sources [list $inst [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise]}] $x $y]
       }
