@@ -201,8 +201,12 @@ if {$::env(ECO_REPAIR) == 2} {
   # Each repair runs whatever the routed database read, since the clock steps above change setup and hold: on the
   # second closure run's database hold read +0.01 ps before them, hold repair was skipped on that reading, and the
   # delayed port register gates left scan paths into the map write registers 34.6 ps short after the ECO.
+  # Setup repair removes no buffers: with the unit gates at the root, two ECO runs stopped when the global router
+  # updated the nets that the removals had merged, once with GRT-0013 (a merged net missing from its structures) and
+  # once with GRT-0228 (an edge usage of 65535, an underflow), each after the first repair pass had removed buffers
+  # (run record Unit clock gates, first attempt routed and second attempt at the tree stage).
   repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 5 -max_utilization 75
+  repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal -max_passes 5 -max_utilization 75
   repair_timing -hold -hold_margin 10 -max_utilization 75
 
   # Legalize only the new and resized cells

@@ -55,6 +55,15 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
                       root (draft)
 `Unit gates, tree`_   clock tree, reset      -24.2   -47      +8.9    \-        \-     \-
                       copy on the branch
+`Branch sizing`_      detailed route,        -61.3   -776     -67.2   \-        \-     \-
+                      first attempt at
+                      ``78ebf16``, ECO
+                      stopped (GRT-0013)
+`Branch sizing`_      clock tree, second     -16.9   -40      +8.8    \-        \-     \-
+                      attempt, ``2cf0cb2``
+`Branch sizing`_      detailed route,        -148.1  -1,567   -3.4    \-        \-     \-
+                      second attempt, ECO
+                      stopped (GRT-0228)
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -66,6 +75,7 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 .. _First route: first_route.rst
 .. _One-level gating: one_level_gating.rst
 .. _Unit gates, tree: unit_gating_tree.rst
+.. _Branch sizing: always_branch_tree.rst
 .. _Closure: closure.rst
 .. _Second closure: second_closure.rst
 .. _Third closure: third_closure.rst
