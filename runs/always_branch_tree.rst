@@ -41,7 +41,7 @@ Detailed route (extracted)         -61.3           -67.2
   branch's nets last, had made the whole branch later.
 * The ECO stage's ``repair_timing`` stopped with ``GRT-0013`` (a net not
   present in the global router's structures when merged with another). The
-  cause was not looked into; the run was not repeated.
+  run was not repeated.
 
 Second attempt: the always-running branch
 -----------------------------------------
@@ -181,7 +181,21 @@ ECO, estimated after repair        -22.5           \-
   Then the global router's incremental update stopped with ``GRT-0228``
   (horizontal edge usage 65535 against 3300, an underflow). Both attempts'
   ECO stops came after buffer removals, so the ECO's setup repair now keeps
-  every buffer (``-skip_buffer_removal``).
+  every buffer (``-skip_buffer_removal``, commit ``17f8439``).
+* The ECO stage run again on the same detailed route with that change, at 6
+  threads, from 03:00 to 03:25 UTC: its setup repair again ended at an
+  estimated -22.5 ps with the 10 ps margin (95 cells resized, 6 buffers
+  added), hold repair added 213 buffers, and the global router's incremental
+  update then stopped with ``GRT-0116`` (global routing finished with
+  congestion). No ECO database was written.
+
+.. image:: always_branch_route.png
+   :width: 480
+   :alt: Second attempt after detailed routing, SRAM block at the north edge
+
+The picture is the second attempt's detailed route database (``make signoff``
+at ``2cf0cb2``), drawn by ``scripts/layout_image.tcl`` without the supply
+nets.
 
 What failed or went unchecked
 -----------------------------
@@ -199,5 +213,9 @@ What failed or went unchecked
 * The 14-buffer delay chain that feeds one gathered register and a group of
   ten from the branch's first net is still there: no net of the branch within
   40 um arrived within 4 ps of it.
+* ``scripts/scan_shift.py`` on the second attempt's tree database (trial 6)
+  passed: nine chains, 9,840 flops, each chain's bits out as shifted in.
 * Not run on the second attempt's tree: IR drop near the root (design review
-  row 30), the scan shift, the floorplan check and the ``shift`` mode reports.
+  row 30), the floorplan check and the ``shift`` mode reports.
+* The first attempt's ECO stop (``GRT-0013``) was not reproduced or traced; the
+  link to the buffer removals rests on the second attempt's log alone.
