@@ -188,6 +188,13 @@ ECO, estimated after repair        -22.5           \-
   added), hold repair added 213 buffers, and the global router's incremental
   update then stopped with ``GRT-0116`` (global routing finished with
   congestion). No ECO database was written.
+* ``make signoff NUM_CORES=8`` from an empty build folder in a fresh clone at
+  ``17f8439``, from 02:59 to 04:00 UTC, read the same slacks after global
+  route (-121.0 and +9.9 ps) and detailed route (-148.1 and -3.4 ps), made the
+  same ECO repairs (setup estimate -22.5 ps, 213 hold buffers) and stopped
+  with the same ``GRT-0116``. Its detailed route database differs from the
+  run at ``2cf0cb2`` by MD5 (``e9b14098`` against ``d786d902``) at equal
+  slacks; the difference was not looked into.
 
 .. image:: always_branch_route.png
    :width: 480
@@ -204,6 +211,11 @@ What failed or went unchecked
   hold -67.2 ps after detailed routing, and the ECO stopped with ``GRT-0013``.
   The second attempt's routed run also stopped in the ECO, with ``GRT-0228``,
   at setup -148.1 ps after detailed routing.
+* The second attempt's routed misses are data paths that the global route
+  stage's repair left at -121.0 ps: the map word nets from the north pins to
+  the west channel's map write registers, and the write data into banks 6 and
+  7, whose SRAMs lead by 186 ps at SS against 78 ps at FF. The SRAM feeds'
+  lead at SS was not bounded by the flow, which tunes it at FF alone.
 * The second attempt's tree still misses setup by 16.9 ps after repair, and
   three map write gates' enables by up to 17.6 ps. Trial 5 met the enables,
   and trial 6 differs from it only in the track port gates and the feeds'
