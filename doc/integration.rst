@@ -45,8 +45,10 @@ Edge     Layer  Ports
 =======  =====  ===============================================================
 West     M4     ``trk_start``, ``trk_bx``, ``trk_valid``, ``trk_word0``,
                 ``trk_word1``
-North    M5     ``map_`` ports, all over the middle column of SRAMs, between
-                the two SRAM channels and kept 1 um clear of them
+North    M5     ``map_`` ports, all over the middle column of SRAMs, in two
+                halves 20 um wide at its ends, kept 1 um clear of the SRAM
+                channels: ``map_word[0]`` to ``map_word[127]`` west, the
+                rest east
 East     M4     ``cand_valid``, ``cand_word``
 South    M5     ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_``
                 ports and ``scan_`` ports, within 40 um of the block's

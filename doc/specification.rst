@@ -845,8 +845,10 @@ The SRAMs' clocks come from two feed buffers on the root's net, beside the
 root, one for each SRAM channel, each driving the taps of its channel's four
 SRAMs. Delay buffers go in front of a feed while all four of its
 SRAMs lead the common latency by more than 80 ps at the fast corner, and then
-in front of each tap that still does, so that each SRAM leads by at least
-65 ps. Fed from the branch's nets, the taps had loaded them with eight long
+in front of each tap that leads by more than 75 ps, so that each SRAM leads by
+about 60 to 75 ps. The feeds' long wires scale less between the corners than
+the registers' tree, so a lead of 79 ps at the fast corner is 188 ps at the
+slow one, where it costs the write data's setup. Fed from the branch's nets, the taps had loaded them with eight long
 branches and made the whole branch about 30 ps later than the units.
 
 The enable registers are clocked at the root, well ahead of the registers
@@ -965,10 +967,10 @@ above. The root drives the unit gates and the always-running branch, and
 each unit's subtree is built and balanced below its unit gate, as given in
 `Clock gating and power`_. The group gates are clustered by eight over 30 um
 within each subtree. The SRAM clock pins are taken off the tree before it is
-built and joined afterwards through one buffer beside each pin, fed from a
-net of the always-running branch early enough to clock the SRAM at least
-65 ps ahead of the mean register arrival at the fast corner, with delay
-buffers in front of it for any lead beyond 75 ps. The SRAM's 50 ps input hold
+built and joined afterwards through one buffer beside each pin, fed from one
+of the two feeds beside the root, with delay buffers that bring the SRAM to
+about 65 ps ahead of the mean register arrival at the fast corner, as given
+in `Clock gating and power`_. The SRAM's 50 ps input hold
 is then met by the registers' own clock-to-output delay. Every port
 register's gate, and the ungated registers' own subtree, is brought within
 20 ps of the mean at the fast corner in the same way, from nets of its own
@@ -994,7 +996,9 @@ pitches, so that the lower SRAMs' pins stay on the M4 tracks. The block is 4 x
 33.25 + 2 x 20 = 173 um wide and 2 x 46.8 + 1.056 = 94.656 um tall. Each
 channel holds the map write registers and the read address and tower select
 registers of its four SRAMs. The map port's pins sit over the middle column,
-which both channels flank.
+which both channels flank, in two halves 20 um wide at its two ends:
+``map_word[0]`` to ``map_word[127]`` at the west end and the rest of the map
+port at the east end, so that each half turns into the nearer channel.
 
 =====================  ==========================================================
 Region                 Units

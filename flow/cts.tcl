@@ -931,9 +931,12 @@ puts "Slow register clocks: $split leaf nets split, $strengthened clock gates st
 
 # Tune the SRAM clocks last
 # Delay buffers first go in front of a channel's feed while all four of its SRAMs lead by more than 15 ps beyond the
-# 65 ps, and then in front of each tap that still does. One delay buffer takes 10 to 13 ps at the fast corner: at a
-# bound of 10 ps the lower SRAMs ended 62.1 to 63.9 ps ahead. The port registers' gates and the ungated registers move onto
-# the branch before, so the mean is measured again first.
+# 65 ps, and then in front of each tap that leads by more than 10 ps beyond it. One delay buffer takes 10 to 13 ps at
+# the fast corner: at a bound of 10 ps on the feeds the lower SRAMs ended 62.1 to 63.9 ps ahead. The taps' bound was
+# 15 ps too until the unit gates' second attempt, whose SRAMs led by 70 to 79 ps at the fast corner and by 176 to 188 ps
+# at the slow one, where the feeds' long wires scale less than the registers' tree; write data into banks 6 and 7
+# then missed setup by up to 19.3 ps after detailed routing. The port registers' gates and the ungated registers
+# move onto the branch before, so the mean is measured again first.
 estimate_parasitics -placement
 set flop_early [mean_arrival $compute_pins arrival_min_rise]
 set flop_late [mean_arrival $compute_pins arrival_max_rise]
@@ -963,7 +966,7 @@ for {set round 0} {$round < 12} {incr round} {
   set delayed 0
   foreach entry $taps {
     lassign $entry sram tap
-    if {[sram_lead $sram] > $sram_lead + 15.0} {
+    if {[sram_lead $sram] > $sram_lead + 10.0} {
       delay_clock_input [$tap findITerm A]
       incr delayed
     }

@@ -268,7 +268,11 @@ if {$::env(ECO_REPAIR) == 2} {
   # guides of the kept nets cleared it routed the 2,848 nets of the port buffers into 1.28 million markers by 60% of
   # its first iteration, against wires that it could not move. So every signal wire goes, and the detailed router
   # starts from the global routes as in its own stage, whose detailed route ended at 0 markers.
-  global_route -end_incremental -congestion_report_file $::env(BUILD)/5_3_eco_congestion.rpt
+  # The incremental update may leave overflow for the detailed router, which routes every net again below: on the
+  # unit gates' second attempt it stopped with GRT-0116 (routing finished with congestion) after 213 hold buffers,
+  # twice, and no ECO database was written. The congestion report names the edges left over, and the detailed
+  # router's markers and sign-off's DRC then judge the result.
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/5_3_eco_congestion.rpt
   set destroyed 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

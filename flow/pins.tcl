@@ -32,10 +32,23 @@ proc north_region {span} {
   return [format "top:%.3f-%.3f" [expr {$left + 1}] [expr {$right - 1}]]
 }
 
-# Map port over the middle column
+# Map port over the middle column, in two halves at its ends
 # Every map bit loads a write register in each of the two channels, which flank the middle column, so the bus
-# enters there and turns both ways over the two middle SRAMs.
-set_io_pin_constraint -pin_names [get_ports {map_*}] -region [north_region [lindex $merged 1]]
+# enters there and turns both ways over the two middle SRAMs. Each bit's first buffer stands at the top of one
+# channel. With one region over the whole column, the pins stood together at its east end, and their nets turned
+# east at the top of bank 2: the global router found those edges over capacity before its overflow iterations, which
+# then sent some nets around the SRAM block (from the pin at y = 164 um down to y = 68 um and back, on the unit gates'
+# second attempt). Half the bus now enters at each end of the column, 20 um wide, and turns into the nearer channel.
+lassign [lindex $merged 1] middle_left middle_right
+set west_map [lrange [lsort -dictionary [lmap port [get_ports {map_word[*]}] {get_full_name $port}]] 0 127]
+set east_map {}
+foreach port [get_ports {map_*}] {
+  if {[lsearch -exact $west_map [get_full_name $port]] < 0} {
+    lappend east_map $port
+  }
+}
+set_io_pin_constraint -pin_names [get_ports $west_map] -region [north_region [list $middle_left [expr {$middle_left + 21}]]]
+set_io_pin_constraint -pin_names $east_map -region [north_region [list [expr {$middle_right - 21}] $middle_right]]
 
 # Track input west, candidates east
 set_io_pin_constraint -pin_names [get_ports {trk_*}] -region left:*
