@@ -367,7 +367,9 @@ run has passed, and a part not yet run is named.
        and the four-state run pass on the RTL, and every run passes on the
        synthesized netlist. The copy is ``u_reset_synchronizer.gate_reset``,
        a set flop that synthesis keeps apart from the main output. Tree
-       stage timing not run yet
+       stage at 56a948b (``scripts/enable_timing.tcl`` on ``4_1_cts.odb``
+       of the third attempt, placement parasitics): every unit gate ENA
+       has +429.6 ps of setup at SS and +50.0 ps of hold at FF
    * - 30
      - The switching current at the root grows. The plan puts the root
        buffer, eight unit gates, eight enable registers, the always-running
@@ -408,7 +410,9 @@ run has passed, and a part not yet run is named.
        enable registers ``u_crossing_control.*unit_enable_*``. The
        netlist check on the synthesized netlist at d3742be finds eight unit
        gates, 312 group gates below them and no other gate below a gate.
-       Floorplan check not run yet (17 cells at the root with the reset copy)
+       ``scripts/check_floorplan.py`` passes on the global placement of
+       56a948b; it has no item for the cells at the root, so that part is
+       not checked
    * - 32
      - Enable paths at SS and FF. Inputs launched at the common latency
        reach an enable register on the root with the period less the
@@ -426,7 +430,10 @@ run has passed, and a part not yet run is named.
        the budget should be stated for the measured latency.
      - Tree stage, setup at SS and hold at FF into every enable register
        and at every unit gate ENA, then sign-off.
-     - Not run yet
+     - Tree stage at 56a948b (``scripts/enable_timing.tcl``, placement
+       parasitics): enable register D pins +61.7 ps setup and +81.0 ps hold,
+       unit gate ENA pins +429.6 ps and +50.0 ps. Sign-off on a routed
+       database of the unit gates not run yet
    * - 33
      - A track's first word in cycle *k* after a run of empty crossings,
        with the track gate shut. The port register takes it at the end of
@@ -499,7 +506,10 @@ run has passed, and a part not yet run is named.
        a register at the common latency holds for the first one only.
      - ``scripts/scan_shift.py`` through all nine chains, and hold in
        ``shift`` at FF, on the tree stage's database.
-     - Not run yet
+     - ``scripts/scan_shift.py`` passes on the tree stage's database of
+       56a948b (nine chains, 9,840 flops, each chain's bits out as shifted
+       in). Hold in ``shift`` at FF not run on a tree-stage or routed
+       database of the unit gates yet
    * - 38
      - ``GATE_OVERRIDE`` set. Each bit only holds gates open, and every group
        load enable keeps its own valid term, so no register loads where it
@@ -539,7 +549,9 @@ run has passed, and a part not yet run is named.
      - None
      - ``test=gather_worst``, ``test=maps``, ``test=registers``, and the
        seed loop's setup at SS on the tree stage's database.
-     - The three runs pass at d3742be. Seed loop setup not run yet
+     - The three runs pass at d3742be. Seed loop setup at the tree stage of
+       56a948b: +2.0 ps at SS (``u_seed_list.entry_pt[133]``,
+       ``scripts/enable_timing.tcl``, placement parasitics)
    * - 41
      - The empty-crossing estimate of about 11%. From the closure run's
        trial without balancing (2.164 mW empty, 10.525 mW full, at
