@@ -937,6 +937,17 @@ eight gates of 32 flops, one for each tower, so that each gate sits with its
 bits. A map row therefore clocks 256 data flops and the 16-bit crossing and
 row register.
 
+Each of the 32 gates takes its enable, ``map_valid`` and the word's channel
+bit and the register's pointer, from a three-input AND cell of its own
+(``AND3x1_ASAP7_75t_R``, instantiated in the RTL), which the placer puts
+beside the gate. The enable arrives from the pins 500 ps after the mean clock
+arrival and must meet a gate whose clock leads its registers by about 73 ps
+at the slow corner. Synthesis shares one enable term between the eight gates
+of a register and the pointer's capture term, and the placer put that shared
+logic with the gather's logic south of the SRAM block, 50 to 100 um from the
+gates; a kit cell is not merged, so each gate keeps its own (run record *Unit
+clock gates, third attempt*).
+
 Clocks and constraints
 ----------------------
 

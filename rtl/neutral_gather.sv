@@ -145,11 +145,26 @@ module neutral_gather #(
     for (genvar register = 0; register < 2; register++) begin : gen_register
       for (genvar tower = 0; tower < 8; tower++) begin : gen_tower
         logic        tower_clk;
+        logic        tower_enable;
         logic [31:0] tower_word;
+
+        // Each gate has an enable cell of its own, which the placer puts beside it
+        // The enable comes from the pins in the cycle of the word, 500 ps after the mean clock arrival, and must reach
+        // a gate whose clock leads its registers by about 73 ps at SS. Synthesis shares one enable between the eight
+        // gates of a register and merges it with the capture term of the pointer and the capture record, so the
+        // placer put that shared logic with the gather's other logic south of the SRAM block, 50 to 100 um from the
+        // gates, and the path from map_valid ran south and back north (run record "Unit clock gates, third
+        // attempt"). A kit cell is not merged by synthesis, so each gate keeps its own.
+        AND3x1_ASAP7_75t_R u_enable (
+          .A(map_valid),
+          .B(map_row[1] == 1'(channel)),
+          .C(write_pointer[channel] == 1'(register)),
+          .Y(tower_enable)
+        );
 
         clock_gate u_clock_gate (
           .clk        (clk),
-          .enable     (capture[channel] && write_pointer[channel] == 1'(register)),
+          .enable     (tower_enable),
           .test_enable(scan_en),
           .reset_n    (1'b1),
           .gated_clk  (tower_clk)
