@@ -886,10 +886,16 @@ puts [format "Ungated registers %.1f ps ahead of the mean at the fast corner" [g
 # A leaf buffer that reached two of its registers across an SRAM channel gave them 77 ps of clock transition at TT
 # against the limit of 60 ps. Registers above 50 ps at the slow corner get a buffer of their own beside them, or
 # a stronger clock gate where a gate drives them.
+# The clock pins of the port registers' gates are taken too, because a gate's setup time at its enable grows with the
+# transition at its clock pin: on a tree with the map write gates' own enable cells, 13 of the west channel's map
+# write gates hung at the far end of one delay buffer's net with 100 to 116 ps at SS, and their enables needed 73.5 ps
+# of setup against 52.9 ps at 20 ps (run record "Unit clock gates, third attempt"). The buffer clocks such a gate and
+# its registers about 20 ps later at SS, which the enable's setup gains as well.
+set port_gate_clock_pins [lmap name [dict keys $gates] {get_pins $name/CLK}]
 estimate_parasitics -placement
 set slow_nets [dict create]
 set slow_net_objects [dict create]
-foreach pin $compute_pins {
+foreach pin [concat $compute_pins $port_gate_clock_pins] {
   if {[get_property $pin slew_max] > 50.0} {
     set net [get_nets -of_objects $pin]
     dict lappend slow_nets [get_full_name $net] $pin
