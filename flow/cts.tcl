@@ -796,6 +796,44 @@ foreach pin $port_registers {
 }
 puts "Pin register gates: [dict size $gates]"
 
+# Put a tree buffer at the centre of some loads of a clock net
+proc split_clock_net {net pins} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
+    set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
+  }
+  insert_buffer -buffer_cell $::tree_buffer -net $net -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_split -net_name clock_split_net
+}
+
+# Give the port registers' gates sharp clock transitions before they are tuned
+# A gate's setup time at its enable grows with the transition at its clock pin. On a tree with the map write gates'
+# own enable cells, 13 of the west channel's map write gates hung at the far end of one delay buffer's net with 100
+# to 116 ps at SS, and their enables needed 73.5 ps of setup against 52.9 ps at 20 ps (run record "Unit clock gates,
+# third attempt"). Gates over 50 ps at SS get a buffer beside them, and the tuning below then sees the buffer's delay.
+# Done after the tuning, the buffers clocked a track port register 50.5 ps from the mean at SS, over the port skew bar.
+estimate_parasitics -placement
+set slow_gate_nets [dict create]
+set slow_gate_net_objects [dict create]
+dict for {name pins} $gates {
+  set clock_pin [get_pins $name/CLK]
+  if {[get_property $clock_pin slew_max] > 50.0} {
+    set net [get_nets -of_objects $clock_pin]
+    dict lappend slow_gate_nets [get_full_name $net] $clock_pin
+    dict set slow_gate_net_objects [get_full_name $net] $net
+  }
+}
+set slow_gates 0
+dict for {name pins} $slow_gate_nets {
+  split_clock_net [dict get $slow_gate_net_objects $name] $pins
+  incr slow_gates [llength $pins]
+}
+puts "Pin register gates over 50 ps of clock transition at SS: $slow_gates, on [dict size $slow_gate_nets] nets split"
+
 # Move each gate to a net that clocks its registers at least the wanted lead ahead, then delay it into the lead
 proc gate_lead {pins} {
   set total 0.0
@@ -886,16 +924,10 @@ puts [format "Ungated registers %.1f ps ahead of the mean at the fast corner" [g
 # A leaf buffer that reached two of its registers across an SRAM channel gave them 77 ps of clock transition at TT
 # against the limit of 60 ps. Registers above 50 ps at the slow corner get a buffer of their own beside them, or
 # a stronger clock gate where a gate drives them.
-# The clock pins of the port registers' gates are taken too, because a gate's setup time at its enable grows with the
-# transition at its clock pin: on a tree with the map write gates' own enable cells, 13 of the west channel's map
-# write gates hung at the far end of one delay buffer's net with 100 to 116 ps at SS, and their enables needed 73.5 ps
-# of setup against 52.9 ps at 20 ps (run record "Unit clock gates, third attempt"). The buffer clocks such a gate and
-# its registers about 20 ps later at SS, which the enable's setup gains as well.
-set port_gate_clock_pins [lmap name [dict keys $gates] {get_pins $name/CLK}]
 estimate_parasitics -placement
 set slow_nets [dict create]
 set slow_net_objects [dict create]
-foreach pin [concat $compute_pins $port_gate_clock_pins] {
+foreach pin $compute_pins {
   if {[get_property $pin slew_max] > 50.0} {
     set net [get_nets -of_objects $pin]
     dict lappend slow_nets [get_full_name $net] $pin
@@ -921,16 +953,7 @@ dict for {name pins} $slow_nets {
 }
 estimate_parasitics -placement
 dict for {name pins} $to_split {
-  set net [dict get $slow_net_objects $name]
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
-    set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
-    set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
-  }
-  insert_buffer -buffer_cell $tree_buffer -net $net -load_pins $pins -location [list $x $y] \
-    -buffer_name clock_split -net_name clock_split_net
+  split_clock_net [dict get $slow_net_objects $name] $pins
   incr split
 }
 puts "Slow register clocks: $split leaf nets split, $strengthened clock gates strengthened"
