@@ -12,3 +12,10 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 $compute_scan_inputs
 set_input_delay {*}[at_mean_arrival clk] -max 0 $compute_scan_inputs
 set_input_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports {scan_in[8]}]
 set_input_delay {*}[at_mean_arrival reg_clk] -max 0 [get_ports {scan_in[8]}]
+
+# Time the chain tails into their ports for hold
+# The functional constraints leave scan_out unobserved. The unit gates' enable registers end the compute chains and
+# are clocked at the root, about 300 ps ahead of the mean at SS, and sign-off's shift mode found scan_out[5] 70 ps
+# short of hold at every corner (run record "Unit clock gates, third attempt"). With that false path taken off in the
+# flow, hold repair buffers these links against the minimum output delay of 0 at the mean, as the shift mode has it.
+unset_path_exceptions -to [get_ports {scan_out[*]}]
