@@ -508,8 +508,13 @@ run has passed, and a part not yet run is named.
        ``shift`` at FF, on the tree stage's database.
      - ``scripts/scan_shift.py`` passes on the tree stage's database of
        56a948b (nine chains, 9,840 flops, each chain's bits out as shifted
-       in). Hold in ``shift`` at FF not run on a tree-stage or routed
-       database of the unit gates yet
+       in). Sign-off on the routed database of 56a948b (``make signoff`` at
+       586f1ee) found a case that the review missed: the last enable register
+       of a chain launches into ``scan_out[5]`` about 300 ps ahead of the
+       mean, and ``output_hold`` in ``shift`` missed by 70.4, 67.8 and
+       68.8 ps at SS, TT and FF. The flow now times the chain tails into
+       ``scan_out`` for hold (1905d54); its routed result is in the run
+       record *Unit clock gates, third attempt*
    * - 38
      - ``GATE_OVERRIDE`` set. Each bit only holds gates open, and every group
        load enable keeps its own valid term, so no register loads where it

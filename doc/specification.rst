@@ -855,7 +855,12 @@ The enable registers are clocked at the root, well ahead of the registers
 around them. They are stitched at the tail of one compute chain, so that
 their only shift path leads to ``scan_out``, and each is reached from a
 register clocked at the common latency, which is a path without a hold
-risk.
+risk. The path from the last of them to ``scan_out`` does carry one: launched
+about 300 ps ahead of the mean at the slow corner, it reached ``scan_out[5]``
+70 ps before the shift mode's minimum output delay of 0 at the mean allows
+(run record *Unit clock gates, third attempt*). The flow therefore times the
+chain tails into ``scan_out`` for hold, which the functional constraints leave
+unobserved, and its hold repair buffers them.
 
 The netlist check of the gates allows a group
 gate below a unit gate whose name matches ``u_unit_gate_*`` and no other
@@ -987,7 +992,11 @@ register's gate, and the ungated registers' own subtree, is brought within
 20 ps of the mean at the fast corner in the same way, from nets of its own
 branch, so that each port register stays inside the port skew bar at every
 corner, and a register whose clock transition exceeds 50 ps at the slow corner
-gets a buffer of its own. The constraints are then read again with the tree
+gets a buffer of its own. Before they are tuned, the port registers' gates
+whose own clock transition exceeds 50 ps at the slow corner get a buffer
+beside them too, because a gate's setup time at its enable grows with that
+transition: 13 map write gates at 100 to 116 ps needed 73.5 ps of setup
+against 52.9 ps at 20 ps. The constraints are then read again with the tree
 built and the clocks propagated in a session of its own, and setup and hold
 are repaired at the slow and fast corners with a 10 ps hold margin, with the
 scan inputs timed as in the shift mode.

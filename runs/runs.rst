@@ -64,6 +64,19 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 `Branch sizing`_      detailed route,        -148.1  -1,567   -3.4    \-        \-     \-
                       second attempt, ECO
                       stopped (GRT-0228)
+`Unit gates, third`_  clock tree,            -27.5   -446     +7.8    \-        \-     8,698
+                      ``586f1ee``
+`Unit gates, third`_  sign-off at            -59.0   -1,171   +9.5    0         0      8,745
+                      ``586f1ee``, FAIL
+                      (setup, shift
+                      output hold -70.4)
+`Unit gates, third`_  global route,          -16.4   -59      +9.7    0         \-     \-
+                      enable cells and
+                      gate clocks split,
+                      ``cbdc3cf``
+`Unit gates, third`_  clock tree, split      +3.0    0        +7.9    \-        \-     \-
+                      before the tuning
+                      (``3f4f578``)
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -76,6 +89,7 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 .. _One-level gating: one_level_gating.rst
 .. _Unit gates, tree: unit_gating_tree.rst
 .. _Branch sizing: always_branch_tree.rst
+.. _Unit gates, third: unit_gates_third.rst
 .. _Closure: closure.rst
 .. _Second closure: second_closure.rst
 .. _Third closure: third_closure.rst
