@@ -389,7 +389,10 @@ run has passed, and a part not yet run is named.
      - Static IR at SS with ``test=workload`` activity on the tree stage's
        database, with the worst drop in the rows around the root reported,
        then sign-off's IR check.
-     - Not run yet
+     - Sign-off's IR check passes on the routed database of 56a948b
+       (``make signoff`` at 586f1ee): VDD 2.07%, VSS 2.37% at worst, against
+       3%. The drop in the rows around the root was not reported apart, and
+       no IR run was made on a tree-stage database
    * - 31
      - The flow and the netlist check find the unit gates by the pattern
        ``u_unit_gate*`` and the enable registers by ``*_enable``. The lane
@@ -571,7 +574,9 @@ run has passed, and a part not yet run is named.
        workloads before any routing, then the final power reports.
      - Tree stage at 16.65% empty and 42.06% pileup (run record *Unit clock
        gates at the root, judged at the tree stage*), above the estimate.
-       Final power reports not run yet
+       On the third attempt's routed database (``scripts/power.py`` in
+       ``make signoff`` at 586f1ee, extracted parasitics) 15.77% empty and
+       41.55% pileup: the empty estimate is missed by about 3.5 points
 
 Three points that the plan left open are settled in the Tau slice
 specification: a ``trk_start`` closer than 25 cycles to the previous one, more
