@@ -25,12 +25,7 @@ global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental
 estimate_parasitics -global_routing
-# Setup repair keeps every buffer. Where it removed buffers, the routes after the legalization and incremental route
-# read far worse than its own estimate: 61 removed on the third attempt's enable cell tree (3f4f578) gave -25.4 ps on
-# the estimate and -366.3 ps after the incremental route, where a hold buffer (BUFx2) was left driving the 58.6 fF net
-# of map_word[158] to both channels; 28 removed on an earlier trial left hold at -80.7 ps over 794 endpoints. With 3
-# removed, the estimate and the route both read -64.1 ps (run record "Unit clock gates, third attempt").
-repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal -max_utilization 70
+repair_timing -setup -setup_margin 0 -skip_last_gasp -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
