@@ -39,16 +39,23 @@ proc north_region {span} {
 # east at the top of bank 2: the global router found those edges over capacity before its overflow iterations, which
 # then sent some nets around the SRAM block (from the pin at y = 164 um down to y = 68 um and back, on the unit gates'
 # second attempt). Half the bus now enters at each end of the column, 20 um wide, and turns into the nearer channel.
+# The control pins (map_valid, map_row, map_bx) enter between the two halves, at the column's centre: map_valid and
+# map_row[1] reach the enable cells of the map write gates in both channels within the cycle of the word, and from the
+# east end the path of map_row[1] to the west channel's gates began with a 51 ps wire (run record "Unit clock gates,
+# third attempt").
 lassign [lindex $merged 1] middle_left middle_right
-set west_map [lrange [lsort -dictionary [lmap port [get_ports {map_word[*]}] {get_full_name $port}]] 0 127]
-set east_map {}
-foreach port [get_ports {map_*}] {
-  if {[lsearch -exact $west_map [get_full_name $port]] < 0} {
-    lappend east_map $port
-  }
+set words [lsort -dictionary [lmap port [get_ports {map_word[*]}] {get_full_name $port}]]
+set west_map [lrange $words 0 127]
+set east_map [lrange $words 128 end]
+set control_map [lmap port [get_ports {map_valid map_row[*] map_bx[*]}] {get_full_name $port}]
+if {[llength $words] + [llength $control_map] != [llength [get_ports {map_*}]]} {
+  error "the map pins are not all map_word, map_valid, map_row and map_bx"
 }
+set middle_centre [expr {($middle_left + $middle_right) / 2}]
 set_io_pin_constraint -pin_names [get_ports $west_map] -region [north_region [list $middle_left [expr {$middle_left + 21}]]]
-set_io_pin_constraint -pin_names $east_map -region [north_region [list [expr {$middle_right - 21}] $middle_right]]
+set_io_pin_constraint -pin_names [get_ports $east_map] -region [north_region [list [expr {$middle_right - 21}] $middle_right]]
+set_io_pin_constraint -pin_names [get_ports $control_map] \
+  -region [north_region [list [expr {$middle_centre - 9}] [expr {$middle_centre + 9}]]]
 
 # Track input west, candidates east
 set_io_pin_constraint -pin_names [get_ports {trk_*}] -region left:*
