@@ -77,6 +77,9 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 `Unit gates, third`_  clock tree, split      +3.0    0        +7.9    \-        \-     \-
                       before the tuning
                       (``3f4f578``)
+`Unit gates, third`_  sign-off at            -1.3    -1       -8.2    0         0      8,735
+                      ``18846c7``, centred
+                      control pins, FAIL
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst

@@ -258,8 +258,67 @@ flow (``flow/scan_ports.tcl``). On the third attempt's final database with
 placement parasitics this showed ``scan_out[5]`` at -44.7 ps and the other
 eight outputs at +83.7 ps or more.
 
+Runs from the tree that met setup
+---------------------------------
+
+Each a ``make signoff NUM_CORES=6`` from an empty build folder in a fresh
+clone; the flows differ only from the global route stage on, except the last,
+whose control pins moved.
+
+===================================  ================================================================
+Run                                  Result
+===================================  ================================================================
+``1905d54`` (split before the        Tree +3.0 / +7.9 ps, 1,775 hold buffers (tree MD5 ``5372c622``).
+tuning, scan tails timed)            Global route -523.8 ps before repair; the repair's estimate
+                                     reached -25.4 ps with 61 buffers removed, and the routes after
+                                     its legalization and incremental route read -366.3 / -34.8 ps:
+                                     a tree-stage hold buffer (``BUFx2``) at (85, 155) drove the
+                                     ``map_word[158]`` net of 58.6 fF to registers in both channels,
+                                     460 ps of transition. Stopped
+``616fe10`` (setup repair at global  Same tree. Estimate -38.7 ps, routes -349.3 / -3.9 ps, the same
+route keeps every buffer)            kind of net (``map_word[191]``); the hold buffer already stood
+                                     there on the tree database. Stopped; reverted
+Second repair round on the routes    On the same tree by hand: the second round's estimate reached
+(``c12c76d``)                        +0.05 ps and its routes read -327.6 ps. No effect; reverted
+``18846c7`` (control pins at the     Tree +0.6 / +3.6 ps, 1,937 hold buffers. Global route -38.2 /
+middle column's centre)              +8.7 ps after repair (map write gate enables); detailed route
+                                     -24.8 / -16.7 ps, 47 slew misses; ECO -44.8 / -6.1 ps, 2 slew
+                                     misses; threshold voltage swaps (21 cells) -1.5 / -8.1 ps.
+                                     Sign-off ``SIGNOFF FAIL`` on ``slack`` alone (26 passed):
+                                     setup -1.3 ps at two map write gate enables from ``map_row[1]``,
+                                     hold -8.2 ps at FF in ``func`` and ``shift`` from ``map_word[118]``
+                                     into an east channel map write register. No ``scan_out``
+                                     output hold miss. IR 2.43%, DRC 0, port skew 43.4 ps at SS.
+                                     Power (extracted): 11.899 / 4.949 / 1.838 mW, empty 15.45%,
+                                     pileup 41.59%. Scan shift, four-state and netlist shares pass
+                                     (99.78% gated, hold buffers 2.02%)
+===================================  ================================================================
+
+The run at ``18846c7`` is the best routed database of the unit gates. Its
+flow is that of the main line after the merge of the centred pins; the two
+global route changes were reverted because neither changed the result.
+
+.. image:: unit_gates_third_pins_layout.png
+   :width: 480
+   :alt: Final database of the run at 18846c7
+
+The picture is that run's final database, drawn by
+``scripts/layout_image.tcl`` without the supply nets.
+
 What failed or went unchecked
 -----------------------------
+
+* No run of the unit gates signed off. The closest, at ``18846c7``, missed
+  by 1.3 ps of setup and 8.2 ps of hold; no scripted ECO for those was
+  written or run.
+* In every routed run the ECO stage made setup worse (-46.5 to -62.2 ps at
+  ``586f1ee``, -24.8 to -44.8 ps at ``18846c7``): on ``586f1ee`` its setup
+  repair put a buffer of 72 ps on the long enable net that its estimate had
+  counted short. The swaps stage then recovered it at ``18846c7``.
+* Why the global route repair's estimate and its routes disagreed by over
+  300 ps on the ``map_word`` nets behind tree-stage hold buffers was not
+  traced; the tree-stage hold repair put those buffers at the far channel's
+  registers.
 
 * The third attempt did not sign off: setup -59.0 ps at the map write gates'
   enables and ``output_hold`` in ``shift`` -70.4 ps at ``scan_out[5]``.
