@@ -57,6 +57,7 @@ $(eval $(call stamp,global_route,flow/global_route.tcl flow/routing.tcl scripts/
 $(eval $(call stamp,detail_route,flow/detail_route.tcl flow/routing.tcl $(SETUP)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/routing.tcl $(SETUP),ECO_REPAIR=$(ECO_REPAIR)))
 $(eval $(call stamp,eco_swap,flow/eco_swap.tcl $(SETUP)))
+$(eval $(call stamp,eco_patch,flow/eco_patch.tcl flow/routing.tcl $(SETUP)))
 $(eval $(call stamp,fill,flow/fill.tcl $(SETUP)))
 $(eval $(call stamp,final,flow/final.tcl $(SETUP)))
 $(eval $(call stamp,gds,flow/stream.py))
@@ -138,7 +139,15 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_detail_route.odb $(STAMPS)/eco.sha256
 $(BUILD)/5_4_eco_swap.odb: $(BUILD)/5_3_eco.odb $(STAMPS)/eco_swap.sha256
 	$(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(BUILD)/5_4_eco_swap.log
 
-$(BUILD)/6_1_fill.odb: $(BUILD)/5_4_eco_swap.odb $(STAMPS)/fill.sha256
+# Repair of the endpoints that the swaps leave within a few picoseconds, routing again only the nets it touches
+$(BUILD)/5_5_eco_patch.odb: $(BUILD)/5_4_eco_swap.odb $(STAMPS)/eco_patch.sha256
+	$(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(BUILD)/5_5_eco_patch.log
+
+# Threshold voltage swaps again, timed on the patch's extraction after its route
+$(BUILD)/5_6_eco_swap.odb: $(BUILD)/5_5_eco_patch.odb $(STAMPS)/eco_swap.sha256
+	ECO_SWAP_PASS=2 $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(BUILD)/5_6_eco_swap.log
+
+$(BUILD)/6_1_fill.odb: $(BUILD)/5_6_eco_swap.odb $(STAMPS)/fill.sha256
 	$(OPENROAD) flow/fill.tcl 2>&1 | tee $(BUILD)/6_1_fill.log
 
 $(BUILD)/final.odb: $(BUILD)/6_1_fill.odb $(STAMPS)/final.sha256

@@ -4,13 +4,26 @@
 # as routed. The stage times on the parasitics that the ECO stage extracted from this same database after its route,
 # since an extraction in this session would take the patches off the wires that it writes.
 
-read_db $::env(BUILD)/5_3_eco.odb
+# The stage runs twice: ECO_SWAP_PASS=1 on the ECO stage's database, timed on its extraction after its route, and
+# ECO_SWAP_PASS=2 on the patch stage's database (flow/eco_patch.tcl), timed on the patch's extraction after its route
+set pass [expr {[info exists ::env(ECO_SWAP_PASS)] ? $::env(ECO_SWAP_PASS) : 1}]
+if {$pass == 1} {
+  set input $::env(BUILD)/5_3_eco.odb
+  set spef $::env(BUILD)/5_3_eco_after.spef
+  set output $::env(BUILD)/5_4_eco_swap.odb
+} elseif {$pass == 2} {
+  set input $::env(BUILD)/5_5_eco_patch.odb
+  set spef $::env(BUILD)/5_5_eco_patch.spef
+  set output $::env(BUILD)/5_6_eco_swap.odb
+} else {
+  error "ECO_SWAP_PASS is $pass, expected 1 or 2"
+}
+read_db $input
 source $::env(PROJECT_DIR)/flow/setup.tcl
-set spef $::env(BUILD)/5_3_eco_after.spef
-if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(BUILD)/5_3_eco.odb]} {
-  # A pass-through ECO wrote no extraction after a route; its database is the routed one, unchanged
+if {![file exists $spef] || [file mtime $spef] < [file mtime $input]} {
+  # A pass-through ECO or patch wrote no extraction after a route; its database is its input, unchanged
   puts "ECO swaps: no extraction of the repaired database ($spef), database passed through"
-  write_db $::env(BUILD)/5_4_eco_swap.odb
+  write_db $output
   exit
 }
 read_spef -corner slow $spef
@@ -25,7 +38,9 @@ read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
 source $::env(PROJECT_DIR)/flow/scan_ports.tcl
 
 # Margin in ps that each swap aims for, and the most swaps the stage makes
-set margin 2.0
+# The second pass aims higher: its reading differs from the sign-off command's by a few picoseconds, since the port
+# budgets count from the register nearest the mean clock arrival, chosen when the constraints are read (flow/eco_patch.tcl)
+set margin [expr {$pass == 1 ? 2.0 : 3.0}]
 set most_swaps 40
 
 # A change of master leaves the search's stored paths pointing at freed tags, and expanding a path found after it
@@ -276,4 +291,4 @@ report_check_types -max_slew -violators
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 
-write_db $::env(BUILD)/5_4_eco_swap.odb
+write_db $output
