@@ -139,15 +139,18 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_detail_route.odb $(STAMPS)/eco.sha256
 $(BUILD)/5_4_eco_swap.odb: $(BUILD)/5_3_eco.odb $(STAMPS)/eco_swap.sha256
 	$(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(BUILD)/5_4_eco_swap.log
 
-# Repair of the endpoints that the swaps leave within a few picoseconds, routing again only the nets it touches
-$(BUILD)/5_5_eco_patch.odb: $(BUILD)/5_4_eco_swap.odb $(STAMPS)/eco_patch.sha256
-	$(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(BUILD)/5_5_eco_patch.log
+# Shortcuts and repair of the endpoints that the swaps leave within a few picoseconds, each routing again only the
+# nets it touches, then threshold voltage swaps again, timed on the repair's extraction after its route
+$(BUILD)/5_5_eco_shortcut.odb: $(BUILD)/5_4_eco_swap.odb $(STAMPS)/eco_patch.sha256
+	ECO_PATCH_STEP=shortcut $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(BUILD)/5_5_eco_shortcut.log
 
-# Threshold voltage swaps again, timed on the patch's extraction after its route
-$(BUILD)/5_6_eco_swap.odb: $(BUILD)/5_5_eco_patch.odb $(STAMPS)/eco_swap.sha256
-	ECO_SWAP_PASS=2 $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(BUILD)/5_6_eco_swap.log
+$(BUILD)/5_6_eco_patch.odb: $(BUILD)/5_5_eco_shortcut.odb $(STAMPS)/eco_patch.sha256
+	ECO_PATCH_STEP=repair $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(BUILD)/5_6_eco_patch.log
 
-$(BUILD)/6_1_fill.odb: $(BUILD)/5_6_eco_swap.odb $(STAMPS)/fill.sha256
+$(BUILD)/5_7_eco_swap.odb: $(BUILD)/5_6_eco_patch.odb $(STAMPS)/eco_swap.sha256
+	ECO_SWAP_PASS=2 $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(BUILD)/5_7_eco_swap.log
+
+$(BUILD)/6_1_fill.odb: $(BUILD)/5_7_eco_swap.odb $(STAMPS)/fill.sha256
 	$(OPENROAD) flow/fill.tcl 2>&1 | tee $(BUILD)/6_1_fill.log
 
 $(BUILD)/final.odb: $(BUILD)/6_1_fill.odb $(STAMPS)/final.sha256

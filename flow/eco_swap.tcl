@@ -12,9 +12,9 @@ if {$pass == 1} {
   set spef $::env(BUILD)/5_3_eco_after.spef
   set output $::env(BUILD)/5_4_eco_swap.odb
 } elseif {$pass == 2} {
-  set input $::env(BUILD)/5_5_eco_patch.odb
-  set spef $::env(BUILD)/5_5_eco_patch.spef
-  set output $::env(BUILD)/5_6_eco_swap.odb
+  set input $::env(BUILD)/5_6_eco_patch.odb
+  set spef $::env(BUILD)/5_6_eco_patch.spef
+  set output $::env(BUILD)/5_7_eco_swap.odb
 } else {
   error "ECO_SWAP_PASS is $pass, expected 1 or 2"
 }
