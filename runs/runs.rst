@@ -80,6 +80,14 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 `Unit gates, third`_  sign-off at            -1.3    -1       -8.2    0         0      8,735
                       ``18846c7``, centred
                       control pins, FAIL
+`Release 1.1`_        sign-off, patch        +8.2    0        +7.3    0         0      8,735
+                      stages on
+                      ``18846c7``'s
+                      database, SIGNOFF
+                      PASS
+`Release 1.1`_        make signoff from      +8.2    0        +7.3    0         0      8,735
+                      empty, ``1b4b2cc``,
+                      SIGNOFF PASS
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -99,6 +107,7 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 .. _Fourth closure: fourth_closure.rst
 .. _Fifth closure: fifth_closure.rst
 .. _Release 1.0.1: release_1_0_1.rst
+.. _Release 1.1: release_1_1.rst
 
 Stage times of the closure run
 ------------------------------

@@ -1,16 +1,16 @@
 name,figure,value
 tau_slice,bench_crossing_cycles,25
 tau_slice,bench_latency_cycles,44
-tau_slice,cell_area_um2,8851.07
+tau_slice,cell_area_um2,8735.27
 tau_slice,core_area_um2,38392.3
 tau_slice,die_area_um2,39997.3
-tau_slice,excepted_endpoints,461
+tau_slice,excepted_endpoints,473
 tau_slice,exceptions,12
-tau_slice,hold_slack_ns,0.002285
+tau_slice,hold_slack_ns,0.007251
 tau_slice,max_delays_ns,0.998
 tau_slice,period_ns,0.998
-tau_slice,power_mw,48.0548
-tau_slice,setup_slack_ns,0.006968
-tau_slice,synth_cells,54060
-tau_slice,timed_endpoints,44604
-tau_slice,wire_length_um,475727
+tau_slice,power_mw,46.6242
+tau_slice,setup_slack_ns,0.008177
+tau_slice,synth_cells,53627
+tau_slice,timed_endpoints,44718
+tau_slice,wire_length_um,471148
