@@ -2,6 +2,7 @@
   "top": "tau_slice",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/gate_enable.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/crossing_control.sv",

@@ -154,12 +154,13 @@ module neutral_gather #(
         // gates of a register and merges it with the capture term of the pointer and the capture record, so the
         // placer put that shared logic with the gather's other logic south of the SRAM block, 50 to 100 um from the
         // gates, and the path from map_valid ran south and back north (run record "Unit clock gates, third
-        // attempt"). A kit cell is not merged by synthesis, so each gate keeps its own.
-        AND3x1_ASAP7_75t_R u_enable (
-          .A(map_valid),
-          .B(map_row[1] == 1'(channel)),
-          .C(write_pointer[channel] == 1'(register)),
-          .Y(tower_enable)
+        // attempt"). The enable cell wrapper holds one library cell, which synthesis does not merge, so each gate
+        // keeps its own.
+        gate_enable u_enable (
+          .a(map_valid),
+          .b(map_row[1] == 1'(channel)),
+          .c(write_pointer[channel] == 1'(register)),
+          .y(tower_enable)
         );
 
         clock_gate u_clock_gate (
