@@ -592,14 +592,32 @@ Surviving mutants
 On the unit gate RTL the sign-off command's mutant run catches 28 of 30
 mutants (5 more proved equivalent) and 19 of 20 control mutants, above its
 bars. Three survive. The testbench and its cases are locked, so no test can
-be added for them, and they stand here as known weaknesses.
+be added to them, and the three stand here as known weaknesses of the
+testbench. The four-state run is not part of the mutant run, and it now fails
+on mutant 11.
 
 ======  ==================================================  ============================================
 Mutant  Change                                              Why the testbench misses it
 ======  ==================================================  ============================================
 7       The seed list's insert load held at 1               It only adds loads of unchanged values
-11      A lane unit gate's reset term inverted, so the      The bench starts from zeros, and the
-        gate is shut in reset and open after it             four-state run also passes with this fault
+11      A lane unit gate's reset term inverted, so the      The bench starts from zeros, so the locked
+        gate is shut in reset and open after it             testbench still misses it. The four-state
+                                                            run now catches it. It requires every clock
+                                                            gate whose reset input is not tied off to
+                                                            pass every clock edge but the first while
+                                                            its domain's synchronized reset is low, and
+                                                            every reset register to hold its reset
+                                                            value just before its reset is released.
+                                                            On a copy of the RTL with the lane gates'
+                                                            ``.reset_n (~unit_gate_reset)`` changed to
+                                                            ``.reset_n (unit_gate_reset)`` it failed
+                                                            for each of the three lane gates in both
+                                                            compute resets, and the first line was
+                                                            ``GATE SHUT IN RESET
+                                                            fourstate_tb.dut.u_unit_gate_lane[0]: 0 of
+                                                            12 clock edges passed while
+                                                            fourstate_tb.dut.u_reset_synchronizer.reset_out_n
+                                                            was low, 0.000 to 11.976 ns``
 103     The sorter window counter's stop test inverted      It only widens the sorter's window, which
                                                             costs power and changes no result
 ======  ==================================================  ============================================

@@ -98,6 +98,17 @@ module fourstate_tb;
     .scan_out  (scan_out)
   );
 
+  // Dump the design for the script's reset check
+  // The script reads every clock gate and every reset register from the dump, so the bench needs no list of them.
+  string dump_path;
+  initial begin
+    if ($value$plusargs("dump=%s", dump_path)) begin
+      $display("Dumping the design to %s", dump_path);
+      $dumpfile(dump_path);
+      $dumpvars(0, dut);
+    end
+  end
+
   stimulus_t stimulus [0:STIMULUS_DEPTH-1];
   string stimulus_path;
   int stimulus_lines;
