@@ -426,6 +426,9 @@ def rewrite_dump(source, target, to_ps, pins, aliases):
                     scope.append(words[2])
                 elif words and words[0] == "$upscope":
                     scope.pop()
+                # Leave out the bench's real variables, whose values OpenSTA's read_vcd fails to parse (stoll)
+                if words[:2] == ["$var", "real"]:
+                    continue
                 writer.write(line)
 
             # Copy the value changes of the window, with split bus bits
@@ -440,6 +443,8 @@ def rewrite_dump(source, target, to_ps, pins, aliases):
                     if time > to_ps:
                         break
                     last_time = time
+                elif line[0] in "rR":
+                    continue
                 elif line[0] in "bB" and split:
                     value, code = line[1:].split()
                     if code in split:
