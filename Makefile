@@ -58,6 +58,7 @@ $(eval $(call stamp,detail_route,flow/detail_route.tcl flow/routing.tcl $(SETUP)
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/routing.tcl $(SETUP),ECO_REPAIR=$(ECO_REPAIR)))
 $(eval $(call stamp,eco_swap,flow/eco_swap.tcl $(SETUP)))
 $(eval $(call stamp,eco_patch,flow/eco_patch.tcl flow/routing.tcl $(SETUP)))
+$(eval $(call stamp,eco_recover,flow/eco_recover.tcl $(SETUP)))
 $(eval $(call stamp,fill,flow/fill.tcl $(SETUP)))
 $(eval $(call stamp,final,flow/final.tcl $(SETUP)))
 $(eval $(call stamp,gds,flow/stream.py))
@@ -150,7 +151,11 @@ $(BUILD)/5_6_eco_patch.odb: $(BUILD)/5_5_eco_shortcut.odb $(STAMPS)/eco_patch.sh
 $(BUILD)/5_7_eco_swap.odb: $(BUILD)/5_6_eco_patch.odb $(STAMPS)/eco_swap.sha256
 	ECO_SWAP_PASS=2 $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(BUILD)/5_7_eco_swap.log
 
-$(BUILD)/6_1_fill.odb: $(BUILD)/5_7_eco_swap.odb $(STAMPS)/fill.sha256
+# Leakage recovery: LVT logic cells with slack to spare back to RVT, timed on the same extraction; no wire moves
+$(BUILD)/5_8_eco_recover.odb: $(BUILD)/5_7_eco_swap.odb $(STAMPS)/eco_recover.sha256
+	$(OPENROAD) flow/eco_recover.tcl 2>&1 | tee $(BUILD)/5_8_eco_recover.log
+
+$(BUILD)/6_1_fill.odb: $(BUILD)/5_8_eco_recover.odb $(STAMPS)/fill.sha256
 	$(OPENROAD) flow/fill.tcl 2>&1 | tee $(BUILD)/6_1_fill.log
 
 $(BUILD)/final.odb: $(BUILD)/6_1_fill.odb $(STAMPS)/final.sha256

@@ -6,19 +6,23 @@ read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-# LVT tree buffers
-# Against RVT on the same placement they took 120 ps off the mean register arrival and halved the setup misses that
-# the unit clock gates' lead over their registers leaves (runs/clock_tree_lvt.rst), for about 0.07 mW of leakage.
-set tree_buffer BUFx12f_ASAP7_75t_L
+# RVT tree buffers
+# LVT buffers once took 120 ps off the mean register arrival, when one level of gates led their registers by 200 to
+# 330 ps (runs/clock_tree_lvt.rst). With the unit gates at the root and each subtree balanced below its gate that
+# lead is gone, and an LVT BUFx12f leaks 38.7 nW at SS against 5.7 nW for the RVT one, in every cycle of every
+# workload whether its branch runs or not.
+set tree_buffer BUFx12f_ASAP7_75t_R
 # The always-running branch's buffers with a light load are sized down to this one after the tree is built
-set light_tree_buffer BUFx6f_ASAP7_75t_L
+set light_tree_buffer BUFx6f_ASAP7_75t_R
+# The buffers below the clock gates whose enables come from the pins take these LVT flavours
+set fast_tree_buffers [dict create $tree_buffer BUFx12f_ASAP7_75t_L $light_tree_buffer BUFx6f_ASAP7_75t_L]
 # Repair also uses BUFx6f on signal nets, so a BUFx6f counts as a tree buffer only on a clock net
 proc is_tree_buffer {inst} {
   set master [[$inst getMaster] getName]
-  if {$master eq $::tree_buffer} {
+  if {$master eq $::tree_buffer || $master eq [dict get $::fast_tree_buffers $::tree_buffer]} {
     return 1
   }
-  if {$master ne $::light_tree_buffer} {
+  if {$master ne $::light_tree_buffer && $master ne [dict get $::fast_tree_buffers $::light_tree_buffer]} {
     return 0
   }
   set net [[$inst findITerm Y] getNet]
@@ -419,10 +423,14 @@ puts "Removed [remove_unloaded_clock_buffers] delay buffers left without loads"
 # and every tree buffer was a BUFx12f, which draws about 4.6 uW at 1 GHz in itself. Half of the branch's 491 tree
 # buffers drove less than about 5 fF, such as the buffer below a gate of seven registers. A BUFx6f has half the
 # internal power and half the input capacitance of a BUFx12f. The branch's buffers below its group gates, and its
-# delay buffers that drive a single load, are tried as BUFx6f and keep it where their loads' transition stays within
-# 40 ps at the slow corner. The branch's other buffers above the group gates keep BUFx12f, because the SRAM taps and
-# the port registers' gates later move onto them: with those sized down too, the added loads made the whole branch
-# 27 ps later at the fast corner. The units' subtrees keep BUFx12f: they stop with their unit gates.
+# delay buffers, are tried as BUFx6f and keep it where their loads' transition stays within 40 ps at the slow
+# corner. On the RVT tree the branch's delay buffers drew 0.291 mW of the empty crossing's 0.847 mW of clock power,
+# most of it in those that drive several group gates, which kept BUFx12f before. The branch's other buffers above
+# the group gates keep BUFx12f, because the SRAM taps and the port registers' gates later move onto them: with those
+# sized down too, the added loads made the whole branch 27 ps later at the fast corner.
+# The units' subtrees keep BUFx12f. They stop with their unit gates in an empty crossing, where an RVT buffer only
+# leaks. Sized down the same way at the tree stage they drew 0.62 mW less at full load and 0.04 mW less in an empty
+# crossing, which raised the empty crossing's share of full load from 14.21% to 14.72% (run record Release 1.2).
 proc load_count {inst} {
   set loads 0
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -506,26 +514,56 @@ foreach gate $branch_gates {
 set removed_chain [remove_unloaded_clock_buffers]
 puts "Always-running branch: $chain_moves gates moved off delay chains of their own, $removed_chain delay buffers removed"
 
-lassign [walk_clock [[$always findITerm Y] getNet] 1] branch_registers branch_upper branch_lower branch_gates
-set light {}
-foreach inst [concat $branch_lower $branch_upper] {
-  if {[lsearch -exact $branch_lower $inst] >= 0 || ([string match delaybuf* [$inst getName]] && [load_count $inst] == 1)} {
-    lappend light $inst
-    $inst swapMaster [$db findMaster $light_tree_buffer]
+set light [dict create]
+set tree_buffers [dict create]
+foreach name {clock_always} {
+  lassign [walk_clock [[dict get $tops $name] getNet] 1] subtree_registers subtree_upper subtree_lower
+  dict set tree_buffers $name [expr {[llength $subtree_upper] + [llength $subtree_lower]}]
+  foreach inst [concat $subtree_lower $subtree_upper] {
+    if {[lsearch -exact $subtree_lower $inst] >= 0 || [string match delaybuf* [$inst getName]]} {
+      dict lappend light $name $inst
+      $inst swapMaster [$db findMaster $light_tree_buffer]
+    }
   }
 }
 estimate_parasitics -placement
-set restored 0
-foreach inst $light {
-  if {[load_transition $inst] > $light_transition} {
-    $inst swapMaster [$db findMaster $tree_buffer]
-    incr restored
+dict for {name buffers} $light {
+  set restored 0
+  foreach inst $buffers {
+    if {[load_transition $inst] > $light_transition} {
+      $inst swapMaster [$db findMaster $tree_buffer]
+      incr restored
+    }
   }
+  puts [format "Subtree %s: %d of %d tree buffers sized down to %s, %d tried and kept %s" $name \
+    [expr {[llength $buffers] - $restored}] [dict get $tree_buffers $name] $light_tree_buffer $restored $tree_buffer]
 }
 estimate_parasitics -placement
-puts [format "Always-running branch: %d of %d tree buffers sized down to %s, %d tried and kept %s" \
-  [expr {[llength $light] - $restored}] [expr {[llength $branch_upper] + [llength $branch_lower]}] $light_tree_buffer \
-  $restored $tree_buffer]
+
+# Speed up the subtrees below the clock gates whose enables come from the pins
+# An enable from trk_ or map_ arrives 500 ps after the mean register arrival, and must reach its gate, which leads
+# its own registers by the delay of the buffers below it. With RVT buffers the gates of 67 track port registers led
+# by 136 ps at SS, and 13 of the 55 enables from the pins missed setup at the tree stage, by up to 14.3 ps. Their
+# buffers go LVT, as the whole tree was in release 1.1, and the balancing below takes up the difference.
+set pin_enable_gates [dict create]
+foreach pin [get_fanout -from [get_ports {trk_* map_*}] -endpoints_only -flat] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]] && [string match */ENA [get_full_name $pin]]} {
+    dict set pin_enable_gates [$inst getName] $inst
+  }
+}
+set fast 0
+dict for {name gate} $pin_enable_gates {
+  lassign [walk_clock [[$gate findITerm GCLK] getNet] 0] gate_registers gate_buffers
+  foreach inst $gate_buffers {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $fast_tree_buffers $master]} {
+      $inst swapMaster [$db findMaster [dict get $fast_tree_buffers $master]]
+      incr fast
+    }
+  }
+}
+puts "Gates with enables from the pins: [dict size $pin_enable_gates], $fast tree buffers below them made LVT"
 
 # Bring the unit subtrees and the always-running branch to one latency
 # The target is the mean register arrival of the latest subtree at the fast corner. Every other subtree gets tree
@@ -796,6 +834,35 @@ foreach pin $port_registers {
 }
 puts "Pin register gates: [dict size $gates]"
 
+# Group clock pins into clusters of at most 30 um from their first pin, in order of x
+# One buffer at the centre of a gate's slow registers, one of them at an output port 100 um from the others, left its
+# 7 loads at 98 ps of clock transition at SS.
+proc pin_clusters {pins} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set located {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    lappend located [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  set clusters {}
+  foreach entry [lsort -real -index 1 $located] {
+    lassign $entry pin x y
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] first_x first_y members
+      if {abs($x - $first_x) + abs($y - $first_y) <= 30.0} {
+        lset clusters $index [list $first_x $first_y [concat $members [list $pin]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $x $y [list $pin]]
+    }
+  }
+  return [lmap cluster $clusters {lindex $cluster 2}]
+}
+
 # Put a tree buffer at the centre of some loads of a clock net
 proc split_clock_net {net pins} {
   set dbu [[ord::get_db_block] getDefUnits]
@@ -829,7 +896,9 @@ dict for {name pins} $gates {
 }
 set slow_gates 0
 dict for {name pins} $slow_gate_nets {
-  split_clock_net [dict get $slow_gate_net_objects $name] $pins
+  foreach cluster [pin_clusters $pins] {
+    split_clock_net [dict get $slow_gate_net_objects $name] $cluster
+  }
   incr slow_gates [llength $pins]
 }
 puts "Pin register gates over 50 ps of clock transition at SS: $slow_gates, on [dict size $slow_gate_nets] nets split"
@@ -953,10 +1022,12 @@ dict for {name pins} $slow_nets {
 }
 estimate_parasitics -placement
 dict for {name pins} $to_split {
-  split_clock_net [dict get $slow_net_objects $name] $pins
-  incr split
+  foreach cluster [pin_clusters $pins] {
+    split_clock_net [dict get $slow_net_objects $name] $cluster
+    incr split
+  }
 }
-puts "Slow register clocks: $split leaf nets split, $strengthened clock gates strengthened"
+puts "Slow register clocks: $split clusters split off their leaf nets, $strengthened clock gates strengthened"
 
 # Tune the SRAM clocks last
 # Delay buffers first go in front of a channel's feed while all four of its SRAMs lead by more than 15 ps beyond the

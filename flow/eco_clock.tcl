@@ -2,10 +2,12 @@
 # Both steps work on the timing of the session that sources them, extracted or estimated, and add buffers only; the
 # ECO stage then legalizes the new cells and routes their nets again.
 
-set eco_tree_buffer BUFx12f_ASAP7_75t_L
+set eco_tree_buffer BUFx12f_ASAP7_75t_R
 # The tree stage sizes the always-running branch's lightly loaded buffers down to this one
-set eco_light_tree_buffer BUFx6f_ASAP7_75t_L
+set eco_light_tree_buffer BUFx6f_ASAP7_75t_R
 set eco_delay_cell BUFx2_ASAP7_75t_R
+# The tree stage makes the buffers below the gates whose enables come from the pins LVT
+set eco_tree_buffers [list $eco_tree_buffer $eco_light_tree_buffer BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L]
 
 # Clock pins of the port registers, gathered by the clock gate that drives them
 # A port register captures from trk_ or map_ or launches to cand_. Its gate is found through the tree buffers
@@ -26,7 +28,7 @@ proc eco_port_gates {} {
           set driver [$iterm getInst]
         }
       }
-      if {$driver eq "" || [lsearch -exact [list $::eco_tree_buffer $::eco_light_tree_buffer] [[$driver getMaster] getName]] < 0} break
+      if {$driver eq "" || [lsearch -exact $::eco_tree_buffers [[$driver getMaster] getName]] < 0} break
       set net [[$driver findITerm A] getNet]
     }
     if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
@@ -77,7 +79,7 @@ proc eco_ungated_sources {} {
     set frontier [lrange $frontier 1 end]
     foreach iterm [[$driver getNet] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [lsearch -exact [list $::eco_tree_buffer $::eco_light_tree_buffer] [[$inst getMaster] getName]] >= 0} {
+      if {[$iterm isInputSignal] && [lsearch -exact $::eco_tree_buffers [[$inst getMaster] getName]] >= 0} {
         lappend frontier [$inst findITerm Y]
         # An SRAM's clock tap and its channel's feed are tuned to their SRAMs alone
         if {[string match sram_clock_* [$inst getName]]} continue

@@ -1,6 +1,6 @@
 # Tau slice fill
 
-read_db $::env(BUILD)/5_7_eco_swap.odb
+read_db $::env(BUILD)/5_8_eco_recover.odb
 source $::env(PROJECT_DIR)/flow/setup.tcl
 
 # Fill every gap in the rows

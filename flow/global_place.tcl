@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
 }
 
 # Keep the root's own sites free
-set root_width [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] getWidth]
+set root_width [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] getWidth]
 lappend occupied [list [expr {$centre_x - $root_width}] [expr {$root_y - 270}] [expr {$centre_x + $root_width}] \
   [expr {$root_y + 540}]]
 
