@@ -813,7 +813,11 @@ gates are tuned within their own subtree, as given in `Clocks and
 constraints`_. The track and map port registers are on the always-running
 branch and the ``cand_`` registers below the sorter gate.
 
-The tree buffers are ``BUFx12f`` (LVT). Before the tree is built, the root
+The tree buffers are ``BUFx12f`` (RVT), which leaks a seventh of the LVT
+one's leakage in every workload, stopped or running. The buffers below the
+clock gates whose enables come from the ``trk_`` and ``map_`` pins are made
+LVT after the build, so that those gates lead their registers by no more than
+they did on the LVT tree and the enables keep their setup time. Before the tree is built, the root
 buffer's net is split: the unit gates, their enable registers and the reset
 copy stay on it, and every other clock pin moves to a buffer of its own,
 ``clock_always``, beside the root, which the builder then takes as the root of
@@ -831,11 +835,13 @@ crossing, so after the build three things are done to it alone.
   map write gates stood about 90 ps ahead of their registers at the slow
   corner, which the enables decoded from ``map_valid`` and ``map_row`` could
   not meet.
-* Its buffers below the group gates, and its delay buffers that drive a single
-  load, are sized down to ``BUFx6f`` wherever their loads' transition stays
-  within 40 ps at the slow corner. ``BUFx6f`` has half the internal power and
-  half the input capacitance of ``BUFx12f``. Its other buffers above the group
-  gates keep ``BUFx12f``, because the port registers' gates move onto them.
+* Its buffers below the group gates, and its delay buffers, are sized down to
+  ``BUFx6f`` wherever their loads' transition stays within 40 ps at the slow
+  corner. ``BUFx6f`` has half the internal power and half the input
+  capacitance of ``BUFx12f``. Its other buffers above the group gates keep
+  ``BUFx12f``, because the port registers' gates move onto them. The units'
+  subtrees keep ``BUFx12f``: they stop in an empty crossing, and a smaller
+  buffer there saves power at full load alone.
 * A gate fed by delay buffers that feed nothing else moves to a net of the
   branch above the group gates, within 40 um, whose arrival at the fast corner
   lies within 4 ps of its own, and the chain goes. A net below another group
@@ -978,8 +984,8 @@ and carries no hold check.
 
 The ``clk`` tree is rooted on the die's vertical centre line, in the nearest
 row below the SRAM block, since the centre itself lies inside the block. Its
-buffers are ``BUFx12f_ASAP7_75t_L`` and its wires are planned on M5 and
-above. The root drives the unit gates and the always-running branch, and
+buffers are ``BUFx12f_ASAP7_75t_R``, LVT below the clock gates whose enables
+come from the pins, and its wires are planned on M5 and above. The root drives the unit gates and the always-running branch, and
 each unit's subtree is built and balanced below its unit gate, as given in
 `Clock gating and power`_. The group gates are clustered by eight over 30 um
 within each subtree. The SRAM clock pins are taken off the tree before it is
