@@ -903,49 +903,6 @@ dict for {name pins} $slow_gate_nets {
 }
 puts "Pin register gates over 50 ps of clock transition at SS: $slow_gates, on [dict size $slow_gate_nets] nets split"
 
-# Speed up slow register clock transitions
-# A leaf buffer that reached two of its registers across an SRAM channel gave them 77 ps of clock transition at TT
-# against the limit of 60 ps. Registers above 50 ps at the slow corner get a buffer of their own beside them, or
-# a stronger clock gate where a gate drives them. This comes before the port registers' gates are tuned, so that the
-# tuning sees the new buffers: done after it, the buffers that took the map write registers of a gate off its own
-# net clocked them 64.9 ps from the mean at SS after the route, which the ECO could not bring back (run record
-# Release 1.2).
-estimate_parasitics -placement
-set slow_nets [dict create]
-set slow_net_objects [dict create]
-foreach pin $compute_pins {
-  if {[get_property $pin slew_max] > 50.0} {
-    set net [get_nets -of_objects $pin]
-    dict lappend slow_nets [get_full_name $net] $pin
-    dict set slow_net_objects [get_full_name $net] $net
-  }
-}
-# The gates are strengthened first and the parasitics estimated again before any buffer goes in, because the
-# resizer's insert_buffer stops (EST-0104) on parasitics that a change of master has left stale.
-set split 0
-set strengthened 0
-set to_split [dict create]
-dict for {name pins} $slow_nets {
-  set net [dict get $slow_net_objects $name]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  set driver_inst [sta::sta_to_db_inst [$driver instance]]
-  set master [[$driver_inst getMaster] getName]
-  if {[string match ICGx1_* $master] || [string match ICGx2_* $master]} {
-    $driver_inst swapMaster [$db findMaster [string map {ICGx1_ ICGx3_ ICGx2_ ICGx3_} $master]]
-    incr strengthened
-    continue
-  }
-  dict set to_split $name $pins
-}
-estimate_parasitics -placement
-dict for {name pins} $to_split {
-  foreach cluster [pin_clusters $pins] {
-    split_clock_net [dict get $slow_net_objects $name] $cluster
-    incr split
-  }
-}
-puts "Slow register clocks: $split clusters split off their leaf nets, $strengthened clock gates strengthened"
-
 # Move each gate to a net that clocks its registers at least the wanted lead ahead, then delay it into the lead
 proc gate_lead {pins} {
   set total 0.0
@@ -1031,6 +988,46 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 puts [format "Ungated registers %.1f ps ahead of the mean at the fast corner" [gate_lead $register_pins]]
+
+# Speed up slow register clock transitions
+# A leaf buffer that reached two of its registers across an SRAM channel gave them 77 ps of clock transition at TT
+# against the limit of 60 ps. Registers above 50 ps at the slow corner get a buffer of their own beside them, or
+# a stronger clock gate where a gate drives them.
+estimate_parasitics -placement
+set slow_nets [dict create]
+set slow_net_objects [dict create]
+foreach pin $compute_pins {
+  if {[get_property $pin slew_max] > 50.0} {
+    set net [get_nets -of_objects $pin]
+    dict lappend slow_nets [get_full_name $net] $pin
+    dict set slow_net_objects [get_full_name $net] $net
+  }
+}
+# The gates are strengthened first and the parasitics estimated again before any buffer goes in, because the
+# resizer's insert_buffer stops (EST-0104) on parasitics that a change of master has left stale.
+set split 0
+set strengthened 0
+set to_split [dict create]
+dict for {name pins} $slow_nets {
+  set net [dict get $slow_net_objects $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set driver_inst [sta::sta_to_db_inst [$driver instance]]
+  set master [[$driver_inst getMaster] getName]
+  if {[string match ICGx1_* $master] || [string match ICGx2_* $master]} {
+    $driver_inst swapMaster [$db findMaster [string map {ICGx1_ ICGx3_ ICGx2_ ICGx3_} $master]]
+    incr strengthened
+    continue
+  }
+  dict set to_split $name $pins
+}
+estimate_parasitics -placement
+dict for {name pins} $to_split {
+  foreach cluster [pin_clusters $pins] {
+    split_clock_net [dict get $slow_net_objects $name] $cluster
+    incr split
+  }
+}
+puts "Slow register clocks: $split clusters split off their leaf nets, $strengthened clock gates strengthened"
 
 # Tune the SRAM clocks last
 # Delay buffers first go in front of a channel's feed while all four of its SRAMs lead by more than 15 ps beyond the

@@ -145,6 +145,46 @@ proc eco_move_gate_earlier {gate lag sources} {
 # register 53.1 ps from the mean, beyond the port skew bar of 49.9 ps; in the next build it left east channel gates
 # 40 ps late at the fast corner. A gate that lags moves to an earlier net of the ungated tree, and a gate that leads
 # gets delay buffers in front of its clock input.
+# Speed up the gates that still lag after the moves
+# A map write gate drives its registers through the tree stage's split buffers, and on the run at 9721eaa two such
+# gates in the east channel clocked their registers 61 ps after the mean at SS with no ungated net within reach early
+# enough. The gate and the buffers below it go LVT, which keeps the gate's own clock pin, and so its enable's setup,
+# where it was. On that run's routed database this took those gates from +61.3 to +33.0 ps at SS.
+proc eco_speed_up_late_gates {gates tolerance} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swapped 0
+  dict for {gate corners} [eco_gate_offsets $gates] {
+    if {[dict get $corners slow] <= $tolerance} continue
+    set inst [$block findInst $gate]
+    set cells [list $inst]
+    set frontier [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $frontier]} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$load getMaster] getName]]} {
+          lappend cells $load
+          lappend frontier [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    foreach cell $cells {
+      set name [[$cell getMaster] getName]
+      if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} fast]} {
+        set master [$db findMaster $fast]
+        if {$master ne "NULL"} {
+          $cell swapMaster $master
+          incr swapped
+        }
+      }
+    }
+  }
+  sta::arrivals_invalid
+  return $swapped
+}
+
 proc eco_tune_port_gates {tolerance} {
   set block [ord::get_db_block]
   set gates [eco_port_gates]
@@ -163,6 +203,8 @@ proc eco_tune_port_gates {tolerance} {
     incr moved $moved_now
     if {!$moved_now} break
   }
+  set sped [eco_speed_up_late_gates $gates $tolerance]
+  puts "ECO: $sped cells of the gates that still lag made LVT"
   set inserted 0
   for {set round 0} {$round < 8} {incr round} {
     set offsets [eco_gate_offsets $gates]
@@ -195,8 +237,8 @@ proc eco_tune_port_gates {tolerance} {
         $gate $slow [dict get $corners fast]]
     }
   }
-  puts [format "ECO: %d port register gates, %d moved, %d delay buffers, farthest %+.1f ps from the mean at the slow corner" \
-    [dict size $gates] $moved $inserted $worst]
+  puts [format "ECO: %d port register gates, %d moved, %d delay buffers, %d cells made LVT, farthest %+.1f ps from the mean at the slow corner" \
+    [dict size $gates] $moved $inserted $sped $worst]
   return $inserted
 }
 

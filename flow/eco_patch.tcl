@@ -39,8 +39,10 @@ set block [ord::get_db_block]
 proc pass_through {reason} {
   puts "ECO patch $::step: $reason, database passed through"
   write_db $::output.odb
+  # The copy takes a new date, because the next step holds an extraction older than its database for stale
   if {$::spef_fresh} {
     file copy -force $::spef $::output.spef
+    file mtime $::output.spef [clock seconds]
   }
   exit
 }
