@@ -69,8 +69,10 @@ global route stage's route, and repairs in this order:
 
 #. It buffers every signal port that still meets logic.
 #. It brings the port register gates within 20 ps of the mean at SS. A
-   lagging gate moves to an earlier net of the ungated tree within 25 um, and
-   a leading gate gets delay buffers.
+   lagging gate moves to an earlier net of the ungated tree within 25 um. A
+   gate that still lags goes LVT with the buffers below it, which leaves its
+   own clock pin, and so its enable's setup, where it was. A leading gate gets
+   delay buffers.
 #. It splits leaf clock nets with slow transitions.
 #. It repairs slew and capacitance with 5% margins, then setup and hold with
    10 ps margins. Changed nets are timed on their global routes and the rest
@@ -161,7 +163,12 @@ inverters whose wire runs more than 60 um beyond the straight distance. The
 chain's last load and the loads of its net within 10 um of it get a new buffer
 or inverter of the chain's polarity beside them, fed from the chain's first
 net. A chain never passes a hold buffer. The repair step removes no buffer.
-Each step passes its database through where nothing is below its margins.
+Each step passes its database through where nothing is below its margins,
+and then copies its extraction beside its output with a new date, since the
+next step takes an extraction older than its database for stale. Before that
+date was set, a shortcut step that passed through left the repair step, the
+second swap pass and the leakage recovery without an extraction, and all
+three passed their databases through (run record *Release 1.2*).
 
 On the database of the run at ``18846c7``, which missed sign-off by 1.3 ps of
 setup and 8.2 ps of hold, the steps read as follows in the flow's own timing
