@@ -66,9 +66,9 @@ while {[llength $frontier]} {
     if {[dict exists $clock_cells [$inst getName]]} continue
     if {[regexp {^(BUF|INV|HB)} $name] || ([string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK")} {
       dict set clock_cells [$inst getName] 1
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend frontier [$output getNet]
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend frontier [$pin getNet]
         }
       }
     }
@@ -193,3 +193,6 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 
 write_db $output
+if {![file exists $output]} {
+  error "leakage recovery: $output was not written"
+}
