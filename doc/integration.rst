@@ -110,12 +110,11 @@ Clocks
 ------
 
 ``clk`` enters at its pin on the south edge and runs to the root of its tree,
-a ``BUFx12f_ASAP7_75t_R`` (``clkbuf_0_clk``) on the block's vertical centre
+a ``BUFx12f_ASAP7_75t_L`` (``clkbuf_0_clk``) on the block's vertical centre
 line at (121.8, 62.8) um, in the logic south of the SRAM block.
 ``reg_clk`` enters on the south edge as well and has its root
 (``clkbuf_0_reg_clk``) at (75.9, 14.4) um. The tree buffers are
-``BUFx12f_ASAP7_75t_R`` and ``BUFx6f_ASAP7_75t_R``, LVT below the 48 clock gates
-whose enables come from the pins, with wires on M5 and above.
+``BUFx12f_ASAP7_75t_L``, with wires on M5 and above.
 
 ``clk`` is gated at two levels (specification, *Clock gating and power*).
 The root drives 19 pins, all within 4 um of it: the eight unit gates

@@ -315,3 +315,113 @@ In every pair of runs compared here that started from equal inputs, the
 detailed route and every database after it were equal, so no difference in
 the DEF or the GDS arose to be compared, and the cause of the other
 machine's different route stays open.
+
+The run at ``b29ae51``
+----------------------
+
+``make signoff NUM_CORES=6`` in a fresh clone at ``b29ae51`` beside the lock's
+folder, from an empty build folder, started at 00:59 UTC. Its databases up to
+the ECO equal the first run's (``4675e359``, ``aebd8124``, ``1be133d4``). The
+ECO made 11 cells LVT and left its farthest port register gate at +33.0 ps
+at SS, as on the trial. The swap stage read +8.32 ps of setup and +2.38 ps of
+hold, and this time the repair step ran, with 2 hold buffers among its
+changes, routed 78 nets and read +8.32 and +5.68 ps. The leakage recovery
+stage tried 3,752 of the 4,242 LVT cells, kept 1,952 of them RVT in six rounds
+and read +8.47 ps and +5.68 ps, with 0.0115 mW less leakage at SS by
+OpenSTA's state probabilities. It then wrote its database under a pointer's
+name, since its clock network walk had reused the variable of the output
+path, and ``make`` stopped at the fill stage at 02:46.
+
+The fault was fixed at ``e56c5be``, which changes ``flow/eco_recover.tcl``
+alone. A fresh clone at ``e56c5be`` was given a copy of the run's build
+folder and ``make signoff NUM_CORES=6`` went on from the recovery stage by the
+content stamps, so this is **not** one run from an empty folder. The
+recovery stage's database equals the one written under the wrong name (MD5
+``68f2b69a``). The sign-off command read, at 03:26 UTC::
+
+    SIGNOFF FAIL tau_slice (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+            fail slew/func/FF: 15 pins over; worst u_neutral_gather.gen_bank[0].u_map_channel.write_address_q[5]$_DFFE_PP_/SE 0.3278 ns (at most 0.32)
+
+The 15 pins are scan enable inputs of map channel registers in banks 0 and
+4, at 324.5 to 327.8 ps against 320 ps at FF, in both modes. The flow saw
+them: the ECO's extraction after its route showed 21 slew misses, the swap
+stage took them to 15 and found no driver swap that lowered them further, and
+no later stage repairs slew. The first run's ECO had left 2, and its sign-off
+passed ``electrical``. Every other check passed:
+
+==========================================  ===================  ==================
+Item                                        ``e56c5be``          Bar
+==========================================  ===================  ==================
+Setup WNS, ``func`` SS                      +8.47 ps             >= 0
+Hold WNS, ``func`` FF / TT / SS             +5.70 / +11.40 /     >= 0
+                                            +13.94 ps
+Port skew, ``func`` SS / TT / FF            37.9 / 42.4 /        <= 49.9 ps
+                                            45.6 ps
+Clock slew at TT                            50.9 ps              <= 60 ps
+Slew, ``func`` and ``shift`` FF             15 pins over,        0 pins over
+                                            **fail**
+Static IR drop, VDD / VSS                   2.06% / 2.43%        <= 3%
+DRC                                         0                    0
+Cell area                                   8,751.8 um2          \-
+Placed cells                                58,405               \-
+Four-state reset run                        pass                 \-
+Scan shift, 9 chains, 9,840 flops           pass                 \-
+Flops behind clock gates                    99.78%               >= 90%
+Hold buffers, share of cell area            2.42%                < 8%
+SLVT cells                                  0.00%                <= 32%
+Empty crossings / full load                 14.39%               <= 15%
+Mean pileup / full load                     40.36%               <= 45%
+==========================================  ===================  ==================
+
+Power at SS with the sign-off run's extracted parasitics (``scripts/power.py``,
+standard cells, SRAMs apart), against release 1.1:
+
+========================  =====================  =====================
+Item (mW)                 Release 1.1, full /    ``e56c5be``, full /
+                          pileup / empty         pileup / empty
+========================  =====================  =====================
+Standard cells            11.900 / 4.950 /       11.492 / 4.638 /
+                          1.839                  1.654
+Clock network             4.495 / 2.432 /        4.134 / 2.148 /
+                          1.155                  0.988
+Leakage (in the above)    0.246 / 0.279 /        0.145 / 0.164 /
+                          0.308                  0.183
+Empty / full              15.46%                 14.39%
+========================  =====================  =====================
+
+The first run's database, without leakage recovery, read 0.159, 0.181 and
+0.202 mW of leakage and 14.52%, so the recovery took 0.014 to 0.019 mW and
+0.13 points of the ratio. The ``clk`` insertion delay at the registers was
+468.1 ps at SS (skew 482.5 ps) and 215.6 ps at FF (221.8 ps), against 395.7
+and 197.6 ps in release 1.1 (``scripts/clock_report.py``).
+
+.. image:: release_1_2_layout.png
+   :width: 400
+   :alt: Routed layout of the database at e56c5be
+
+Stage times from the logs at 6 threads, beside other runs: global route
+9.8 min, detailed route 24.9, ECO 30.9, swaps 1.2, repair step 12.9, leakage
+recovery 2.6 min.
+
+What stays open
+---------------
+
+* Sign-off fails ``electrical`` on 15 scan enable pins at FF, and the
+  database is not released. Release 1.1 stays the signed-off release, and
+  ``v1.2`` is not tagged. The miss is listed in ``signoff/pending``. A slew
+  repair of the pins that the swaps leave, routed as the patch steps route
+  their nets, is the next step; it was not written or run.
+* The release database does not come from one run in an empty folder: the
+  recovery stage's fault stopped the run at ``b29ae51``, and the build went on
+  at ``e56c5be`` from a copy of its folder.
+* ``make views``, ``make power-reports`` and ``signoff run --release`` were
+  not run on this database, and the integration notes still describe release
+  1.1.
+* The ECO stage keeps its setup loss on the ``map_`` pin nets; the 20 ps setup
+  margin on its hold repair was tried on release 1.1's database only.
+* The leakage recovery stage was tried on a routed database once before the
+  run (release 1.1's swap stage database), whose written database was not
+  looked at; the wrong file name was found only in the run.
+* The tree-stage enable slack of the clock report reads -3.6 ps at SS at a
+  map write gate, while sign-off reads the design's setup at +8.47 ps; the two
+  were not reconciled.

@@ -88,6 +88,15 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 `Release 1.1`_        make signoff from      +8.2    0        +7.3    0         0      8,735
                       empty, ``1b4b2cc``,
                       SIGNOFF PASS
+`Release 1.2`_        clock tree, RVT (t8)   -4.1    -5       +4.7    \-        \-     \-
+`Release 1.2`_        make signoff from      +7.7    0        +2.1    0         0      8,751
+                      empty, ``9721eaa``,
+                      FAIL (port skew)
+`Release 1.2`_        ``b29ae51`` from       +8.5    0        +5.7    0         0      8,752
+                      empty, stopped at
+                      fill; ``e56c5be`` on
+                      its folder, FAIL
+                      (slew)
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -108,6 +117,7 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 .. _Fifth closure: fifth_closure.rst
 .. _Release 1.0.1: release_1_0_1.rst
 .. _Release 1.1: release_1_1.rst
+.. _Release 1.2: release_1_2.rst
 
 Stage times of the closure run
 ------------------------------

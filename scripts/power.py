@@ -426,7 +426,8 @@ def rewrite_dump(source, target, to_ps, pins, aliases):
                     scope.append(words[2])
                 elif words and words[0] == "$upscope":
                     scope.pop()
-                # Leave out the bench's real variables, whose values OpenSTA's read_vcd fails to parse (stoll)
+                # Leave out the bench's real variables: OpenSTA's read_vcd stops (stoll) on a real value whose code
+                # begins with '#', which it takes for a time
                 if words[:2] == ["$var", "real"]:
                     continue
                 writer.write(line)
