@@ -84,6 +84,7 @@ class Corner:
         self.process = PROCESSES[name]
         self.area = [float(value) for value in figures["area"][0]]
         self.parasitics = figures["parasitics"][0]
+        self.references = {clock: pin for clock, pin in figures["reference"]}
         self.trees = {clock: (int(count), int(off_tree)) for clock, count, off_tree in figures["tree"]}
         self.periods = {clock: float(period) for clock, period in figures["period"]}
         self.registers = collections.defaultdict(dict)
@@ -137,6 +138,11 @@ def report(database, output, corners):
         lines.append(f"Parasitics extracted from the routing, {output}/*/tau_slice.spef, one for each corner")
     else:
         lines.append("Parasitics estimated from placement, the database has no signal routing")
+    lines.append("Constraints read after the parasitics, as sign-off reads them")
+    for clock in CLOCKS:
+        for corner in corners.values():
+            if clock in corner.references:
+                lines.append(f"{clock} port budgets at {corner.label} count from {plain(corner.references[clock])}")
     lines.append("Arrivals counted late at SS, midway between early and late at TT as the port budgets count them, "
                  "and early at FF")
     for clock in CLOCKS:

@@ -59,9 +59,6 @@ set corner $clock_report::corner
 set side $clock_report::side
 if {![info exists clock_report::libraries]} { error "flow/setup.tcl read no library for the $corner corner" }
 progress "Read [llength $clock_report::libraries] libraries: [join $clock_report::libraries {, }]"
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
-if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-6} { error "the libraries do not give times in ps" }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -103,6 +100,36 @@ if {$routed} {
   progress "Estimating parasitics"
   estimate_parasitics -placement
   record parasitics estimated
+}
+
+# Constraints after the parasitics, as sign-off reads them
+# The port budgets count from the register nearest the mean clock arrival, which at_mean_arrival picks while the
+# constraints are read, from the arrivals it can time at that moment. Read before the extraction, as this report read
+# them up to release 1.2, the clk ports counted from another register: on release 1.1's final database the clk
+# budgets counted from charge_sum[36] in place of sign-off's gen_channel[0].gen_register[0].gen_tower[5].tower_word[1],
+# and the setup slack at the map write gate enable _93143_/ENA read 22.8 ps here against 10.4 ps in sign-off at SS
+# (run record Release 1.2).
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
+if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-6} { error "the libraries do not give times in ps" }
+# The registers that the constraints count from must be those that at_mean_arrival picks on these parasitics
+if {[array exists ::clock_arrival::chosen]} {
+  set references [array get ::clock_arrival::chosen]
+  foreach clock {clk reg_clk} {
+    set read {}
+    foreach {key pin} $references {
+      if {[string match $clock,* $key]} {
+        lappend read [get_full_name $pin]
+      }
+    }
+    set read [lsort -unique $read]
+    set now [lindex [at_mean_arrival $clock] end]
+    if {[llength $read] != 1 || [lindex $read 0] ne [get_full_name $now]} {
+      error "the constraints count $clock's port budgets from [join $read {, }], but on these parasitics the register nearest the mean is [get_full_name $now]: read the constraints after the parasitics"
+    }
+    progress "Port budgets of $clock count from [get_full_name $now]"
+    record reference $clock [get_full_name $now]
+  }
 }
 
 # Trace a clock pin up through clock gates
