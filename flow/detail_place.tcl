@@ -15,6 +15,14 @@ estimate_parasitics -placement
 # nets. Clock ports are left to the tree, and the scan ports are free here, so that they are buffered too.
 buffer_ports -inputs -buffer_cell BUFx4f_ASAP7_75t_R
 
+# Scan enable distribution by region (flow/scan_enable.tcl)
+source $::env(PROJECT_DIR)/flow/scan_enable.tcl
+set scan_enable [scan_enable_net]
+foreach level {leaf branch trunk} {
+  scan_enable_level $scan_enable {*}[set scan_enable_$level] scan_enable_$level
+}
+estimate_parasitics -placement
+
 # Repair slew, capacitance and fanout
 repair_design
 
@@ -27,6 +35,7 @@ check_placement -verbose
 
 # Report before timing repair
 estimate_parasitics -placement
+scan_enable_report "at placement"
 report_worst_slack -max
 report_tns -max
 

@@ -70,7 +70,9 @@ proc extract_and_report {name} {
   set ::capacitance_misses [sta::max_capacitance_violation_count]
   set ::fanout_misses [sta::max_fanout_violation_count]
   puts "ECO $name: $::slew_misses slew, $::capacitance_misses capacitance and $::fanout_misses fanout misses"
+  scan_enable_report "ECO $name"
 }
+source $::env(PROJECT_DIR)/flow/scan_enable.tcl
 extract_and_report before
 
 # Repair only what misses, so that a clean route passes through unchanged
@@ -207,7 +209,10 @@ if {$::env(ECO_REPAIR) == 2} {
   # (run record Unit clock gates, first attempt routed and second attempt at the tree stage).
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal -max_passes 5 -max_utilization 75
-  repair_timing -hold -hold_margin 10 -max_utilization 75
+  # Hold repair keeps 20 ps of setup slack where it buffers: on release 1.1's database the ECO's new worst paths ran
+  # from map_ pins to map write registers through a hold buffer added on the pin net (37 ps), and with this margin
+  # the ECO read -37.2 ps after its route against -44.8 ps without it (run record Release 1.2).
+  repair_timing -hold -hold_margin 10 -setup_margin 20 -max_utilization 75
 
   # Legalize only the new and resized cells
   # A cell that only changed its connections keeps its site; its nets are routed again all the same.

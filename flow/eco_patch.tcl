@@ -8,8 +8,8 @@
 # routes, writes its database and then extracts it for the next:
 # - ECO_PATCH_STEP=shortcut gives the failing paths that run through a long detour of buffers and inverters a new
 #   buffer or inverter beside their loads, fed from the detour's first net (5_5_eco_shortcut.odb);
-# - ECO_PATCH_STEP=repair sizes and buffers for setup, then buffers for hold, timed on that extraction
-#   (5_6_eco_patch.odb).
+# - ECO_PATCH_STEP=repair buffers and sizes for slew and capacitance where a pin is over its limit at either corner,
+#   then sizes and buffers for setup, then buffers for hold, timed on that extraction (5_6_eco_patch.odb).
 # New cells are timed only after the route and the extraction: a net that the database edits make has no parasitics in
 # the session that makes it, and the repair stopped on it (EST-0104, inconsistent parasitics state) when timed at once.
 
@@ -60,9 +60,15 @@ source $::env(PROJECT_DIR)/flow/scan_ports.tcl
 proc slack_ps {side} {
   return [expr {1e12 * [sta::worst_slack_cmd $side]}]
 }
+# Slew and capacitance misses at either corner: both corners' libraries are loaded, and the fast corner's larger pin
+# capacitances (1.33 fF against 1.13 fF at a scan flop's SE pin) make its slews at the far pins of a resistive net the
+# worse ones
+proc design_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
 proc report_slacks {name} {
-  puts [format "ECO patch %s %s: setup %+.2f ps, hold %+.2f ps, %d slew misses" $::step $name [slack_ps max] \
-    [slack_ps min] [sta::max_slew_violation_count]]
+  puts [format "ECO patch %s %s: setup %+.2f ps, hold %+.2f ps, %d slew and %d capacitance misses" $::step $name \
+    [slack_ps max] [slack_ps min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 report_slacks before
 
@@ -71,7 +77,11 @@ report_slacks before
 # run at 18846c7 this session read setup -4.46 ps where the swap stage had read -1.48 ps and sign-off -1.33 ps.
 set setup_margin 6.0
 set hold_margin 6.0
-if {[slack_ps max] >= $setup_margin && ($step eq "shortcut" || [slack_ps min] >= $hold_margin)} {
+# Slew and capacitance margin in percent of the limit, for the repair step, which runs whenever a pin is over its
+# limit: the ECO's full reroute took scan enable pins that its repair had left under 304 ps (a 5% margin) to up to
+# 327.8 ps at FF on the release 1.2 attempt's database; this step reroutes only the nets that it touches.
+set design_margin 10
+if {[slack_ps max] >= $setup_margin && ($step eq "shortcut" || ([slack_ps min] >= $hold_margin && ![design_misses]))} {
   pass_through "within the margins"
 }
 
@@ -293,8 +303,13 @@ foreach inst $locked {
 }
 report_slacks "after the global routes"
 
-# Setup first, then hold, each only below its margin; no buffer is removed, since a removal merges nets that the
-# global router then had to update (flow/eco.tcl)
+# Slew and capacitance first, where a pin is over its limit, then setup, then hold, each only below its margin; no
+# buffer is removed, since a removal merges nets that the global router then had to update (flow/eco.tcl)
+if {[design_misses]} {
+  report_check_types -max_slew -max_capacitance -violators
+  repair_design -slew_margin $design_margin -cap_margin $design_margin
+  report_slacks "after slew and capacitance repair"
+}
 if {[slack_ps max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -max_passes 5 \
     -max_utilization 75
@@ -391,5 +406,7 @@ read_spef -corner slow $output.spef
 read_spef -corner fast $output.spef
 report_slacks after
 report_check_types -max_slew -max_capacitance -violators
+source $::env(PROJECT_DIR)/flow/scan_enable.tcl
+scan_enable_report "ECO patch $step"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end

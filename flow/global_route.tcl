@@ -38,6 +38,8 @@ check_antennas -report_file $::env(BUILD)/5_1_antennas.rpt
 
 # Report after repair
 estimate_parasitics -global_routing
+source $::env(PROJECT_DIR)/flow/scan_enable.tcl
+scan_enable_report "at global route"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
