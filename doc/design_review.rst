@@ -436,10 +436,10 @@ run has passed, and a part not yet run is named.
      - Tree stage at 56a948b (``scripts/enable_timing.tcl``, placement
        parasitics): enable register D pins +61.7 ps setup and +81.0 ps hold,
        unit gate ENA pins +429.6 ps and +50.0 ps. Sign-off on the routed
-       release 1.1 database (``make signoff`` from an empty folder at
-       ``1b4b2cc``): ``slack`` passes in both modes at every corner, setup
-       +8.18 ps at SS and hold +7.25 ps at FF over every endpoint, these
-       among them (run record *Release 1.1*)
+       release 1.2 database (``make signoff`` from an empty folder at
+       ``498d5da``): ``slack`` passes in both modes at every corner, setup
+       +3.29 ps at SS and hold +7.64 ps at FF over every endpoint, these
+       among them (run record *Release 1.2*)
    * - 33
      - A track's first word in cycle *k* after a run of empty crossings,
        with the track gate shut. The port register takes it at the end of

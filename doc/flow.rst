@@ -47,6 +47,23 @@ differed in the orientation of five tree delay buffers. Split, three runs at
 8 threads gave one repaired and one legalized database (run record *Release
 1.0.1*).
 
+Scan enable distribution
+------------------------
+
+Detailed placement builds the scan enable's buffer tree by region
+(``flow/scan_enable.tcl``) before ``repair_design`` runs. The 10,324 scan
+enable pins, every scan flop's and every clock gate's test enable, are split
+by location into leaf regions of at most 16 pins within 30 um (width plus
+height), each behind a ``BUFx4f_ASAP7_75t_R`` at its pins' centre. The leaf
+buffers go into branch regions of at most 12 within 60 um (``BUFx6f``), and
+those into trunk regions of at most 6 within 150 um (``BUFx12f``).
+``repair_design`` buffers the net from the port buffer to the trunks. The
+target is 100 ps at every pin, estimated at placement, against the 320 ps
+limit, and the global route, ECO and repair patch stages report the worst
+pin against it. Left to ``repair_design``, the net had become chains of
+``BUFx24`` up to 17 deep, whose last pins a reroute moved by up to 95 ps and
+took over the limit at FF (run record *Release 1.2*).
+
 The ECO stage
 -------------
 
@@ -75,8 +92,9 @@ global route stage's route, and repairs in this order:
    delay buffers.
 #. It splits leaf clock nets with slow transitions.
 #. It repairs slew and capacitance with 5% margins, then setup and hold with
-   10 ps margins. Changed nets are timed on their global routes and the rest
-   on the extraction.
+   10 ps margins, the hold repair keeping 20 ps of setup slack where it
+   buffers. Changed nets are timed on their global routes and the rest on the
+   extraction.
 
 It then legalizes only the new and resized cells, routes the changed nets
 globally, removes every signal wire and routes the block in detail over the
@@ -152,8 +170,10 @@ are routed and extracted.
 Database                    Step                                                       Margin
 ==========================  =========================================================  ==========
 ``5_5_eco_shortcut.odb``    Shortcuts past repeater detours on failing setup paths     6 ps
-``5_6_eco_patch.odb``       Sizing and buffering for setup, then buffering for hold,   6 ps
-                            timed on the shortcut step's extraction
+``5_6_eco_patch.odb``       Slew and capacitance repair where a pin is over its limit  6 ps, 10%
+                            at either corner, then sizing and buffering for setup,     for slew
+                            then buffering for hold, timed on the shortcut step's
+                            extraction
 ``5_7_eco_swap.odb``        Second swap pass (``ECO_SWAP_PASS=2``) on the repair       3 ps
                             step's extraction
 ==========================  =========================================================  ==========
@@ -281,6 +301,14 @@ checksums of the stage databases, so you can compare a rebuild with them.
 Known weaknesses
 ----------------
 
+* The tree stage moves clock gates after the scan enable tree is built, and
+  their test enables stay on the leaf nets of the regions where they stood,
+  up to 64 um away. They are the worst scan enable pins after the route
+  (146.1 ps at SS in the release 1.2 run).
+* The scan enable tree names each net as its buffer, and the ECO stage
+  renames such nets with a ``_net`` suffix, so a session that reads the
+  detailed route database with the ECO's first extraction finds no
+  parasitics for them.
 * The stages before the swap stage read their constraints before their
   parasitics, so their port budgets can count from another register than
   sign-off's. The flow's setup readings of one database differ by up to 3 ps

@@ -14,14 +14,14 @@ the chip that you cannot read from its views. The ports and their behaviour
 are specified in the Tau slice interface document, and the design in the Tau
 slice specification.
 
-The database of release 1.1 passes the sign-off command: it reads
+The database of release 1.2 passes the sign-off command: it reads
 ``SIGNOFF PASS`` for ``tau_slice`` after one ``make signoff NUM_CORES=6``
-from an empty build folder in a fresh clone at commit ``1b4b2cc`` (run record
-*Release 1.1*). A release run of the command (``signoff run --release``) on
-the same database also reads ``SIGNOFF PASS``, with 28 checks passed. The block is still not signed off as a whole,
-because one power target that the block's own scripts measure,
-standard-cell power in empty crossings, misses its bar (see `Power and IR
-drop`_).
+from an empty build folder in a fresh clone at commit ``498d5da`` (run record
+*Release 1.2*). A release run of the command (``signoff run --release``) on
+the same database also reads ``SIGNOFF PASS``, with 29 checks passed.
+Every target that the block's own scripts measure is met as well, among
+them standard-cell power in empty crossings at 14.41% of full load against
+15% (see `Power and IR drop`_).
 Unless a figure names another source, it comes from the routed database of
 the ``make signoff`` run, its sign-off report and the block's own scripts in
 that run, and from ``make views`` and ``make power-reports`` on the same
@@ -110,14 +110,17 @@ Clocks
 ------
 
 ``clk`` enters at its pin on the south edge and runs to the root of its tree,
-a ``BUFx12f_ASAP7_75t_L`` (``clkbuf_0_clk``) on the block's vertical centre
-line at (121.8, 62.8) um, in the logic south of the SRAM block.
+a ``BUFx12f_ASAP7_75t_R`` (``clkbuf_0_clk``) on the block's vertical centre
+line at (121.3, 64.0) um, in the logic south of the SRAM block.
 ``reg_clk`` enters on the south edge as well and has its root
-(``clkbuf_0_reg_clk``) at (75.9, 14.4) um. The tree buffers are
-``BUFx12f_ASAP7_75t_L``, with wires on M5 and above.
+(``clkbuf_0_reg_clk``) at (73.1, 8.1) um. The tree buffers are RVT,
+``BUFx12f_ASAP7_75t_R`` and ``BUFx6f_ASAP7_75t_R``, with wires on M5 and
+above. The buffers below the clock gates whose enables come from the ``trk_``
+and ``map_`` pins, and below port register gates that the ECO could not
+clock early enough, are LVT.
 
 ``clk`` is gated at two levels (specification, *Clock gating and power*).
-The root drives 19 pins, all within 4 um of it: the eight unit gates
+The root drives 19 pins, all within 4.5 um of it: the eight unit gates
 (``u_unit_gate_*``, ``ICGx5_ASAP7_75t_R``) and their eight enable registers,
 the always-running branch (``clock_always``), and two buffers that feed the
 SRAM clocks (``sram_clock_feed_west`` and ``sram_clock_feed_east``). Below
@@ -127,25 +130,25 @@ stops. The always-running branch clocks crossing control, the
 synchronizers, the settings handshake, the track port register and the map
 port and write registers, most of them behind group gates of their own. The
 block has 484 clock gates in all. The SRAM clock pins lead the mean register
-arrival by 59 to 76 ps at the fast corner and 133 to 167 ps at the slow one.
+arrival by 65 to 85 ps at the fast corner and 153 to 194 ps at the slow one.
 
 The insertion delays below are measured from each clock's pin to the clock
 pins of the block's registers, SRAMs left out, with the constraints' derates
-(clock report of the release 1.1 run). The earliest ``clk`` registers are the
+(clock report of the release 1.2 run). The earliest ``clk`` registers are the
 unit gate enable registers at the root.
 
 ===========  ==========  =========  ======  ======  ======  ======
 Clock        Corner      Registers  Min     Mean    Max     Skew
 ===========  ==========  =========  ======  ======  ======  ======
-``clk``      SS, late    9,643      78.8    395.7   522.1   443.3
-``clk``      FF, early   9,643      39.0    197.6   257.9   218.9
-``reg_clk``  SS, late    202        144.2   151.5   161.0   16.8
-``reg_clk``  FF, early   202        67.3    71.8    82.8    15.5
+``clk``      SS, late    9,643      93.1    470.4   570.1   477.0
+``clk``      FF, early   9,643      43.5    216.3   260.1   216.7
+``reg_clk``  SS, late    202        169.6   181.6   192.1   22.5
+``reg_clk``  FF, early   202        72.7    79.2    85.5    12.8
 ===========  ==========  =========  ======  ======  ======  ======
 
 All figures are in ps. The port budgets count from the mean arrival midway
-between the early and late arrivals, which the release 1.1 sign-off read as
-365 ps at SS for ``clk`` and 138 ps for ``reg_clk``. Balance the chip's tree
+between the early and late arrivals, which the release 1.2 sign-off read as
+432 ps at SS for ``clk`` and 165 ps for ``reg_clk``. Balance the chip's tree
 so that the registers that drive or capture the block's ports are clocked at
 that mean, and the budgets below are what your logic and wires may use.
 
@@ -160,7 +163,7 @@ A budget is the part of the clock period that the logic outside the block
 uses, counted from the mean clock arrival at the block's registers. An input
 must therefore reach its pin no later than the mean arrival plus its budget
 after the clock edge at the block's clock pin. For a ``trk_`` input at SS on
-the release database that is about 365 + 400 = 765 ps. An output is valid at
+the release database that is about 432 + 400 = 832 ps. An output is valid at
 its pin no later than the mean arrival plus the period less its budget. The
 block's constraints
 assume that every input is driven by a ``BUFx4_ASAP7_75t_R`` and that every
@@ -196,18 +199,18 @@ a limit for each mode. The ``func`` figures are in the table.
 ===========  ======  ========  ========  =============================
 Clock        Corner  Offset    Limit     Farthest register
 ===========  ======  ========  ========  =============================
-``clk``      SS      43.4 ps   49.9 ps   ``map_`` write register
-``clk``      TT      45.4 ps   49.9 ps   ``map_`` write register
-``clk``      FF      43.8 ps   49.9 ps   ``map_`` write register
-``reg_clk``  SS      11.7 ps   400 ps    ``reg_rst_n`` synchronizer
-``reg_clk``  TT      11.0 ps   400 ps    ``reg_rst_n`` synchronizer
-``reg_clk``  FF      10.3 ps   400 ps    ``reg_rst_n`` synchronizer
+``clk``      SS      33.7 ps   49.9 ps   ``map_`` write register
+``clk``      TT      35.7 ps   49.9 ps   ``map_`` write register
+``clk``      FF      40.6 ps   49.9 ps   ``map_`` write register
+``reg_clk``  SS      10.8 ps   400 ps    register port settings register
+``reg_clk``  TT      8.6 ps    400 ps    register port settings register
+``reg_clk``  FF      7.2 ps    400 ps    register port settings register
 ===========  ======  ========  ========  =============================
 
-The report's ``port_skew_ns`` of 0.293 is the worst over both modes. It comes
+The report's ``port_skew_ns`` of 0.344 is the worst over both modes. It comes
 from ``port_skew/shift/SS/clk``, the sorter's unit gate enable register at
 the root (``u_crossing_control.unit_enable_sorter``), the last flop of
-chain 5, which drives ``scan_out[5]`` in ``shift`` and is checked there
+chain 4, which drives ``scan_out[4]`` in ``shift`` and is checked there
 against 0.5 ns.
 
 Resets
@@ -231,10 +234,12 @@ Scan
 ----
 
 Full scan uses nine chains that never mix clocks. ``scan_en`` drives every
-scan flop's enable and every clock gate's test enable, and shift runs at
-100 MHz on both clocks. The ASAP7 scan flop has only an inverted output, so a
+scan flop's enable and every clock gate's test enable through a buffer tree
+by region, each leaf buffer driving at most 16 pins within 30 um, and shift
+runs at 100 MHz on both clocks. In the release 1.2 sign-off the worst slew at
+every corner is on a pin other than a scan enable. The ASAP7 scan flop has only an inverted output, so a
 chain with an odd number of flops inverts its data. The chain figures below
-come from the scan shift simulation of the release 1.1 run, on the simulation
+come from the scan shift simulation of the release 1.2 run, on the simulation
 netlist of its database. It shifted 96 bits through every chain and read them
 out as they went in.
 
@@ -265,16 +270,16 @@ comparison shows three limits that you must allow for.
 
 * The setup and hold checks at the inputs carry no on-chip variation. They
   equal flat timing without derates to within 0.01 ps, while flat timing with
-  the block's 5% derates needs 10 to 31 ps more at SS and 5 to 20 ps more at
+  the block's 5% derates needs 10 to 34 ps more at SS and 5 to 17 ps more at
   FF on the sampled ports. Derates that you set at the chip do not reach
   inside these checks.
 * The clock-to-output arcs lie between flat timing without derates and flat
-  timing with the block's derates. They are 6 to 20 ps earlier than flat
-  timing with derates at SS and 3 to 12 ps earlier at FF, so allow that much
+  timing with the block's derates. They are 6 to 25 ps earlier than flat
+  timing with derates at SS and 4 to 14 ps earlier at FF, so allow that much
   for setup at the chip register that captures an output.
 * Each output has one clock-to-output table, the late one. Hold at the chip
-  that reads it, even from the FF model, sees an output 39 to 69 ps (SS) or
-  18 to 34 ps (FF) later than flat timing's early arrival.
+  that reads it, even from the FF model, sees an output 42 to 79 ps (SS) or
+  19 to 38 ps (FF) later than flat timing's early arrival.
 
 Time the models with propagated clocks at the chip. With an ideal clock,
 OpenSTA takes the model's clock tree delay out of every arc, as though the
@@ -294,7 +299,7 @@ both corners. Its constraints derate the SRAM's cell delays by 10% early and
 late instead of the 5% used elsewhere. Every timing figure that passes
 through an SRAM rests on that view. These are the map write from the channel
 registers into the SRAMs, the gather's read, and the SRAM input hold, which
-the release database meets at every corner with the SRAM clocks 59 to 76 ps
+the release database meets at every corner with the SRAM clocks 65 to 85 ps
 ahead of the mean at FF. The timing models' arcs end and
 start at registers and do not pass through an SRAM. The IR analysis takes
 2 mW for each SRAM at full access rate (specification, *Power grid*) instead
@@ -315,28 +320,30 @@ gate-level simulation of the testbench workloads. The SRAMs are not included.
 ==================================  ========  ================
 Workload                            Power     Clock network
 ==================================  ========  ================
-Full load                           11.90 mW  4.50 mW
-Mean pileup (8 tracks, 2 seeds)     4.95 mW   2.43 mW
-Empty crossings                     1.84 mW   1.16 mW
+Full load                           11.54 mW  4.15 mW
+Mean pileup (8 tracks, 2 seeds)     4.66 mW   2.16 mW
+Empty crossings                     1.66 mW   1.00 mW
 ==================================  ========  ================
 
 The same reports give the eight SRAMs 22.64 mW at full load from their
-typical-only view. Mean pileup takes 41.60% of the full-load standard-cell
-power, within the block's target of 45%. Empty crossings take 15.46%, above
-the target of 15%; the miss stands in the block's pending list. In an empty
+typical-only view. Mean pileup takes 40.40% of the full-load standard-cell
+power, within the block's target of 45%, and empty crossings 14.41%, within
+the target of 15%. Leakage is 0.146, 0.165 and 0.185 mW of these figures,
+rising as more clocks stand still, since a stopped gated clock holds its
+buffers' inputs low. In an empty
 crossing the unit gates stop every unit's subtree, and what still runs is the
 root, the always-running branch, the SRAM taps and the map write path, since
 a map arrives in every crossing.
 
 The static IR drop at SS, with 2 mW for each SRAM and the supplies ideal at
 the bump pads given above, is within the block's limit of 3% of the supply on
-each rail in the release 1.1 sign-off.
+each rail in the release 1.2 sign-off.
 
 ======  ===============  ============================================================
 Rail    Drop             Worst point
 ======  ===============  ============================================================
-VDD     2.05% (12.9 mV)  The SRAM of ``gen_bank[2]`` at (138.4, 138.7) um
-VSS     2.43% (15.3 mV)  A clock delay buffer (``delaybuf_222_clk``) at (84.8, 76.7) um
+VDD     2.07% (13.0 mV)  An SRAM clock tap buffer (``sram_clock_tap_1``) at (85.6, 161.7) um
+VSS     2.56% (16.1 mV)  A clock delay buffer (``delaybuf_149_clk``) at (86.0, 113.9) um
 ======  ===============  ============================================================
 
 The block is flat and took the whole limit for itself, so the chip's drop
@@ -391,8 +398,9 @@ once its check passes. Their logs are kept in ``build/views/work``.
 * ``scripts/compare_timing_model.py`` compares each model's arcs on a few
   ports of each interface with flat timing, as described in `Timing models`_.
 
-On the release database, ``make views VIEWS_THREADS=4`` took about 5
+On the release database, ``make views VIEWS_THREADS=4`` took about 4
 minutes, one session at a time, beside the release run's sign-off command on
-6 threads. The extraction took 29 s, each timing model 56 s, and the
-``func`` and ``shift`` constraints 66 s and 53 s. The largest session, the
-``func`` constraints, peaked at 2.0 GiB (2,135,480 KB).
+6 threads and the power reports on 4. The extraction took 24 s, the timing
+models 42 s (SS) and 48 s (FF), and the ``func`` and ``shift`` constraints
+49 s and 40 s. The largest session, the ``func`` constraints, peaked at
+2.1 GiB (2,169,600 KB).

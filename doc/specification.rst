@@ -1092,7 +1092,10 @@ stitched again once the clock tree is built, with the flops of each leaf clock
 net kept together and the leaf groups in serpentine order, so that a chain
 changes clock branch only between groups. Chains do not mix clocks and no
 chain ends on a synchronizer's first stage. ``scan_en`` drives every scan
-flop's enable and every clock gate's test enable. The scan flop of ASAP7 has
+flop's enable and every clock gate's test enable, through a buffer tree built
+by region at placement, each leaf buffer driving at most 16 pins within
+30 um, so that the slew at every pin stays well under the kit's 320 ps limit
+(target 100 ps at placement). The scan flop of ASAP7 has
 only an inverted output, so the chains invert. In the RTL the scan ports exist
 and ``scan_out`` is tied low. Shift runs at 100 MHz on both clocks.
 

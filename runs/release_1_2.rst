@@ -6,7 +6,9 @@ one own target open: standard-cell power in empty crossings at 15.46% of full
 load against 15%. The three attempts before changed which clocks run in an
 empty crossing. This fourth attempt changes what the clock tree and the logic
 leak, and what the always-running branch's buffers draw, in every cycle of
-every workload. The changes, the last of them at commit ``b29ae51``:
+every workload. It ends in the release run at ``498d5da``, which reads
+``SIGNOFF PASS`` with every own target met (below, *The release run at
+498d5da*). The changes:
 
 #. The clock tree is built with ``BUFx12f_ASAP7_75t_R`` in place of the LVT
    buffer (``flow/cts.tcl``, ``flow/eco_clock.tcl``). The 30 buffers below the
@@ -26,6 +28,14 @@ every workload. The changes, the last of them at commit ``b29ae51``:
 #. The map write gates' enable cells stand behind a wrapper of their own
    (``rtl/gate_enable.sv``), and the four-state run checks that every gate
    with a reset input opens in reset (design review, *Surviving mutants*).
+#. Detailed placement builds the scan enable's buffer tree by region, and
+   the repair patch step repairs any slew or capacitance miss left after the
+   swaps (below, *The scan enable slew miss* and *Scan enable by region*),
+   since the attempt at ``e56c5be`` failed sign-off on 15 scan enable pins.
+#. The ECO's hold repair keeps 20 ps of setup slack (below, *The ECO's hold
+   repair with a setup margin*).
+#. The clock report reads its constraints after its extraction, as sign-off
+   does (below, *The clock report's enable slack and sign-off's setup*).
 
 The unit gate structure of release 1.1 stays: unit gates at the root, each
 subtree balanced below its gate.
@@ -316,112 +326,392 @@ detailed route and every database after it were equal, so no difference in
 the DEF or the GDS arose to be compared, and the cause of the other
 machine's different route stays open.
 
-The run at ``b29ae51``
-----------------------
+On the machine that built the release (below), ``make route NUM_CORES=6`` in
+a fresh clone at ``123fd14``, whose flow equals ``e56c5be``'s, gave the
+attempt's detailed placement (``eead1f80``) and tree stage (``4675e359``),
+but another global route (``a50107d6`` against ``aebd8124``) and detailed
+route (``3f4d31d5`` against ``1be133d4``). Its ECO without the setup margin
+(trial B below, at 4 threads) then gave the attempt's figures again: 21 slew
+misses after the ECO, the worst at the same pin
+(``gen_bank[0].u_map_channel.write_address_q[5]/SE``), and 15 after the swap
+stage, with +8.32 ps of setup as in the attempt's swap stage.
 
-``make signoff NUM_CORES=6`` in a fresh clone at ``b29ae51`` beside the lock's
-folder, from an empty build folder, started at 00:59 UTC. Its databases up to
-the ECO equal the first run's (``4675e359``, ``aebd8124``, ``1be133d4``). The
-ECO made 11 cells LVT and left its farthest port register gate at +33.0 ps
-at SS, as on the trial. The swap stage read +8.32 ps of setup and +2.38 ps of
-hold, and this time the repair step ran, with 2 hold buffers among its
-changes, routed 78 nets and read +8.32 and +5.68 ps. The leakage recovery
-stage tried 3,752 of the 4,242 LVT cells, kept 1,952 of them RVT in six rounds
-and read +8.47 ps and +5.68 ps, with 0.0115 mW less leakage at SS by
-OpenSTA's state probabilities. It then wrote its database under a pointer's
-name, since its clock network walk had reused the variable of the output
-path, and ``make`` stopped at the fill stage at 02:46.
+The attempt at ``e56c5be``
+--------------------------
 
-The fault was fixed at ``e56c5be``, which changes ``flow/eco_recover.tcl``
-alone. A fresh clone at ``e56c5be`` was given a copy of the run's build
-folder and ``make signoff NUM_CORES=6`` went on from the recovery stage by the
-content stamps, so this is **not** one run from an empty folder. The
-recovery stage's database equals the one written under the wrong name (MD5
-``68f2b69a``). The sign-off command read, at 03:26 UTC::
+A second run, at ``b29ae51``, stopped at fill on a fault of the recovery stage
+(it wrote its database under a pointer's name), went on at ``e56c5be`` from a
+copy of its folder, and read ``SIGNOFF FAIL`` with ``electrical`` alone
+failing: 15 scan enable pins of map channel registers in banks 0 and 4 at
+324.5 to 327.8 ps against 320 ps at FF, left by the ECO (21 pins) and the swap
+stage (15). It passed every other check, with setup +8.47 ps, hold +5.70 ps,
+port skew 37.9 / 42.4 / 45.6 ps at SS / TT / FF, and empty / full 14.39%.
+That database was not released, and its folder is not at hand here.
 
-    SIGNOFF FAIL tau_slice (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
-            fail slew/func/FF: 15 pins over; worst u_neutral_gather.gen_bank[0].u_map_channel.write_address_q[5]$_DFFE_PP_/SE 0.3278 ns (at most 0.32)
+The scan enable slew miss
+-------------------------
 
-The 15 pins are scan enable inputs of map channel registers in banks 0 and
-4, at 324.5 to 327.8 ps against 320 ps at FF, in both modes. The flow saw
-them: the ECO's extraction after its route showed 21 slew misses, the swap
-stage took them to 15 and found no driver swap that lowered them further, and
-no later stage repairs slew. The first run's ECO had left 2, and its sign-off
-passed ``electrical``. Every other check passed:
+The attempt's folder is gone, so the cause was read on a rebuild of its flow:
+``make route NUM_CORES=6`` in a fresh clone at ``123fd14``, whose flow equals
+``e56c5be``'s, then that flow's ECO and swap stages on the detailed route at
+4 threads (trial B below). They gave the attempt's miss again (above, under
+*Repeating a build*). Slews were read one corner a session, with the SS or FF
+libraries alone and the flow's extraction of each database, at every load of
+the scan enable net. On trial A this reading gave ``_93594_/SE`` 309.9 ps at
+FF after the ECO, as the sign-off command did on its final database.
+
+``repair_design`` at detailed placement had buffered ``scan_en`` as chains:
+behind its port buffer, 151 ``BUFx24_ASAP7_75t_R`` up to 17 deep, each driving
+24 to 95 pins over 38 to 169 um of wire. On the detailed route the worst pin
+read 294.2 ps at FF (``_93331_/SE``), 263 pins over 250 ps, none over 320 ps.
+The ECO stage repairs slew with a 5% margin, to 304 ps, on the extraction of
+that route, and then removes every signal wire and routes the block again.
+After its route 20 pins were over 320 ps at FF, all on one net:
+
+=================================  ===================  ===================
+``net7546``                        Detailed route       After the ECO
+=================================  ===================  ===================
+Driver                             ``load_slew7556``,   unchanged
+                                   ``BUFx24``, 10th in
+                                   its chain
+Pins                               88                   88
+Farthest pins apart (x plus y)     26.7 um              26.7 um
+Wire                               67.3 um              70.5 um
+``gen_bank[0].u_map_channel.``     267.1 ps SS,         310.4 ps SS,
+``write_address_q[5]/SE``          282.5 ps FF          329.6 ps FF
+Pins over 320 ps at FF             0                    20
+=================================  ===================  ===================
+
+The ECO's repair left the net alone, since its pins were under 304 ps, and its
+route then gave it 3.2 um more wire and another order of pins: the net's pins
+rose by 42.8 ps on average and by up to 84.1 ps. Over all pins the reroute
+moved the slews by +1.5 ps on average and by up to +87.8 ps
+(``u_track_store.entry[608]/SE``). A net of 88 pins on 70 um of M2 and M3
+(36 to 46 ohm/um) is mostly resistive, and where its slew ends depends on
+how the router strings its pins; a 5% margin on the route that is about to be
+removed does not bound that. On release 1.1's database, whose chains have the
+same form, the placement estimate had put pins at 100 to 140 ps
+(``u_track_store.entry[204]/SE`` 132.8 ps) that the route put at up to
+302.0 ps at FF (289.6 ps at that pin).
+
+FF reads worse than SS at the far pins of these nets because of the pins'
+load. The SE pin of ``SDFHx1_ASAP7_75t_R`` has 1.023 fF in the SS library and
+1.155 fF in the FF library (RVT; 1.053 and 1.201 fF LVT), 13% more, and the
+nets are mostly pin capacitance, so their RC term grows with it, while the
+driver's own transition is shorter at FF. On ``net7546`` the far pins read
+19 ps more at FF than at SS; on release 1.1's database the FF slew was 8.9 ps
+below SS on average over all pins and up to 14.3 ps above it at the far ones.
+
+Scan enable by region
+---------------------
+
+Detailed placement now builds the scan enable's distribution itself
+(``flow/scan_enable.tcl``), ahead of ``repair_design``. It splits the 10,324
+pins by location, cutting the longer side of each region's extent, into
+regions of at most 16 pins within 30 um (width plus height), each driven by
+a ``BUFx4f_ASAP7_75t_R`` at its pins' centre. The leaf buffers are split the
+same way into branch regions of at most 12 within 60 um (``BUFx6f``), and
+those into trunk regions of at most 6 within 150 um (``BUFx12f``); the net
+from the port buffer to the trunk buffers is left to ``repair_design``. A
+leaf net is then short and mostly pin capacitance, so its slew is the
+buffer's own transition and a reroute moves it little. The span bound is
+there because the map channels' scan flops stand in sparse columns beside
+the SRAMs: bounded by count alone, one branch took leaves from two columns
+74 um apart and its farthest pins read 106.8 ps at placement.
+
+The stated target is 100 ps at every scan enable pin, estimated at
+placement, against the 320 ps limit. The margin comes from the growth seen on
+the old chains: the ECO's full reroute moved a pin by up to +94.6 ps, and the
+route put pins that placement had estimated at 133 ps at 290 ps, while a
+leaf of 16 pins within 30 um has almost no wire to grow on. Every routed
+stage reports the worst pin against the target (``scan_enable_report``).
+On the release run (below), at SS unless named:
+
+===================================  ==================  ======================
+Stage                                Worst scan enable   Pins over 100 ps
+                                     pin
+===================================  ==================  ======================
+Placement (estimate)                 91.4 ps             0
+Global route (estimate)              143.4 ps            410
+Detailed route                       141.7 ps            294
+ECO, after its route                 146.1 ps (85.4 at   280
+                                     FF)
+===================================  ==================  ======================
+
+Sign-off's worst slews at every corner are on other pins (308.5 ps at SS at
+a placement buffer's input). The pins over the target after the route are
+the ones that the tree stage moved: it places clock gates near the clock root after detailed placement,
+and their test enables stay on the leaf nets of the regions where they stood
+before. The worst, ``_93331_/SE`` and ``_93333_/SE`` (``ICGx5``), are 64 um
+from their leaf buffer at (97.5, 45.6) um. The scan flops' own pins read 75.3
+ps at the median and 113.8 ps at the 99th percentile at SS after the ECO, and
+36.7 and 56.1 ps at FF. The old chains read 294.2 ps at FF on the same flow's
+detailed route and 309.9 ps after its ECO (above). Behind the port buffer the
+tree has 731 buffers (658 leaves, 60 branches, 10 trunks, and 3 that
+``repair_design`` put on the top net) where the chains had 151 ``BUFx24``, and in an empty crossing, where ``scan_en`` is low, a leaf
+``BUFx4f`` leaks 4.4 nW at SS against 24.9 nW for a ``BUFx24`` (Liberty
+state values).
+
+The repair patch step now also runs where any pin is over its slew or
+capacitance limit at either corner, both corners' libraries loaded on the
+shortcut step's extraction, and runs ``repair_design`` with 10% margins
+before its setup and hold repairs, routing only the nets that it touches
+(``flow/eco_patch.tcl``). On the rebuilt flow's ECO database of the trial
+below, given to the step as its input in a scratch folder with the ECO's
+extraction, it found the one pin over (``eco_port_buffer10345/A``, 340.6 ps),
+buffered 10 nets with 11 buffers, and ended with 0 slew misses; its hold fell
+from -5.05 to -14.58 ps on the faster nets, and its hold repair then added 150
+buffers (+6.02 ps).
+
+The ECO's hold repair with a setup margin
+-----------------------------------------
+
+On release 1.1's database a 20 ps setup margin on the ECO's hold repair had
+taken the ECO's result from -44.83 to -37.19 ps (above, under *Leakage
+recovery*). It was tried again from the rebuilt detailed route of the
+attempt's flow, each trial in a clone of its own with the new patch steps,
+through the sign-off command:
+
+* trial A, with the margin (``repair_timing -hold -hold_margin 10
+  -setup_margin 20``), at 6 threads;
+* trial B, without it, as in the attempt, at 4 threads. Its first start
+  shared a build folder with trial A by a copied link and was stopped; its
+  second start was killed by the kernel's out-of-memory killer during the
+  ECO's detailed route while three runs stood side by side; the third ran to
+  its end.
+
+=====================================  ====================  ====================  ==================
+Item                                   Trial A, margin       Trial B, no margin    Attempt at
+                                                                                   ``e56c5be``
+=====================================  ====================  ====================  ==================
+ECO, after its route (flow's reading)  -0.86 / +4.19 ps      +2.89 / +6.45 ps      \-
+Slew misses after the ECO / swaps      1 / 0                 21 / 15               21 / 15
+Sign-off setup, ``func`` SS            +7.61 ps              +9.67 ps              +8.47 ps
+Sign-off hold, ``func`` FF             +6.82 ps              +3.25 ps              +5.70 ps
+Port skew, ``func`` SS / TT / FF       32.2 / 37.3 /         38.5 / 43.1 /         37.9 / 42.4 /
+                                       40.9 ps               46.3 ps               45.6 ps
+Worst slew at FF                       309.9 ps              288.0 ps              327.8 ps (fail)
+=====================================  ====================  ====================  ==================
+
+Both trials' sign-off runs read ``SIGNOFF FAIL`` on one item alone, the
+attempt's pending slew row under which nothing failed any more; every other
+check passed, so the new patch step's slew repair closed trial B's 15 misses
+(10 nets, ``net7546`` among them, 11 buffers, then 31 hold buffers for the
+hold that the faster nets lost).
+
+The margin did not end no worse: against trial B it lost 2.06 ps of setup and
+21.9 ps of worst slew at FF, and gained 3.57 ps of hold and 5.4 to 6.3 ps of
+port skew. Its hold repair did not spare the ECO's setup here either (-0.86
+against +2.89 ps after the ECO's route). The two trials also differ in thread
+count, and the ECO's full reroute alone moves slews by tens of picoseconds
+(above), so a difference of 2 ps of setup is within what one reroute gives.
+The margin is nonetheless in the release run, because that run had to start
+before the trials ended to finish within the session: it was committed at
+``498d5da`` on the result of the trial on release 1.1's database alone. The
+release run passed sign-off with it (+3.29 ps of setup). Whether to keep it
+is open for the next release; by this comparison it should go.
+
+The clock report's enable slack and sign-off's setup
+----------------------------------------------------
+
+The attempt's record listed a clock report enable slack of -3.6 ps at SS at a
+map write gate, called there the tree stage's, against sign-off's setup of
++8.47 ps. The folder that it came from is gone, so which database that report
+read can no longer be checked. Where the clock report reads a database
+without signal routing it estimates from placement and says so in its
+header, and a tree-stage figure is not comparable with sign-off's. On one
+routed database the two still disagreed. Both read the same extraction there:
+the clock report extracts in its own session with the kit's rules, and its
+SPEF equals sign-off's ``SS.spef`` after the header (compared on release
+1.1's final database), with the func constraints and the SS libraries.
+The term that differed is the port
+budgets' reference. ``at_mean_arrival`` in the sign-off command's port budget
+file picks the register nearest the mean clock arrival while the constraints
+are read, from the arrivals that it can time at that moment, and the input
+delays count from that register's clock arrival. Sign-off reads its
+parasitics first; ``scripts/clock_report.tcl`` read the constraints before
+its extraction, so it picked from unextracted arrivals.
+
+On release 1.1's final database (the rebuild at ``baedd84``, ``de0fe186``),
+with the SS libraries and sign-off's ``SS.spef`` in one session each, at
+``_93143_/ENA`` (enable from ``map_valid``):
+
+=====================================  ========================================  ==========
+Order                                  ``clk`` budgets count from                Setup
+=====================================  ========================================  ==========
+Constraints, then parasitics           ``charge_sum[36]``                        +22.81 ps
+(the clock report up to now)
+Parasitics, then constraints           ``gen_channel[0].gen_register[0].``       +10.36 ps
+                                       ``gen_tower[5].tower_word[1]``
+Sign-off's ``timing/func/SS``          \-                                        +10.355 ps
+=====================================  ========================================  ==========
+
+The clock report now reads the constraints after the extraction, prints
+which register each clock's budgets count from and which parasitics it read,
+and stops where the register that the constraints count from is not the one
+that ``at_mean_arrival`` picks on its parasitics. On release 1.1's database it
+read +10.36 ps at ``_93143_/ENA``. A copy of the script with the constraints
+moved back before the extraction, given the same database, stops::
+
+    Error: clock_report_sdc_first.tcl, 133 the constraints count clk's port budgets from charge_sum[36]$_SDFFE_PP0P_/CLK, but on these parasitics the register nearest the mean is u_neutral_gather.gen_channel[0].gen_register[0].gen_tower[5].tower_word[1]$_DFF_P_/CLK: read the constraints after the parasitics
+
+The flow's own stages up to the swaps still read their constraints before
+their parasitics (flow guide, *Known weaknesses*); the patch stages and the
+swap stage read them after.
+
+The release run at ``498d5da``
+------------------------------
+
+``make signoff NUM_CORES=6`` in a fresh clone at ``498d5da`` beside the lock's
+folder, from an empty build folder, started at 04:50 UTC, wrote its GDS at
+06:57, read ``SIGNOFF PASS`` at 07:16 and ended its own scripts at 07:20,
+2 h 30 min without a restart. It ran beside the trials below. Its databases,
+by MD5, for comparison with a build on another machine:
+
+==============================  ============  ==================================  ============
+Database                        MD5           Database                            MD5
+==============================  ============  ==================================  ============
+``synth/1_synth.odb``           ``a2f73eda``  ``5_1_global_route.odb``            ``975695a5``
+``1_synth.v``                   ``47bfd7ad``  ``5_2_detail_route.odb``            ``7fcd485d``
+``2_1_floorplan.odb``           ``5aa05a61``  ``5_3_eco_routed.odb``              ``b5d07e14``
+``2_2_taps.odb``                ``a2b496f3``  ``5_3_eco.odb``                     ``227e5dee``
+``2_3_pdn.odb``                 ``c2c2f48f``  ``5_4_eco_swap.odb``                ``f71c23fc``
+``2_4_scan.odb``                ``c9aa39f2``  ``5_5_eco_shortcut.odb``            ``f71c23fc``
+``3_1_global_place.odb``        ``c0b2891c``  ``5_6_eco_patch.odb``               ``5b456c84``
+``3_2_detail_place.odb``        ``8077b19d``  ``5_7_eco_swap.odb``                ``5b456c84``
+``4_1_tree.odb``                ``b3eb4ab9``  ``5_8_eco_recover.odb``             ``9f619cf7``
+``4_1_repair.odb``              ``cb136a34``  ``6_1_fill.odb`` and ``final.odb``    ``b315f9ad``
+``4_1_cts.odb``                 ``7275f9fe``  ``final.gds``                       ``97717d4d``
+==============================  ============  ==================================  ============
+
+Up to global placement these equal the databases of the build at
+``123fd14``, whose inputs are equal up to there. A trial build of the scan
+enable tree at the same commit's flow gave the same databases too:
+its detailed placement, tree and legalized tree stage equal the
+run's (``8077b19d``, ``b3eb4ab9``, ``7275f9fe``), and its global route
+database, whose stage script differed only by the scan enable report, does
+not (``d43a105d``), as global route databases have not repeated before.
+
+The flow's own readings, setup at SS and hold at FF in ps:
+
+================================  =========  =========
+Stage                             Setup      Hold
+================================  =========  =========
+Global route, after repair        -23.39     +6.35
+ECO, before                       -9.38      -20.19
+ECO, after its route              -7.76      +4.94
+Threshold voltage swaps           +3.28      +4.31
+Shortcut step, passed through     +3.28      +4.31
+Repair step, after its route      +3.28      +6.85
+Second swap pass                  +3.28      +6.85
+Leakage recovery                  +3.25      +6.85
+Sign-off, ``func``                +3.29      +7.64
+================================  =========  =========
+
+The ECO moved one port register gate, added 21 delay buffers and made 5 cells
+LVT below gates that still lagged, leaving its farthest gate 28.3 ps ahead of
+the mean at SS, and inserted 422 hold buffers. It left one slew miss, at an
+ECO port buffer's input, which the swap stage removed by one driver swap, so
+the repair step's new slew repair had nothing to do. The repair step's setup
+repair changed nothing at +3.28 ps against its 6 ps margin, and its hold
+repair inserted 2 hold buffers, taking hold from +4.31 to +6.85 ps. The recovery stage returned 1,946 cells to RVT and saved 0.0117 mW
+of leakage at SS.
+
+Sign-off and the own scripts:
 
 ==========================================  ===================  ==================
-Item                                        ``e56c5be``          Bar
+Item                                        Release 1.2          Bar
 ==========================================  ===================  ==================
-Setup WNS, ``func`` SS                      +8.47 ps             >= 0
-Hold WNS, ``func`` FF / TT / SS             +5.70 / +11.40 /     >= 0
-                                            +13.94 ps
-Port skew, ``func`` SS / TT / FF            37.9 / 42.4 /        <= 49.9 ps
-                                            45.6 ps
-Clock slew at TT                            50.9 ps              <= 60 ps
-Slew, ``func`` and ``shift`` FF             15 pins over,        0 pins over
-                                            **fail**
-Static IR drop, VDD / VSS                   2.06% / 2.43%        <= 3%
+Verdict                                     ``SIGNOFF PASS``,    \-
+                                            28 passed
+Setup WNS, ``func`` SS                      +3.29 ps             >= 0
+Hold WNS, ``func`` FF / TT / SS             +7.64 / +13.36 /     >= 0
+                                            +10.28 ps
+Port skew, ``func`` SS / TT / FF            33.7 / 35.7 /        <= 49.9 ps
+                                            40.6 ps
+Clock slew at TT                            46.7 ps              <= 60 ps
+Worst slew, SS / TT / FF                    308.5 / 273.2 /      <= 320 ps
+                                            260.8 ps
+Static IR drop, VDD / VSS                   2.07% / 2.56%        <= 3%
 DRC                                         0                    0
-Cell area                                   8,751.8 um2          \-
-Placed cells                                58,405               \-
+Die area                                    39,997 um2           <= 39,998 um2
+Cell area                                   8,798.5 um2          \-
+Placed cells                                59,228               \-
 Four-state reset run                        pass                 \-
 Scan shift, 9 chains, 9,840 flops           pass                 \-
 Flops behind clock gates                    99.78%               >= 90%
-Hold buffers, share of cell area            2.42%                < 8%
+Hold buffers, share of cell area            2.56%                < 8%
 SLVT cells                                  0.00%                <= 32%
-Empty crossings / full load                 14.39%               <= 15%
-Mean pileup / full load                     40.36%               <= 45%
+Empty crossings / full load                 14.41%               <= 15%
+Mean pileup / full load                     40.40%               <= 45%
 ==========================================  ===================  ==================
+
+The worst slews are a placement buffer's input (``place6788/A``, SS) and a map
+write register's data pin (TT, FF); no scan enable pin is the worst at any
+corner. The clock report read the setup at the enables reached from ports as
++3.3 ps at SS at ``gen_channel[1].gen_register[1].gen_tower[4]``'s map write
+gate, as sign-off's setup of +3.29 ps.
 
 Power at SS with the sign-off run's extracted parasitics (``scripts/power.py``,
 standard cells, SRAMs apart), against release 1.1:
 
 ========================  =====================  =====================
-Item (mW)                 Release 1.1, full /    ``e56c5be``, full /
+Item (mW)                 Release 1.1, full /    Release 1.2, full /
                           pileup / empty         pileup / empty
 ========================  =====================  =====================
-Standard cells            11.900 / 4.950 /       11.492 / 4.638 /
-                          1.839                  1.654
-Clock network             4.495 / 2.432 /        4.134 / 2.148 /
-                          1.155                  0.988
-Leakage (in the above)    0.246 / 0.279 /        0.145 / 0.164 /
-                          0.308                  0.183
-Empty / full              15.46%                 14.39%
+Standard cells            11.900 / 4.950 /       11.537 / 4.661 /
+                          1.839                  1.662
+Clock network             4.495 / 2.432 /        4.147 / 2.156 /
+                          1.155                  0.995
+Leakage (in the above)    0.246 / 0.279 /        0.146 / 0.165 /
+                          0.308                  0.185
+Empty / full              15.46%                 14.41%
+Pileup / full             41.60%                 40.40%
 ========================  =====================  =====================
 
-The first run's database, without leakage recovery, read 0.159, 0.181 and
-0.202 mW of leakage and 14.52%, so the recovery took 0.014 to 0.019 mW and
-0.13 points of the ratio. The ``clk`` insertion delay at the registers was
-468.1 ps at SS (skew 482.5 ps) and 215.6 ps at FF (221.8 ps), against 395.7
-and 197.6 ps in release 1.1 (``scripts/clock_report.py``).
+The ``clk`` insertion delay at the registers was 470.4 ps at SS (skew 477.0
+ps) and 216.3 ps at FF (216.7 ps), against 395.7 and 197.6 ps in release 1.1
+(``scripts/clock_report.py``). The SRAM clock pins lead the mean by 153 to
+194 ps at SS and 65 to 85 ps at FF.
 
 .. image:: release_1_2_layout.png
    :width: 400
-   :alt: Routed layout of the database at e56c5be
+   :alt: Routed layout of the release 1.2 database
 
-Stage times from the logs at 6 threads, beside other runs: global route
-9.8 min, detailed route 24.9, ECO 30.9, swaps 1.2, repair step 12.9, leakage
-recovery 2.6 min.
+Stage times from the logs at 6 threads: global placement 6.6 min, detailed
+placement 0.9, tree 9.7, repair after the tree 3.8, legalization 1.4, global
+route 16.5, detailed route 29.8, ECO 32.4, swaps 1.3, shortcut step 1.2,
+repair step 16.1, second swap pass 1.3, leakage recovery 2.5, fill and final
+database 0.4 min; sign-off 19 min with ``-j 6``, own scripts 4 min.
+
+Views, power reports and the release run
+----------------------------------------
+
+From the run's final database, in its clone: ``make views VIEWS_THREADS=4``
+(about 4 minutes; both abstract checks passed, the covered abstract failing
+on the reserved tracks alone, and both timing model comparisons passed 36 of
+36 items), ``make power-reports NUM_CORES=4`` (``POWER PASS``, the same
+figures as the run's own power script), and, with ``signoff/pending``
+removed and the run's ``runs/signoff.csv`` beside it, ``signoff run
+signoff/tau_slice.toml --release -j 6 --out build/signoff/release``, which
+read, in about 15 minutes::
+
+    SIGNOFF PASS tau_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with its ``record`` check comparing 17 of 17 figures with
+``runs/signoff.csv``. The three ran side by side with trial B.
 
 What stays open
 ---------------
 
-* Sign-off fails ``electrical`` on 15 scan enable pins at FF, and the
-  database is not released. Release 1.1 stays the signed-off release, and
-  ``v1.2`` is not tagged. The miss is listed in ``signoff/pending``. A slew
-  repair of the pins that the swaps leave, routed as the patch steps route
-  their nets, is the next step; it was not written or run.
-* The release database does not come from one run in an empty folder: the
-  recovery stage's fault stopped the run at ``b29ae51``, and the build went on
-  at ``e56c5be`` from a copy of its folder.
-* ``make views``, ``make power-reports`` and ``signoff run --release`` were
-  not run on this database, and the integration notes still describe release
-  1.1.
-* The ECO stage keeps its setup loss on the ``map_`` pin nets; the 20 ps setup
-  margin on its hold repair was tried on release 1.1's database only.
-* The leakage recovery stage was tried on a routed database once before the
-  run (release 1.1's swap stage database), whose written database was not
-  looked at; the wrong file name was found only in the run.
-* The tree-stage enable slack of the clock report reads -3.6 ps at SS at a
-  map write gate, while sign-off reads the design's setup at +8.47 ps; the two
-  were not reconciled.
+* The ECO's 20 ps setup margin on its hold repair is in release 1.2 though
+  its trial ended worse on setup and slew than the trial without it (above).
+* The scan enable pins of clock gates that the tree stage moves stay on the
+  leaf nets of their old regions, up to 64 um away (146.1 ps at SS after the
+  ECO, against the 100 ps target at placement).
+* Release 1.2's setup margin at sign-off is +3.29 ps, against +8.18 ps in
+  release 1.1.
+* The flow's stages before the swaps read their constraints before their
+  parasitics (flow guide, *Known weaknesses*).
+* The attempt's database at ``e56c5be`` could not be read again, and its
+  cause was read on a rebuild of its flow, which repeated its miss.

@@ -97,6 +97,9 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
                       fill; ``e56c5be`` on
                       its folder, FAIL
                       (slew)
+`Release 1.2`_        make signoff from      +3.3    0        +7.6    0         0      8,799
+                      empty, ``498d5da``,
+                      SIGNOFF PASS
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
