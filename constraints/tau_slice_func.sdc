@@ -73,7 +73,7 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[8]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Clock domain crossings
-# Bound the request and status words from clk into reg_clk to one compute period. The register side reads them only after the request has passed its two-flop synchronizer, so they have settled by then.
+# Bound the request and status words from clk into reg_clk to one compute period. The status words change only at the edge at which the request rises and hold until its acknowledge is seen, whichever domain is reset, and the register side loads them only after the request has passed its two-flop synchronizer, so they have settled by then.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 998
 # Drop hold on the clk to reg_clk crossing, because the two clocks have no phase relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -45,6 +45,7 @@ module register_port (
   logic        ack_previous;
   status_t     status_copy;
   logic        transfer_ack;
+  logic        status_stale;
   logic        request_seen;
   logic        access;
   logic        writable;
@@ -55,7 +56,7 @@ module register_port (
   settings_t   current;
   status_t     status_hold;
   status_t     status_hold_previous;
-  logic        request_previous;
+  logic        request_open;
   logic        transfer_request;
   logic        ack_seen;
 
@@ -168,10 +169,20 @@ module register_port (
     end
   end
 
+  // Skip the status words at the first answer after a register reset
+  // The compute side can have taken them before the reset, so only a request raised after that answer carries counts.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      status_stale <= 1'b1;
+    end else if (transfer_ack && !request_seen) begin
+      status_stale <= 1'b0;
+    end
+  end
+
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       status_copy <= '0;
-    end else if (request_seen && !transfer_ack) begin
+    end else if (request_seen && !transfer_ack && !status_stale) begin
       status_copy <= status_hold;
     end
   end
@@ -193,12 +204,10 @@ module register_port (
   );
 
   // Run the four-phase handshake continuously
+  // The request takes no compute reset, because dropping it could pull the status words from under a register side
+  // that is already loading them. It follows the acknowledge, which the register reset defines.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      transfer_request <= 1'b0;
-    end else if (transfer_request == ack_seen) begin
-      transfer_request <= ~ack_seen;
-    end
+    transfer_request <= ~ack_seen;
   end
 
   // Hold the status counters for the register side while the request is out
@@ -208,11 +217,12 @@ module register_port (
     end
   end
 
+  // Check that the status words hold from the request until its acknowledge is seen, in reset or not
   always_ff @(posedge clk) begin
     status_hold_previous <= status_hold;
-    request_previous <= transfer_request;
-    if (reset_n && request_previous) begin
-      assert (status_hold == status_hold_previous);
+    request_open <= (request_open || transfer_request) && !ack_seen;
+    if (request_open) begin
+      assert (status_hold === status_hold_previous);
     end
   end
 
