@@ -11,7 +11,9 @@ from a review of the two-level unit gating planned in the specification's
 *Clock gating and power*, made apart from the plan's writing and worked cycle
 by cycle against the RTL before any change for it. Rows 29 and 31 break the
 plan and row 30 is a risk still to be measured, and the other rows are cases
-that hold, with the test that must show them. A result reads "not run yet" until its test or
+that hold, with the test that must show them. Rows 42 and 43 are faults of
+the settings transfer's status path across a reset of one domain, found in
+release 1.2. A result reads "not run yet" until its test or
 run has passed, and a part not yet run is named.
 
 .. list-table::
@@ -580,6 +582,37 @@ run has passed, and a part not yet run is named.
        On the third attempt's routed database (``scripts/power.py`` in
        ``make signoff`` at 586f1ee, extracted parasitics) 15.77% empty and
        41.55% pileup: the empty estimate is missed by about 3.5 points
+   * - 42
+     - A register reset that falls while a request is out leaves the request
+       high. At the first edge after the release the register side answers
+       it with the status words held since the request rose, however long
+       the reset lasted, so a read just after the release returns an old
+       count (11 for a count of 12 held for about 790 compute cycles).
+     - Serious
+     - The register side takes no counts at its first answer after a
+       register reset, so only a request raised after that answer carries
+       them. A read in register cycles 2 to 8 after the release returns 0.
+     - ``test=reset_status``, reads of ``IGNORED_STARTS`` just after 14
+       register resets that fall 1 to 40 ns after the count changes.
+     - Passes on the RTL of e8b4171, and fails on the RTL before it with
+       reads of the count from before the reset
+   * - 43
+     - A compute reset clears the request under a register side that has
+       already taken it into its synchronizer. One edge later the status
+       words reload the cleared counters while the register side loads them,
+       so 48 bits can load partly old and partly cleared, or go metastable.
+       The crossing declaration claimed that the words were held.
+     - Serious
+     - The request takes no compute reset and follows the acknowledge, so the
+       status words hold from the rise of the request until its acknowledge
+       has been seen, whichever domain is reset. The RTL asserts this in
+       reset too.
+     - The assertion in ``register_port``, run in ``test=reset_status`` with
+       12 compute resets that fall 1 to 56 cycles after the counter reaches
+       1. Two-state simulation cannot show the torn load itself.
+     - Passes on the RTL of e8b4171. The RTL before it, with the assertion
+       added, stops at the first compute reset that falls while a request
+       is out with the counter at 1
 
 Three points that the plan left open are settled in the Tau slice
 specification: a ``trk_start`` closer than 25 cycles to the previous one, more

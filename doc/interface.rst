@@ -208,9 +208,9 @@ address is acknowledged like any other access and changes nothing, and its
 ``reg_rdata`` is what a read of that address would return.
 
 The status counters count in the compute domain and reach the port through the
-settings transfer, so a read can lag the count by the age that the
-specification gives in *Register map*. Compare a count only when it has not
-changed in the 200 compute cycles before the request.
+settings transfer, so a read returns the counts of a moment shortly before
+your request. The specification's *Register map* gives how old they can be,
+and what a read returns just after a register reset.
 
 When a setting takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,7 +250,8 @@ Ports          While low and in cycles 0 to 127           Back in use
 ``trk_``       Ignored, and a ``trk_start`` is not        A ``trk_start`` in cycle 128 is the first
                counted                                    that can be accepted
 ``map_``       Ignored, not counted, and no SRAM is       Map words from cycle 128, all of them
-               blocked                                    accepted until a crossing is accepted
+               blocked                                    accepted up to and in the cycle of the
+                                                          first accepted ``trk_start``
 ``cand_``      ``cand_valid`` low from the first ``clk``  Cycle 41 of the first accepted crossing,
                edge after ``rst_n`` falls                 and ``cand_word`` is undefined until the
                                                           first candidate
@@ -287,7 +288,9 @@ to its default, and a read from cycle 2 returns the default. Crossings that
 start at least 128 compute cycles after register cycle 0 use the defaults.
 Earlier crossings whose 128-cycle window overlaps the reset can also use the
 settings from before the reset (specification, *Settings transfer*). Crossings
-in flight, stored maps and the status counters are not affected.
+in flight, stored maps and the status counters are not affected, but a read
+of a counter returns 0 until the register side's copy is renewed
+(specification, *Register map*).
 
 Where requests meet
 -------------------

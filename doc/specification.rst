@@ -257,7 +257,7 @@ accepted crossing. A word is accepted when its lead is 1 to 30, or when its
 lead is 0 and a ``trk_start`` is accepted in the same cycle. Any other word is
 dropped, is not written, and increments ``DROPPED_MAP_WORDS``. While no
 crossing has been accepted since the last compute reset, every map word is
-accepted.
+accepted, also one in the cycle of the first accepted ``trk_start``.
 
 An accepted word is always written to its SRAM, because a map write cannot
 wait.
@@ -290,8 +290,9 @@ Read scheduling
 ~~~~~~~~~~~~~~~
 
 From cycle 17 the gather picks one seed a cycle, out of order. In each cycle
-it picks the lowest-numbered pending seed none of whose three SRAMs is
-blocked in that cycle. A seed picked in cycle *i* has its read address
+it picks the lowest-numbered pending seed none of whose three SRAMs (rows
+*r* - 1, *r* and *r* + 1 modulo 8, also outside the slice) is blocked in that
+cycle. A seed picked in cycle *i* has its read address
 registered in cycle *i*, reads its SRAMs at the edge that ends cycle *i*, and
 its neutral sum is held from cycle *i* + 4 (read address register, SRAM read,
 tower select register, cluster tests, sum). A map word with ``map_valid``
@@ -316,7 +317,7 @@ LANES   Last pick (cycle)  Sum held from
 ======  =================  =============
 
 A seed whose sum is not held by cycle 36 reads zero neutral ET and
-increments ``GATHER_MISSES``. Within the map arrival rules this cannot
+increments ``GATHER_MISSES``, whether or not its slot's flag is set. Within the map arrival rules this cannot
 happen for any ``LANES`` from 6 to 10.
 
 Neutral sum
@@ -382,9 +383,11 @@ SEED_THRESHOLD, CHARGED_R2 and NEUTRAL_R2 hold bits 15:0. Bits that a
 register does not hold read as 0. Other addresses read as 0 and
 ignore writes, and so do writes to the read-only registers. The three status
 counters count in the compute domain, saturate at 65535, and are cleared by a
-compute reset. A read returns the value of the latest settings transfer, which
-is at most about 100 ns old. The register domain's copy of the counters is
-cleared by a register reset and renewed by the next transfer.
+compute reset. A read returns the counts as they stood at some moment in the
+100 compute cycles before its request. A register reset clears the register
+domain's copy of the counters, so a read in register cycles 2 to 8 after the
+release returns 0 (cycles as in `Register reset alone`_). From cycle 9 the
+copy holds counts taken after the release.
 
 ``GATE_OVERRIDE`` holds one bit for each unit's enable: bit 0 track input,
 bit 1 track store, bit 2 seed list, bit 3 cone lanes and vertex arbitration,
@@ -411,10 +414,14 @@ Settings transfer
 
 The compute domain asks for a snapshot of all settings with a four-phase
 request and acknowledge through two-flop synchronizers, and runs the
-handshake continuously. The register side holds the snapshot stable while its
-acknowledge is high. In the same handshake the register side takes a copy of
-the three status counters, which the compute side holds stable while its
-request is high.
+handshake continuously, also through a compute reset, so the request has no
+reset of its own and follows the acknowledge. The register side holds the
+snapshot stable while its acknowledge is high. In the same handshake the
+register side takes a copy of the three status counters. The compute side
+takes them at the edge at which it raises the request and holds them until it
+has seen the acknowledge, whichever domain is reset. The first answer after a
+register reset carries no counts, because they can have been taken before the
+reset.
 
 A new snapshot is applied only at an accepted ``trk_start``, where it feeds
 the threshold compare. A second copy moves with the crossing into the lanes
@@ -467,8 +474,9 @@ Let cycle 0 be the first ``clk`` cycle at whose end ``rst_n`` is sampled high.
 * The track and map ports ignore everything on them in cycles 0 to 127. A
   ``trk_start`` in cycle 128 is the first that can be accepted, and map words
   are accepted from cycle 128.
-* The settings handshake restarts and finishes within 128 cycles, so the first
-  accepted crossing uses the register domain's current settings.
+* The settings handshake carries on, and the compute copies of the settings
+  take a new snapshot within 128 cycles, so the first accepted crossing uses
+  the register domain's current settings.
 * The register domain carries on. Register accesses are acknowledged
   throughout.
 
@@ -483,8 +491,11 @@ sampled high.
 * Every setting returns to its default. A request on the port in cycle 2 or
   later is accepted.
 * The compute domain keeps the last snapshot it took. The handshake recovers
-  because each side returns to idle and the request starts again. Crossings
-  that start at least 128 compute cycles after cycle 0 use the defaults.
+  because the acknowledge returns to idle and the request follows it.
+  Crossings that start at least 128 compute cycles after cycle 0 use the
+  defaults.
+* The status counters carry on, and the register domain's copy of them reads
+  0 until it is renewed (see `Register map`_).
 * Crossings in flight and the maps are not affected.
 
 Crossing start rules
@@ -977,8 +988,9 @@ registers and are given in the interface document. Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
 
 The two domains meet only in the settings transfer. Its request and
-acknowledge cross through two-flop synchronizers, and the snapshot and status
-words are held stable while the handshake that qualifies them is high. Each
+acknowledge cross through two-flop synchronizers. The snapshot is held stable
+while the acknowledge is high, and the status words from the rise of the
+request until its acknowledge has been seen, whichever domain is reset. Each
 of these paths is bounded to one ``clk`` period without the clock latency,
 and carries no hold check.
 

@@ -1868,8 +1868,74 @@ def map_channels(lanes):
     return case
 
 
+def reset_status(lanes):
+    case = Case("reset_status", lanes, 13)
+    empty_tracks = [None] * model.TRACKS
+    bx = 600
+
+    # Register resets that fall 1 to 40 ns after IGNORED_STARTS changes, held for 2 to 100 register cycles
+    lengths = (2, 3, 100, 10, 5, 4, 6, 8, 12, 20, 2, 3, 7, 15)
+    early_reads = []
+    late_reads = []
+    reset_at = 40
+    last_accepted = None
+    for index, length in enumerate(lengths):
+        fall_ps = reset_at * model.REG_CLOCK_PS + model.REG_CLOCK_PS // 2
+        ignored = (fall_ps - (1 + 3 * index) * 1000) // CLOCK_PS - 2
+        accepted = ignored - 12
+        check(accepted >= FIRST_START and (last_accepted is None or accepted - last_accepted >= SPACING),
+              "register reset rounds too close")
+        case.start(accepted, bx, empty_tracks)
+        case.start(ignored, bx + 1, empty_tracks)
+        bx += 2
+        last_accepted = accepted
+        case.op(OP_RESET, reset_at)
+        release = reset_at + length
+        case.op(OP_RELEASE, release)
+        for offset in (2, 5, 8):
+            early_reads.append(release + offset)
+            case.read(release + offset, "IGNORED_STARTS")
+        late = max(release + 11, reg_cycle_at(ignored + 2 + model.COUNTER_QUIET + 10))
+        late_reads.append(late)
+        case.read(late, "IGNORED_STARTS")
+        reset_at = reg_cycle_at(compute_cycle_at(late + 3) + 73)
+
+    # Compute resets that fall 0 to 55 cycles after IGNORED_STARTS changes, each with the counter at 1
+    reset_cycle = compute_cycle_at(reset_at)
+    compute_resets = []
+    for index in range(12):
+        release = reset_cycle + 3 + index % 4
+        case.hold_reset(reset_cycle, release - 1)
+        compute_resets.append(reset_cycle)
+        accepted = release + model.RESET_WINDOW + 2
+        case.start(accepted, bx, empty_tracks)
+        case.start(accepted + 12, bx + 1, empty_tracks)
+        bx += 2
+        reset_cycle = accepted + 15 + 5 * index
+    case.hold_reset(reset_cycle, reset_cycle + 4)
+    compute_resets.append(reset_cycle)
+    reg_cycle = reg_cycle_at(reset_cycle + 5 + model.COUNTER_QUIET + 10)
+    for name in model.COUNTERS:
+        reg_cycle = case.read(reg_cycle, name)
+    result = case.finish()
+
+    # Check what the test is meant to show
+    reads = {op.reg_cycle: op for op in result.ops if op.kind == OP_READ}
+    for index, reg_cycle in enumerate(early_reads):
+        count = model.counter_value(result.events, "IGNORED_STARTS",
+                                    (reg_cycle + 1) * model.REG_CLOCK_PS // CLOCK_PS)
+        check(reads[reg_cycle].check and reads[reg_cycle].expect == 0 and count == index // 3 + 1,
+              "a read just after a register reset does not expect 0 while the count is not")
+    check([reads[reg_cycle].expect for reg_cycle in late_reads] == list(range(1, len(lengths) + 1)),
+          "reads after the copy is renewed do not expect the count")
+    for cycle in compute_resets[1:]:
+        check(model.counter_value(result.events, "IGNORED_STARTS", cycle - 1) == 1,
+              "IGNORED_STARTS is not 1 when a compute reset falls")
+    return case
+
+
 TESTS = ("workload", "override", "pileup", "empty", "reset_compute", "reset_register", "registers", "maps",
-         "gather_worst", "edges", "random", "map_channels")
+         "gather_worst", "edges", "random", "map_channels", "reset_status")
 
 
 def main():
@@ -1884,7 +1950,8 @@ def main():
 
     builders = {"workload": workload, "pileup": pileup, "empty": empty, "reset_compute": reset_compute,
                 "reset_register": reset_register, "registers": registers, "maps": maps,
-                "gather_worst": gather_worst, "edges": edges, "random": random_test, "map_channels": map_channels}
+                "gather_worst": gather_worst, "edges": edges, "random": random_test, "map_channels": map_channels,
+                "reset_status": reset_status}
     selected = arguments.only or TESTS
     total = 0
     base = None

@@ -31,6 +31,7 @@ REG_CLOCK_PS = 8000
 SETTINGS_WINDOW = 128
 SYNC_MARGIN_PS = 3 * REG_CLOCK_PS
 COUNTER_QUIET = 200
+COPY_RENEWED = 9
 
 Register = namedtuple("Register", "name access mask default")
 
@@ -364,6 +365,7 @@ class RegisterDomain:
                        if register.access == "RW"}
         self.changes = [(0, DEFAULT_SETTINGS)]
         self.resets = []
+        self.releases = []
         self.counter_ops = []
         self.run()
 
@@ -391,6 +393,7 @@ class RegisterDomain:
                     raise ModelError(f"register release in reg cycle {op.reg_cycle} outside a reset")
                 in_reset = False
                 release = op.reg_cycle
+                self.releases.append(release)
                 self.resets.append((reset_start, (op.reg_cycle + 1) * REG_CLOCK_PS))
             elif op.kind == OP_PROBE:
                 if not in_reset:
@@ -664,6 +667,7 @@ class CaseResult:
     crossings: list
     outcomes: list
     counters: dict
+    events: list = field(default_factory=list)
 
     @property
     def alternatives(self):
@@ -686,13 +690,9 @@ def counter_value(events, name, cycle):
     return value
 
 
-def counter_quiet(events, name, cycle, uncertain, register_resets):
+def counter_quiet(events, name, cycle, uncertain):
     if name == "GATHER_MISSES" and uncertain is not None and uncertain <= cycle:
         return False
-    value = counter_value(events, name, cycle)
-    for reset_start, reset_end in register_resets:
-        if value and reset_start <= cycle <= reset_end + COUNTER_QUIET:
-            return False
     before = counter_value(events, name, cycle - COUNTER_QUIET)
     for event_cycle, event_name, step in events:
         if cycle - COUNTER_QUIET <= event_cycle <= cycle + 5:
@@ -738,13 +738,17 @@ def simulate(lines, ops, lanes, slot_tags=True, stray_slot=None):
             raise ModelError(f"crossing in cycle {crossing.start} has {len(alternatives)} possible outputs")
         records.append(CrossingRecord(crossing.start, crossing.bx, alternatives))
 
-    # Register side copies of the status counters
-    register_resets = [(start // CLOCK_PS, end // CLOCK_PS) for start, end in registers.resets]
+    # Register side copies of the status counters, cleared by a register reset until the copy is renewed
     for op in registers.counter_ops:
         name = REGISTERS[op.addr].name
+        release = max(cycle for cycle in registers.releases if cycle <= op.reg_cycle)
+        if op.reg_cycle < release + COPY_RENEWED:
+            op.expect = 0
+            op.check = 1
+            continue
         cycle = ((op.reg_cycle + 1) * REG_CLOCK_PS) // CLOCK_PS
         op.expect = counter_value(compute.events, name, cycle)
-        op.check = 1 if counter_quiet(compute.events, name, cycle, uncertain, register_resets) else 0
+        op.check = 1 if counter_quiet(compute.events, name, cycle, uncertain) else 0
 
     final = {name: counter_value(compute.events, name, len(lines)) for name in COUNTERS}
-    return CaseResult(records, ops, compute.crossings, outcomes, final)
+    return CaseResult(records, ops, compute.crossings, outcomes, final, compute.events)
