@@ -622,12 +622,11 @@ Tau slice interface, under *Where requests meet*.
 Surviving mutants
 -----------------
 
-On the unit gate RTL the sign-off command's mutant run catches 28 of 30
-mutants (5 more proved equivalent) and 19 of 20 control mutants, above its
-bars. Three survive. The testbench and its cases are locked, so no test can
-be added to them, and the three stand here as known weaknesses of the
-testbench. The four-state run is not part of the mutant run, and it now fails
-on mutant 11.
+On the RTL of e8b4171 the sign-off command's mutant run, with reset_status as
+a second bench, catches 27 of 30 mutants (4 more proved equivalent) and 19 of
+20 control mutants, above its bars. Four survive, and the table gives why
+the testbench misses each. The four-state run is not part of the mutant run,
+and it fails on mutant 11.
 
 ======  ==================================================  ============================================
 Mutant  Change                                              Why the testbench misses it
@@ -651,6 +650,12 @@ Mutant  Change                                              Why the testbench mi
                                                             12 clock edges passed while
                                                             fourstate_tb.dut.u_reset_synchronizer.reset_out_n
                                                             was low, 0.000 to 11.976 ns``
+33      The west write channel's row test held true, so     The loaded register is always the one that
+        each map word, west or east, loads the west         the channel's pointer names next, which no
+        register that the channel's pointer names           pending SRAM write reads. The next west word
+                                                            is captured into it and overwrites the east
+                                                            word first, so the mutant changes only the
+                                                            SRAM's write data in cycles without a write
 103     The sorter window counter's stop test inverted      It only widens the sorter's window, which
                                                             costs power and changes no result
 ======  ==================================================  ============================================
