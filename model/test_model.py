@@ -164,3 +164,22 @@ def test_stray_slot_takes_the_kept_bits_of_another_map():
 
     # Given the bits of the later map of bx 40, which are 1, slot 5 no longer serves crossing 5
     assert pt_totals(stray_slot=5) == [100]
+
+
+def test_counter_reads_after_a_register_reset():
+    lines = [model.StimulusLine(rst_n=0) for _ in range(10)] + [model.StimulusLine() for _ in range(700)]
+    for cycle, bx in ((140, 1), (152, 2)):
+        lines[cycle].trk_start, lines[cycle].trk_bx = 1, bx
+    ops = [model.RegisterOp(model.OP_RELEASE, 1), model.RegisterOp(model.OP_RESET, 25),
+           model.RegisterOp(model.OP_RELEASE, 30)]
+    ops += [model.RegisterOp(model.OP_READ, cycle, model.ADDRESS["IGNORED_STARTS"]) for cycle in (32, 38, 41, 75)]
+    ops.append(model.RegisterOp(model.OP_END, 80))
+    result = model.simulate(lines, ops, 8)
+    reads = [op for op in result.ops if op.kind == model.OP_READ]
+
+    # Register cycles 2 and 8 after the release read 0 although the count is 1
+    assert [(op.check, op.expect) for op in reads[:2]] == [(1, 0), (1, 0)]
+
+    # Cycle 11 holds a renewed copy, but the count changed within 200 compute cycles, and cycle 45 is quiet
+    assert reads[2].check == 0
+    assert (reads[3].check, reads[3].expect) == (1, 1)
