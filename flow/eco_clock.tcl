@@ -200,13 +200,21 @@ proc eco_tune_port_gates {tolerance} {
     set offsets [eco_gate_offsets $gates]
     set sources [eco_ungated_sources]
     set moved_now 0
+    set held 0
     dict for {gate corners} $offsets {
       set lag [dict get $corners slow]
       if {$lag > $tolerance} {
-        incr moved_now [eco_move_gate_earlier $gate $lag $sources]
+        # Move a gate no further than its enable's setup slack allows
+        set room [get_property [get_pins $gate/ENA] slack_max]
+        set step [expr {min($lag, $room)}]
+        if {$step > 5.0} {
+          incr moved_now [eco_move_gate_earlier $gate $step $sources]
+        } else {
+          incr held
+        }
       }
     }
-    puts "ECO round $round: moved $moved_now port register gates earlier"
+    puts "ECO round $round: moved $moved_now port register gates earlier, held $held by their enables' setup"
     incr moved $moved_now
     if {!$moved_now} break
   }
