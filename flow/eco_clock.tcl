@@ -145,7 +145,7 @@ proc eco_move_gate_earlier {gate lag sources} {
 # register 53.1 ps from the mean, beyond the port skew bar of 49.9 ps; in the next build it left east channel gates
 # 40 ps late at the fast corner. A gate that lags moves to an earlier net of the ungated tree, and a gate that leads
 # gets delay buffers in front of its clock input.
-# Speed up the gates that lag
+# Speed up the gates that still lag after the moves
 # A map write gate drives its registers through the tree stage's split buffers, and on the run at 9721eaa two such
 # gates in the east channel clocked their registers 61 ps after the mean at SS with no ungated net within reach early
 # enough. The gate and the buffers below it go LVT, which keeps the gate's own clock pin, and so its enable's setup,
@@ -188,36 +188,23 @@ proc eco_speed_up_late_gates {gates tolerance} {
 proc eco_tune_port_gates {tolerance} {
   set block [ord::get_db_block]
   set gates [eco_port_gates]
-
-  # Speed up the lagging gates before moving any
-  # A move clocks the gate itself earlier, and so the setup of its enable, which comes from the map_ pins for the map
-  # write gates. At e8b4171 the ECO moved 32 gates first, and the worst map write gate enable went from -9.5 ps at
-  # the detailed route to -42.0 ps after the swaps (run record Release 1.3). Only a gate that still lags moves.
-  set sped [eco_speed_up_late_gates $gates $tolerance]
-  puts "ECO: $sped cells of the gates that lag made LVT"
   set moved 0
   for {set round 0} {$round < 4} {incr round} {
     set offsets [eco_gate_offsets $gates]
     set sources [eco_ungated_sources]
     set moved_now 0
-    set held 0
     dict for {gate corners} $offsets {
       set lag [dict get $corners slow]
       if {$lag > $tolerance} {
-        # Move a gate no further than its enable's setup slack allows
-        set room [get_property [get_pins $gate/ENA] slack_max]
-        set step [expr {min($lag, $room)}]
-        if {$step > 5.0} {
-          incr moved_now [eco_move_gate_earlier $gate $step $sources]
-        } else {
-          incr held
-        }
+        incr moved_now [eco_move_gate_earlier $gate $lag $sources]
       }
     }
-    puts "ECO round $round: moved $moved_now port register gates earlier, held $held by their enables' setup"
+    puts "ECO round $round: moved $moved_now port register gates earlier"
     incr moved $moved_now
     if {!$moved_now} break
   }
+  set sped [eco_speed_up_late_gates $gates $tolerance]
+  puts "ECO: $sped cells of the gates that still lag made LVT"
   set inserted 0
   for {set round 0} {$round < 8} {incr round} {
     set offsets [eco_gate_offsets $gates]
