@@ -14,6 +14,12 @@ the chip that you cannot read from its views. The ports and their behaviour
 are specified in the Tau slice interface document, and the design in the Tau
 slice specification.
 
+These notes are release 1.2's, the last database that passes the sign-off
+command. The RTL of release 1.3 mends the status counters' path across a
+reset of one domain (Tau slice design review, rows 42 and 43), and its
+database misses setup by 47.1 ps and is not released (run record *Release
+1.3*), so no view of it is given here.
+
 The database of release 1.2 passes the sign-off command: it reads
 ``SIGNOFF PASS`` for ``tau_slice`` after one ``make signoff NUM_CORES=6``
 from an empty build folder in a fresh clone at commit ``498d5da`` (run record

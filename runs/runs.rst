@@ -100,6 +100,16 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 `Release 1.2`_        make signoff from      +3.3    0        +7.6    0         0      8,799
                       empty, ``498d5da``,
                       SIGNOFF PASS
+`Release 1.3`_        make signoff from      -47.1   -142     +6.5    0         0      8,807
+                      empty, ``e8b4171``,
+                      FAIL (setup)
+`Release 1.3`_        ECO trial at           -46.2   \-       +3.2    \-        \-     \-
+                      ``946ccba``, after
+                      the swaps, stopped
+`Release 1.3`_        ECO trial at           -26.1   \-       +4.7    \-        \-     \-
+                      ``5eef186``, after
+                      the swaps, stopped
+                      on DRT-1231
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -121,6 +131,7 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
 .. _Release 1.0.1: release_1_0_1.rst
 .. _Release 1.1: release_1_1.rst
 .. _Release 1.2: release_1_2.rst
+.. _Release 1.3: release_1_3.rst
 
 Stage times of the closure run
 ------------------------------
