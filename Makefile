@@ -142,11 +142,22 @@ $(BUILD)/5_4_eco_swap.odb: $(BUILD)/5_3_eco.odb $(STAMPS)/eco_swap.sha256
 
 # Shortcuts and repair of the endpoints that the swaps leave within a few picoseconds, each routing again only the
 # nets it touches, then threshold voltage swaps again, timed on the repair's extraction after its route
+# A step that exits with status 3 has written the nets of pins without an access point, and runs again with their wires
+# destroyed too, three attempts in all (flow/eco_patch.tcl)
+define eco_patch_step
+	rm -f $(BUILD)/$(2)_access.txt
+	for attempt in 1 2 3; do \
+	  ECO_PATCH_STEP=$(1) $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(BUILD)/$(2).log; status=$$?; \
+	  test $$status -eq 3 || exit $$status; \
+	  mv $(BUILD)/$(2).log $(BUILD)/$(2).attempt$$attempt.log; \
+	done; exit 1
+endef
+
 $(BUILD)/5_5_eco_shortcut.odb: $(BUILD)/5_4_eco_swap.odb $(STAMPS)/eco_patch.sha256
-	ECO_PATCH_STEP=shortcut $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(BUILD)/5_5_eco_shortcut.log
+	$(call eco_patch_step,shortcut,5_5_eco_shortcut)
 
 $(BUILD)/5_6_eco_patch.odb: $(BUILD)/5_5_eco_shortcut.odb $(STAMPS)/eco_patch.sha256
-	ECO_PATCH_STEP=repair $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(BUILD)/5_6_eco_patch.log
+	$(call eco_patch_step,repair,5_6_eco_patch)
 
 $(BUILD)/5_7_eco_swap.odb: $(BUILD)/5_6_eco_patch.odb $(STAMPS)/eco_swap.sha256
 	ECO_SWAP_PASS=2 $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(BUILD)/5_7_eco_swap.log

@@ -98,19 +98,22 @@ proc eco_ungated_sources {} {
 # tree net whose driver stood 115 um away, and its registers were clocked 97 ps later after the route than the move
 # had counted, which left scan paths into them 37.7 ps short of hold.
 set eco_move_reach 25.0
-proc eco_move_gate_earlier {gate lag sources} {
+proc eco_move_gate_earlier {gate lag sources {furthest 1e9}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set iterm [[$block findInst $gate] findITerm CLK]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set old_net [$iterm getNet]
   set old_driver [get_pins -of_objects [get_nets [$old_net getName]] -filter "direction == output"]
-  set wanted [expr {[get_property $old_driver arrival_max_rise] - $lag}]
+  set old_arrival [get_property $old_driver arrival_max_rise]
+  set wanted [expr {$old_arrival - $lag}]
   set best ""
   set best_cost 1e9
   foreach source $sources {
     lassign $source candidate arrival x y
-    if {$arrival > $wanted + 5.0} continue
+    # A capped move takes any net between 5 ps and its cap earlier
+    if {$arrival > ($furthest < 1e9 ? $old_arrival - 5.0 : $wanted + 5.0)} continue
+    if {$arrival < $old_arrival - $furthest} continue
     if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) > $::eco_move_reach} continue
     set cost [expr {abs($wanted - $arrival) + 0.05 * (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     if {$cost < $best_cost} {
@@ -145,19 +148,34 @@ proc eco_move_gate_earlier {gate lag sources} {
 # register 53.1 ps from the mean, beyond the port skew bar of 49.9 ps; in the next build it left east channel gates
 # 40 ps late at the fast corner. A gate that lags moves to an earlier net of the ungated tree, and a gate that leads
 # gets delay buffers in front of its clock input.
-# Speed up the gates that still lag after the moves
+# Speed up the gates that lag
 # A map write gate drives its registers through the tree stage's split buffers, and on the run at 9721eaa two such
 # gates in the east channel clocked their registers 61 ps after the mean at SS with no ungated net within reach early
 # enough. The gate and the buffers below it go LVT, which keeps the gate's own clock pin, and so its enable's setup,
 # where it was. On that run's routed database this took those gates from +61.3 to +33.0 ps at SS.
+proc eco_make_lvt {cells} {
+  set swapped 0
+  foreach cell $cells {
+    set name [[$cell getMaster] getName]
+    if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} fast]} {
+      set master [[ord::get_db] findMaster $fast]
+      if {$master ne "NULL"} {
+        $cell swapMaster $master
+        incr swapped
+      }
+    }
+  }
+  sta::arrivals_invalid
+  return $swapped
+}
+
 proc eco_speed_up_late_gates {gates tolerance} {
   set block [ord::get_db_block]
-  set db [ord::get_db]
-  set swapped 0
+  set cells {}
   dict for {gate corners} [eco_gate_offsets $gates] {
     if {[dict get $corners slow] <= $tolerance} continue
     set inst [$block findInst $gate]
-    set cells [list $inst]
+    lappend cells $inst
     set frontier [list [[$inst findITerm GCLK] getNet]]
     while {[llength $frontier]} {
       set net [lindex $frontier 0]
@@ -170,41 +188,79 @@ proc eco_speed_up_late_gates {gates tolerance} {
         }
       }
     }
-    foreach cell $cells {
-      set name [[$cell getMaster] getName]
-      if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} fast]} {
-        set master [$db findMaster $fast]
-        if {$master ne "NULL"} {
-          $cell swapMaster $master
-          incr swapped
-        }
+  }
+  return [eco_make_lvt $cells]
+}
+
+# Setup slack in ps that a gate's move earlier would spend: its enable's, and the worst at its registers' data pins
+proc eco_gate_room {gate clock_pins} {
+  set room [get_property [get_pins $gate/ENA] slack_max]
+  foreach clock_pin $clock_pins {
+    set data_pin [get_pins -quiet [regsub {/CLK$} $clock_pin /D]]
+    if {[llength $data_pin]} {
+      set room [expr {min($room, [get_property $data_pin slack_max])}]
+    }
+  }
+  return $room
+}
+
+# Make the gates whose enables come from the pins LVT
+# The ICG's enable setup at SS is 60 ps in RVT and 46 ps in LVT, and on the run at e8b4171 the enables of the map
+# write gates from map_valid and map_row read -2 to -6 ps on the detailed route, before any gate moved. The flavours
+# share their layout, so no cell or wire moves.
+proc eco_speed_up_pin_enable_gates {gates} {
+  set block [ord::get_db_block]
+  set cells {}
+  dict for {gate clock_pins} $gates {
+    foreach start [get_fanin -to [get_pins $gate/ENA] -startpoints_only -flat] {
+      set name [get_full_name $start]
+      if {[string match map_* $name] || [string match trk_* $name]} {
+        lappend cells [$block findInst $gate]
+        break
       }
     }
   }
-  sta::arrivals_invalid
-  return $swapped
+  return [eco_make_lvt $cells]
 }
 
 proc eco_tune_port_gates {tolerance} {
   set block [ord::get_db_block]
   set gates [eco_port_gates]
+
+  # Speed up the lagging gates before moving any
+  # A move clocks the gate itself earlier, and so the setup of its enable, which comes from the map_ pins for the map
+  # write gates, and the setup of its registers' data from the map_word pins. At e8b4171 the ECO moved 32 gates and
+  # the worst map write gate enable went from -9.5 ps at the detailed route to -42.0 ps after the swaps (run record
+  # Release 1.3). The LVT steps keep each gate's clock pin where it was.
+  set sped [eco_speed_up_late_gates $gates $tolerance]
+  puts "ECO: $sped cells of the gates that lag made LVT"
+  set pin_sped [eco_speed_up_pin_enable_gates $gates]
+  puts "ECO: $pin_sped gates with enables from the pins made LVT"
+
+  # Move a gate that still lags no further than the setup slack of its enable and its registers allows
+  # A margin of 5 ps is left for the new route.
   set moved 0
   for {set round 0} {$round < 4} {incr round} {
     set offsets [eco_gate_offsets $gates]
     set sources [eco_ungated_sources]
     set moved_now 0
+    set held 0
     dict for {gate corners} $offsets {
       set lag [dict get $corners slow]
       if {$lag > $tolerance} {
-        incr moved_now [eco_move_gate_earlier $gate $lag $sources]
+        set room [expr {[eco_gate_room $gate [dict get $gates $gate]] - 5.0}]
+        set step [expr {min($lag, $room)}]
+        if {$step > 5.0} {
+          incr moved_now [eco_move_gate_earlier $gate $step $sources $step]
+        } else {
+          incr held
+        }
       }
     }
-    puts "ECO round $round: moved $moved_now port register gates earlier"
+    puts "ECO round $round: moved $moved_now port register gates earlier, held $held by the setup of their enables or registers"
     incr moved $moved_now
     if {!$moved_now} break
   }
-  set sped [eco_speed_up_late_gates $gates $tolerance]
-  puts "ECO: $sped cells of the gates that still lag made LVT"
   set inserted 0
   for {set round 0} {$round < 8} {incr round} {
     set offsets [eco_gate_offsets $gates]
@@ -238,7 +294,7 @@ proc eco_tune_port_gates {tolerance} {
     }
   }
   puts [format "ECO: %d port register gates, %d moved, %d delay buffers, %d cells made LVT, farthest %+.1f ps from the mean at the slow corner" \
-    [dict size $gates] $moved $inserted $sped $worst]
+    [dict size $gates] $moved $inserted [expr {$sped + $pin_sped}] $worst]
   return $inserted
 }
 

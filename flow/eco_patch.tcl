@@ -381,6 +381,22 @@ dict for {name pairs} $connections {
 }
 puts "ECO patch $step: $removed cells removed, [dict size $nets] nets touched"
 
+# Add the nets of pins that an earlier attempt's detailed route found without an access point
+set access_file ${output}_access.txt
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO patch $step: net $name from $access_file not found"
+    }
+    dict set nets $name $net
+  }
+  puts "ECO patch $step: [llength $names] nets added from $access_file"
+}
+
 # Route the touched nets again: their wires go, the global router updates their routes, and the detailed router
 # routes the nets without wires among the wires of every other net
 dict for {name net} $nets {
@@ -389,7 +405,38 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental -congestion_report_file ${output}_congestion.rpt
-detailed_route -output_drc ${output}_drc.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
+# Exit with status 3 on a pin without an access point (DRT-1231), with its net written for the next attempt
+# The router computes access points only for the pins of nets without wires, and stopped at 5eef186 on the SE pin of a
+# flop beside a new buffer, whose scan enable net it had ripped up. Destroying that net's wires too lets it route.
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc ${output}_drc.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
+} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  set access_nets {}
+  foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO patch $step: instance of $pin_name not found"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    lappend access_nets [$net getName]
+  }
+  if {![llength $access_nets]} {
+    error $message
+  }
+  set channel [open $access_file a]
+  puts $channel [join $access_nets "\n"]
+  close $channel
+  puts "ECO patch $step: DRT-1231 on nets [join $access_nets {, }], written to $access_file for the next attempt"
+  exit 3
+}
 check_antennas -report_file ${output}_antennas.rpt
 global_connect
 if {[unrouted_nets] != $unrouted} {
