@@ -98,7 +98,7 @@ proc eco_ungated_sources {} {
 # tree net whose driver stood 115 um away, and its registers were clocked 97 ps later after the route than the move
 # had counted, which left scan paths into them 37.7 ps short of hold.
 set eco_move_reach 25.0
-proc eco_move_gate_earlier {gate lag sources {furthest 1e9}} {
+proc eco_move_gate_earlier {gate lag sources {least ""} {most 1e9}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set iterm [[$block findInst $gate] findITerm CLK]
@@ -107,13 +107,15 @@ proc eco_move_gate_earlier {gate lag sources {furthest 1e9}} {
   set old_driver [get_pins -of_objects [get_nets [$old_net getName]] -filter "direction == output"]
   set old_arrival [get_property $old_driver arrival_max_rise]
   set wanted [expr {$old_arrival - $lag}]
+  if {$least eq ""} {
+    set least [expr {$lag - 5.0}]
+  }
   set best ""
   set best_cost 1e9
   foreach source $sources {
     lassign $source candidate arrival x y
-    # A capped move takes any net between 5 ps and its cap earlier
-    if {$arrival > ($furthest < 1e9 ? $old_arrival - 5.0 : $wanted + 5.0)} continue
-    if {$arrival < $old_arrival - $furthest} continue
+    set step [expr {$old_arrival - $arrival}]
+    if {$step < $least || $step > $most} continue
     if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) > $::eco_move_reach} continue
     set cost [expr {abs($wanted - $arrival) + 0.05 * (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     if {$cost < $best_cost} {
@@ -237,8 +239,10 @@ proc eco_tune_port_gates {tolerance} {
   set pin_sped [eco_speed_up_pin_enable_gates $gates]
   puts "ECO: $pin_sped gates with enables from the pins made LVT"
 
-  # Move a gate that still lags no further than the setup slack of its enable and its registers allows
-  # A margin of 5 ps is left for the new route.
+  # Move a gate that still lags no further than the setup slack of its enable and its registers allows, less 5 ps
+  # for the new route, unless the port skew bar needs it: no gate stays more than 30 ps behind the mean at either
+  # corner. On the run at e8b4171 the ECO left the farthest gate 31.0 ps from the mean at SS, and sign-off read 36.1 ps
+  # of port skew at SS and 43.2 ps at FF. A move at SS comes to about two thirds of it at FF.
   set moved 0
   for {set round 0} {$round < 4} {incr round} {
     set offsets [eco_gate_offsets $gates]
@@ -247,11 +251,13 @@ proc eco_tune_port_gates {tolerance} {
     set held 0
     dict for {gate corners} $offsets {
       set lag [dict get $corners slow]
-      if {$lag > $tolerance} {
+      set needed [expr {max($lag - 30.0, 1.5 * ([dict get $corners fast] - 30.0))}]
+      if {$lag > $tolerance || $needed > 0.0} {
         set room [expr {[eco_gate_room $gate [dict get $gates $gate]] - 5.0}]
-        set step [expr {min($lag, $room)}]
+        set step [expr {max($needed, min($lag, $room))}]
         if {$step > 5.0} {
-          incr moved_now [eco_move_gate_earlier $gate $step $sources $step]
+          set least [expr {max(5.0, $needed)}]
+          incr moved_now [eco_move_gate_earlier $gate $step $sources $least [expr {max($step, $least + 10.0)}]]
         } else {
           incr held
         }
