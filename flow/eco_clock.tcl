@@ -256,8 +256,9 @@ proc eco_tune_port_gates {tolerance} {
         set room [expr {[eco_gate_room $gate [dict get $gates $gate]] - 5.0}]
         set step [expr {max($needed, min($lag, $room))}]
         if {$step > 5.0} {
-          set least [expr {max(5.0, $needed)}]
-          incr moved_now [eco_move_gate_earlier $gate $step $sources $least [expr {max($step, $least + 10.0)}]]
+          # A gate that the bar needs to move takes the nearest net that is early enough, however much earlier
+          set most [expr {$needed > 0.0 ? 1e9 : $step}]
+          incr moved_now [eco_move_gate_earlier $gate $step $sources [expr {max(5.0, $needed)}] $most]
         } else {
           incr held
         }
