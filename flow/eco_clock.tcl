@@ -272,8 +272,8 @@ proc eco_tune_port_gates {tolerance} {
   # The ungated nets within reach come in steps of a tree level, so a gate that the bar moves often lands far ahead of
   # the mean: at e8b4171 the map write gate that failed sign-off was clocked 70 ps earlier after the ECO, and at
   # 6ffc1c8 a gate with one register moved from 66 ps behind the mean to 13 ps ahead, with its enable at -53.7 ps. A
-  # delay buffer (about 25 ps at SS and 12 ps at FF) gives the enable and the registers back part of the move, and
-  # buffers are added while the gate stays within 30 ps of the mean.
+  # delay buffer (about 25 ps at both corners on the gates of the east channel) gives the enable and the registers back
+  # part of the move, and buffers are added while the gate stays within 30 ps of the mean.
   set inserted 0
   for {set round 0} {$round < 8} {incr round} {
     set offsets [eco_gate_offsets $gates]
@@ -282,7 +282,7 @@ proc eco_tune_port_gates {tolerance} {
       set slow [dict get $corners slow]
       set fast [dict get $corners fast]
       set leads [expr {$slow < -$tolerance && $fast < 0.0}]
-      if {$leads || ($slow < 5.0 && $fast < 15.0 && [eco_gate_room $gate [dict get $gates $gate]] < 0.0)} {
+      if {$leads || ($slow < 5.0 && $fast < 5.0 && [eco_gate_room $gate [dict get $gates $gate]] < 0.0)} {
         set iterm [[$block findInst $gate] findITerm CLK]
         lassign [$iterm getAvgXY] found x y
         set dbu [$block getDefUnits]
