@@ -56,13 +56,13 @@ $(eval $(call stamp,cts_legalize,flow/cts_legalize.tcl $(SETUP)))
 $(eval $(call stamp,global_route,flow/global_route.tcl flow/routing.tcl flow/scan_enable.tcl scripts/congestion_map.py $(SETUP)))
 $(eval $(call stamp,detail_route,flow/detail_route.tcl flow/routing.tcl $(SETUP)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/routing.tcl flow/scan_enable.tcl $(SETUP),ECO_REPAIR=$(ECO_REPAIR)))
-$(eval $(call stamp,eco_swap,flow/eco_swap.tcl $(SETUP)))
+$(eval $(call stamp,eco_swap,flow/eco_swap.tcl flow/setup_slvt.tcl $(SETUP)))
 $(eval $(call stamp,eco_patch,flow/eco_patch.tcl flow/routing.tcl flow/scan_enable.tcl $(SETUP)))
-$(eval $(call stamp,eco_recover,flow/eco_recover.tcl $(SETUP)))
-$(eval $(call stamp,fill,flow/fill.tcl $(SETUP)))
-$(eval $(call stamp,final,flow/final.tcl $(SETUP)))
+$(eval $(call stamp,eco_recover,flow/eco_recover.tcl flow/setup_slvt.tcl $(SETUP)))
+$(eval $(call stamp,fill,flow/fill.tcl flow/setup_slvt.tcl $(SETUP)))
+$(eval $(call stamp,final,flow/final.tcl flow/setup_slvt.tcl $(SETUP)))
 $(eval $(call stamp,gds,flow/stream.py))
-$(eval $(call stamp,report,flow/report.tcl $(SETUP)))
+$(eval $(call stamp,report,flow/report.tcl flow/setup_slvt.tcl $(SETUP)))
 
 # Synthesis
 synth: $(BUILD)/1_synth.v

@@ -68,7 +68,7 @@ $(VIEWS)/tau_slice.lef: $(VIEWS_WORK)/tau_slice.lef $(VIEWS_WORK)/tau_slice.cove
 	cp $< $@
 
 # Parasitics, one extraction for both corners
-$(VIEWS_WORK)/tau_slice.spef: $(VIEWS_DATABASE) flow/views_parasitics.tcl flow/setup.tcl
+$(VIEWS_WORK)/tau_slice.spef: $(VIEWS_DATABASE) flow/views_parasitics.tcl flow/setup.tcl flow/setup_slvt.tcl
 	@mkdir -p $(VIEWS_WORK)
 	VIEWS_WORK=$(VIEWS_WORK) VIEWS_DATABASE=$(VIEWS_DATABASE) $(VIEWS_OPENROAD) flow/views_parasitics.tcl 2>&1 \
 	  | tee $(VIEWS_WORK)/parasitics.log | $(VIEWS_QUIET)
@@ -78,7 +78,7 @@ $(VIEWS)/tau_slice_%.spef: $(VIEWS_WORK)/tau_slice.spef
 
 # Constraints of each mode, references resolved
 $(VIEWS)/tau_slice_%.sdc: $(VIEWS_WORK)/tau_slice.spef constraints/tau_slice_%.sdc flow/views_constraints.tcl \
-  flow/setup.tcl
+  flow/setup.tcl flow/setup_slvt.tcl
 	VIEWS_WORK=$(VIEWS_WORK) VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_SPEF=$< VIEWS_MODE=$* \
 	  $(VIEWS_OPENROAD) flow/views_constraints.tcl 2>&1 | tee $(VIEWS_WORK)/constraints_$*.log | $(VIEWS_QUIET)
 	cp $(VIEWS_WORK)/tau_slice_$*.sdc $@

@@ -8,6 +8,7 @@ set spef $::env(BUILD)/5_6_eco_patch.spef
 set output $::env(BUILD)/5_8_eco_recover.odb
 read_db $input
 source $::env(PROJECT_DIR)/flow/setup.tcl
+source $::env(PROJECT_DIR)/flow/setup_slvt.tcl
 if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(BUILD)/5_6_eco_patch.odb]} {
   # A pass-through ECO (ECO_REPAIR=0) writes no extraction; the database keeps every LVT cell
   puts "Leakage recovery: no extraction of the patched database ($spef), database passed through"

@@ -20,6 +20,9 @@ if {$pass == 1} {
 }
 read_db $input
 source $::env(PROJECT_DIR)/flow/setup.tcl
+if {$pass == 2} {
+  source $::env(PROJECT_DIR)/flow/setup_slvt.tcl
+}
 if {![file exists $spef] || [file mtime $spef] < [file mtime $input]} {
   # A pass-through ECO or patch wrote no extraction after a route; its database is its input, unchanged
   puts "ECO swaps: no extraction of the repaired database ($spef), database passed through"
@@ -41,7 +44,7 @@ source $::env(PROJECT_DIR)/flow/scan_ports.tcl
 # The second pass aims higher: its reading differs from the sign-off command's by a few picoseconds, since the port
 # budgets count from the register nearest the mean clock arrival, chosen when the constraints are read (flow/eco_patch.tcl)
 set margin [expr {$pass == 1 ? 2.0 : 3.0}]
-set most_swaps 40
+set most_swaps [expr {$pass == 1 ? 40 : 80}]
 
 # A change of master leaves the search's stored paths pointing at freed tags, and expanding a path found after it
 # crashed (the second closure run's ECO result, a path into an SRAM write data pin): every master change is
@@ -58,10 +61,11 @@ proc report_slacks {name} {
 }
 report_slacks before
 
-# The other flavour of a cell, or "" where the library has none
+# The other flavour of a cell, or "" where the library has none; S names SLVT, from RVT or LVT
 proc other_flavour {master_name to} {
   if {$to eq "L" && [regsub {_ASAP7_75t_R$} $master_name {_ASAP7_75t_L} name]} {
   } elseif {$to eq "R" && [regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_R} name]} {
+  } elseif {$to eq "S" && [regsub {_ASAP7_75t_[RL]$} $master_name {_ASAP7_75t_SL} name]} {
   } else {
     return ""
   }
@@ -277,8 +281,18 @@ proc fix_slews {} {
 # driver to RVT
 puts "ECO swaps: [sta::max_slew_violation_count] slew misses before"
 set swaps [fix_slews]
+# The second pass goes on to SLVT on a path where no LVT swap helps
+# SLVT is the last resort, because at SS an SLVT cell leaks about six times its LVT flavour, and the empty crossing
+# power bar counts every leaking cell. The run records name the paths that the pass gives SLVT cells.
 while {[slack_ps max] < $margin && $swaps < $most_swaps} {
-  if {![try_swaps max L]} break
+  if {![try_swaps max L]} {
+    if {$pass == 1} break
+    set dont_use [get_lib_cells */*_ASAP7_75t_SL]
+    unset_dont_use $dont_use
+    set kept [try_swaps max S]
+    set_dont_use $dont_use
+    if {!$kept} break
+  }
   incr swaps
 }
 while {[slack_ps min] < $margin && $swaps < $most_swaps} {

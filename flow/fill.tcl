@@ -2,6 +2,7 @@
 
 read_db $::env(BUILD)/5_8_eco_recover.odb
 source $::env(PROJECT_DIR)/flow/setup.tcl
+source $::env(PROJECT_DIR)/flow/setup_slvt.tcl
 
 # Fill every gap in the rows
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires. Each threshold flavour

@@ -2,6 +2,7 @@
 
 read_db $::env(BUILD)/6_1_fill.odb
 source $::env(PROJECT_DIR)/flow/setup.tcl
+source $::env(PROJECT_DIR)/flow/setup_slvt.tcl
 
 # Connect every cell to the supplies
 global_connect

@@ -2,6 +2,7 @@
 
 read_db $::env(BUILD)/$::env(STAGE).odb
 source $::env(PROJECT_DIR)/flow/setup.tcl
+source $::env(PROJECT_DIR)/flow/setup_slvt.tcl
 # Propagate the clocks once the tree is built
 if {![string match {[123]_*} $::env(STAGE)]} {
   set ::clock_tree_built 1

@@ -8,8 +8,10 @@ import pya
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 TOP = "tau_slice"
 LEF_FILES = ["lef/asap7_tech_1x_201209.lef", "lef/asap7sc7p5t_28_R_1x_220121a.lef",
-             "lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/fakeram7_64x256.lef"]
-GDS_FILES = ["gds/asap7sc7p5t_28_R_220121a.gds", "gds/asap7sc7p5t_28_L_220121a.gds"]
+             "lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+             "lef/fakeram7_64x256.lef"]
+GDS_FILES = ["gds/asap7sc7p5t_28_R_220121a.gds", "gds/asap7sc7p5t_28_L_220121a.gds",
+             "gds/asap7sc7p5t_28_SL_220121a.gds"]
 # The platform ships no layout for the SRAM, so its cell stays empty and sign-off treats it as a black box
 NO_LAYOUT = {"fakeram7_64x256"}
 

@@ -2,6 +2,7 @@
 
 read_db $::env(VIEWS_DATABASE)
 source $::env(PROJECT_DIR)/flow/setup.tcl
+source $::env(PROJECT_DIR)/flow/setup_slvt.tcl
 
 # Read the extracted parasitics at both corners and the mode's constraints, clocks propagated
 read_spef -corner slow $::env(VIEWS_SPEF)

@@ -2,6 +2,7 @@
 
 read_db $::env(VIEWS_DATABASE)
 source $::env(PROJECT_DIR)/flow/setup.tcl
+source $::env(PROJECT_DIR)/flow/setup_slvt.tcl
 
 # Extract with the platform's rules
 # The rules hold one process corner, so the slow and fast views are the same extraction, as in sign-off.

@@ -2,12 +2,15 @@
 
 read_db $::env(VIEWS_DATABASE)
 
-# Load the one corner of this session, RVT and LVT, SRAM by its typical view
+# Load the one corner of this session, RVT, LVT and SLVT, SRAM by its typical view
 # Each corner has a session of its own, because with both loaded the fast model takes the slow clock-to-output delays.
 set corner $::env(VIEWS_CORNER)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set library_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT} {
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
+foreach vt {RVT LVT SLVT} {
   read_liberty $library_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
   read_liberty $library_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   read_liberty $library_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz

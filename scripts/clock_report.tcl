@@ -51,6 +51,7 @@ proc read_liberty {args} {
   ::clock_report_read_liberty $file
 }
 source $::env(PROJECT_DIR)/flow/setup.tcl
+source $::env(PROJECT_DIR)/flow/setup_slvt.tcl
 rename define_corners {}
 rename read_liberty {}
 rename ::clock_report_define_corners define_corners

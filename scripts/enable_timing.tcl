@@ -6,6 +6,7 @@
 
 read_db $::env(ODB)
 source $::env(PROJECT_DIR)/flow/setup.tcl
+source $::env(PROJECT_DIR)/flow/setup_slvt.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/tau_slice_func.sdc
 source $::env(PROJECT_DIR)/flow/scan_ports.tcl
