@@ -303,19 +303,35 @@ foreach inst $locked {
 }
 report_slacks "after the global routes"
 
+# Run a repair, and run it again on placement estimates where a net's global route misses a pin (RSZ-0074)
+# On the run at 6ffc1c8 the slew repair stopped on a net whose global route reached 18 of its 19 pins after the
+# shortcut step. Changed nets are then estimated from placement, every other net still from the extraction.
+proc repair {args} {
+  if {[catch {{*}$args} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "ECO patch $::step: $message in [lindex $args 0], changed nets estimated from placement from here on"
+    estimate_parasitics -placement
+    read_spef -corner slow $::spef
+    read_spef -corner fast $::spef
+    {*}$args
+  }
+}
+
 # Slew and capacitance first, where a pin is over its limit, then setup, then hold, each only below its margin; no
 # buffer is removed, since a removal merges nets that the global router then had to update (flow/eco.tcl)
 if {[design_misses]} {
   report_check_types -max_slew -max_capacitance -violators
-  repair_design -slew_margin $design_margin -cap_margin $design_margin
+  repair repair_design -slew_margin $design_margin -cap_margin $design_margin
   report_slacks "after slew and capacitance repair"
 }
 if {[slack_ps max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -max_passes 5 \
+  repair repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -max_passes 5 \
     -max_utilization 75
 }
 if {[slack_ps min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+  repair repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 }
 report_slacks "after repair"
 }
