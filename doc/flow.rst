@@ -85,11 +85,20 @@ global router's incremental mode, so that every net it leaves alone keeps the
 global route stage's route, and repairs in this order:
 
 #. It buffers every signal port that still meets logic.
-#. It brings the port register gates within 20 ps of the mean at SS. A
-   lagging gate moves to an earlier net of the ungated tree within 25 um. A
-   gate that still lags goes LVT with the buffers below it, which leaves its
-   own clock pin, and so its enable's setup, where it was. A leading gate gets
-   delay buffers.
+#. It tunes the port register gates. A gate that lags the mean by more than
+   20 ps at SS goes LVT with the buffers below it, and every gate whose enable
+   comes from the pins goes LVT, whose enable setup at SS is 46 ps against 60
+   ps in RVT. Neither moves a clock pin. A gate that still lags then moves to
+   an earlier net of the ungated tree within 25 um, but no further than the
+   setup slack of its enable and of its registers' data pins allows, less 5
+   ps, unless it is more than 30 ps behind the mean at either corner. Such a
+   gate takes the nearest net that is early enough, and since those nets come
+   in steps of a tree level, it can land well ahead of the mean. A gate that
+   leads by more than 20 ps, or that is within 5 ps of the mean or ahead of it
+   at both corners while its enable or registers lack setup, gets delay
+   buffers. A move clocks the gate itself earlier, and with it the setup of
+   its enable, which for the map write gates comes from the ``map_`` pins
+   across the SRAM block (run record *Release 1.3*).
 #. It splits leaf clock nets with slow transitions.
 #. It repairs slew and capacitance with 5% margins, then setup and hold with
    10 ps margins, the hold repair keeping 20 ps of setup slack where it
@@ -171,18 +180,39 @@ Database                    Step                                                
 ==========================  =========================================================  ==========
 ``5_5_eco_shortcut.odb``    Shortcuts past repeater detours on failing setup paths     6 ps
 ``5_6_eco_patch.odb``       Slew and capacitance repair where a pin is over its limit  6 ps, 10%
-                            at either corner, then sizing and buffering for setup,     for slew
-                            then buffering for hold, timed on the shortcut step's
-                            extraction
+                            at either corner, then buffering for hold, timed on the    for slew
+                            shortcut step's extraction
 ``5_7_eco_swap.odb``        Second swap pass (``ECO_SWAP_PASS=2``) on the repair       3 ps
-                            step's extraction
+                            step's extraction, which goes on to SLVT on a setup
+                            path where no LVT swap helps
 ==========================  =========================================================  ==========
+
+A step whose detailed route stops on a pin without an access point
+(``DRT-1231``) writes that pin's net to ``*_access.txt`` and exits with status
+3, and the Makefile runs it again, three attempts in all, with the wires of
+those nets destroyed too. The router computes access points only for the pins
+of nets without wires, and it had stopped so on a scan enable pin beside a new
+buffer. A repair in the repair step that stops on a net whose global route
+misses a pin (``RSZ-0074``) runs again with changed nets estimated from
+placement.
+
+The second swap pass is the only stage that may place SLVT cells. The
+platform's database holds RVT and LVT alone, so the pass loads the SLVT
+layout and Liberty views (``flow/setup_slvt.tcl``), and so does every later
+stage, view and report. An SLVT cell leaks about six times its LVT flavour at
+SS, so the pass tries SLVT only on a path where no LVT swap helps, one cell at
+a time under the same rules, and the run records name the paths that it
+gives SLVT cells.
 
 The shortcut step looks on each failing setup path for a chain of buffers and
 inverters whose wire runs more than 60 um beyond the straight distance. The
 chain's last load and the loads of its net within 10 um of it get a new buffer
 or inverter of the chain's polarity beside them, fed from the chain's first
-net. A chain never passes a hold buffer. The repair step removes no buffer.
+net. A chain never passes a hold buffer. The repair step removes no buffer,
+and it leaves setup to the second swap pass, which moves no wire: its setup
+repair had sized cells on the map paths, which then moved and routed again,
+and at ``52e9aad`` the step read -53.61 ps after its route where its estimate
+had read -24.20 ps.
 Each step passes its database through where nothing is below its margins,
 and then copies its extraction beside its output with a new date, since the
 next step takes an extraction older than its database for stale. Before that

@@ -225,6 +225,11 @@ proc eco_speed_up_pin_enable_gates {gates} {
   return [eco_make_lvt $cells]
 }
 
+# Setup in ps that the ECO's route can take from a map write path
+# At 52e9aad a map write gate enable that the ECO's estimate left with setup to spare, so that the gate was neither
+# moved nor delayed, read -20.40 ps after the route and the first swaps.
+set eco_route_margin 15.0
+
 proc eco_tune_port_gates {tolerance} {
   set block [ord::get_db_block]
   set gates [eco_port_gates]
@@ -239,8 +244,8 @@ proc eco_tune_port_gates {tolerance} {
   set pin_sped [eco_speed_up_pin_enable_gates $gates]
   puts "ECO: $pin_sped gates with enables from the pins made LVT"
 
-  # Move a gate that still lags no further than the setup slack of its enable and its registers allows, less 5 ps
-  # for the new route, unless the port skew bar needs it: no gate stays more than 30 ps behind the mean at either
+  # Move a gate that still lags no further than the setup slack of its enable and its registers allows, less the
+  # route margin, unless the port skew bar needs it: no gate stays more than 30 ps behind the mean at either
   # corner. On the run at e8b4171 the ECO left the farthest gate 31.0 ps from the mean at SS, and sign-off read 36.1 ps
   # of port skew at SS and 43.2 ps at FF. A move at SS comes to about two thirds of it at FF.
   set moved 0
@@ -253,7 +258,7 @@ proc eco_tune_port_gates {tolerance} {
       set lag [dict get $corners slow]
       set needed [expr {max($lag - 30.0, 1.5 * ([dict get $corners fast] - 30.0))}]
       if {$lag > $tolerance || $needed > 0.0} {
-        set room [expr {[eco_gate_room $gate [dict get $gates $gate]] - 5.0}]
+        set room [expr {[eco_gate_room $gate [dict get $gates $gate]] - $::eco_route_margin}]
         set step [expr {max($needed, min($lag, $room))}]
         if {$step > 5.0} {
           # A gate that the bar needs to move takes the nearest net that is early enough, however much earlier
@@ -282,7 +287,8 @@ proc eco_tune_port_gates {tolerance} {
       set slow [dict get $corners slow]
       set fast [dict get $corners fast]
       set leads [expr {$slow < -$tolerance && $fast < 0.0}]
-      if {$leads || ($slow < 5.0 && $fast < 5.0 && [eco_gate_room $gate [dict get $gates $gate]] < 0.0)} {
+      set short [expr {[eco_gate_room $gate [dict get $gates $gate]] < $::eco_route_margin}]
+      if {$leads || ($slow < 5.0 && $fast < 5.0 && $short)} {
         set iterm [[$block findInst $gate] findITerm CLK]
         lassign [$iterm getAvgXY] found x y
         set dbu [$block getDefUnits]

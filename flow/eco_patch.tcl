@@ -9,7 +9,7 @@
 # - ECO_PATCH_STEP=shortcut gives the failing paths that run through a long detour of buffers and inverters a new
 #   buffer or inverter beside their loads, fed from the detour's first net (5_5_eco_shortcut.odb);
 # - ECO_PATCH_STEP=repair buffers and sizes for slew and capacitance where a pin is over its limit at either corner,
-#   then sizes and buffers for setup, then buffers for hold, timed on that extraction (5_6_eco_patch.odb).
+#   then buffers for hold, timed on that extraction (5_6_eco_patch.odb).
 # New cells are timed only after the route and the extraction: a net that the database edits make has no parasitics in
 # the session that makes it, and the repair stopped on it (EST-0104, inconsistent parasitics state) when timed at once.
 
@@ -81,7 +81,7 @@ set hold_margin 6.0
 # limit: the ECO's full reroute took scan enable pins that its repair had left under 304 ps (a 5% margin) to up to
 # 327.8 ps at FF on the release 1.2 attempt's database; this step reroutes only the nets that it touches.
 set design_margin 10
-if {[slack_ps max] >= $setup_margin && ($step eq "shortcut" || ([slack_ps min] >= $hold_margin && ![design_misses]))} {
+if {$step eq "shortcut" ? [slack_ps max] >= $setup_margin : [slack_ps min] >= $hold_margin && ![design_misses]} {
   pass_through "within the margins"
 }
 
@@ -326,10 +326,9 @@ if {[design_misses]} {
   repair repair_design -slew_margin $design_margin -cap_margin $design_margin
   report_slacks "after slew and capacitance repair"
 }
-if {[slack_ps max] < $setup_margin} {
-  repair repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -max_passes 5 \
-    -max_utilization 75
-}
+# Setup is left to the second swap pass, which moves no wire
+# A setup repair here sized cells on the map paths, which then moved and routed again: at 52e9aad it took the
+# estimate from -29.29 to -24.20 ps, and the step read -53.61 ps after its route.
 if {[slack_ps min] < $hold_margin} {
   repair repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 }

@@ -181,7 +181,7 @@ empty crossings and 4.690 mW at mean pileup (``scripts/power.py``). The
 mutant run in this sign-off, on the bench alone, since the configuration at
 e8b4171 had no second bench yet, passed both bars.
 
-.. image:: release_1_3_layout.png
+.. image:: release_1_3_e8b4171_layout.png
    :width: 400
    :alt: Routed layout of the run at e8b4171
 
