@@ -180,8 +180,9 @@ Database                    Step                                                
 ==========================  =========================================================  ==========
 ``5_5_eco_shortcut.odb``    Shortcuts past repeater detours on failing setup paths     6 ps
 ``5_6_eco_patch.odb``       Slew and capacitance repair where a pin is over its limit  6 ps, 10%
-                            at either corner, then buffering for hold, timed on the    for slew
-                            shortcut step's extraction
+                            at either corner, then sizing and buffering for setup,     for slew
+                            then buffering for hold, timed on the shortcut step's
+                            extraction
 ``5_7_eco_swap.odb``        Second swap pass (``ECO_SWAP_PASS=2``) on the repair       3 ps
                             step's extraction, which goes on to SLVT on a setup
                             path where no LVT swap helps
@@ -208,11 +209,13 @@ The shortcut step looks on each failing setup path for a chain of buffers and
 inverters whose wire runs more than 60 um beyond the straight distance. The
 chain's last load and the loads of its net within 10 um of it get a new buffer
 or inverter of the chain's polarity beside them, fed from the chain's first
-net. A chain never passes a hold buffer. The repair step removes no buffer,
-and it leaves setup to the second swap pass, which moves no wire: its setup
-repair had sized cells on the map paths, which then moved and routed again,
-and at ``52e9aad`` the step read -53.61 ps after its route where its estimate
-had read -24.20 ps.
+net. A chain never passes a hold buffer. The repair step removes no buffer.
+Its setup repair sizes cells on the map paths, which then move and route
+again, so the step can end worse than it began. It did at ``52e9aad`` (-29.29
+ps before it, -53.61 ps after its route). On the run at ``fb36c04``, whose
+repair step left setup to the second swap pass, that pass ended at -7.25 ps,
+and with the setup repair, on the same shortcut database, at +3.01 ps (run
+record *Release 1.3*), so the setup repair stays.
 Each step passes its database through where nothing is below its margins,
 and then copies its extraction beside its output with a new date, since the
 next step takes an extraction older than its database for stale. Before that

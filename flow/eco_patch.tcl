@@ -81,7 +81,7 @@ set hold_margin 6.0
 # limit: the ECO's full reroute took scan enable pins that its repair had left under 304 ps (a 5% margin) to up to
 # 327.8 ps at FF on the release 1.2 attempt's database; this step reroutes only the nets that it touches.
 set design_margin 10
-if {$step eq "shortcut" ? [slack_ps max] >= $setup_margin : [slack_ps min] >= $hold_margin && ![design_misses]} {
+if {[slack_ps max] >= $setup_margin && ($step eq "shortcut" || ([slack_ps min] >= $hold_margin && ![design_misses]))} {
   pass_through "within the margins"
 }
 
@@ -326,9 +326,10 @@ if {[design_misses]} {
   repair repair_design -slew_margin $design_margin -cap_margin $design_margin
   report_slacks "after slew and capacitance repair"
 }
-# Setup is left to the second swap pass, which moves no wire
-# A setup repair here sized cells on the map paths, which then moved and routed again: at 52e9aad it took the
-# estimate from -29.29 to -24.20 ps, and the step read -53.61 ps after its route.
+if {[slack_ps max] < $setup_margin} {
+  repair repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -max_passes 5 \
+    -max_utilization 75
+}
 if {[slack_ps min] < $hold_margin} {
   repair repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 }
