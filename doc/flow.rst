@@ -358,3 +358,14 @@ Known weaknesses
   other loads. It gained 5.6 ps on the release 1.1 database.
 * The repair step placed one new cell 34.7 um from where timing repair put
   it, because every other cell was locked for its legalization.
+* The ECO decides its gate moves and delay buffers on estimates over global
+  routes, which read 15 to 25 ps better than the extraction after its route
+  on the map paths, and the result after its route swung from -22.08 to
+  -44.54 ps between two versions of the ECO on the same detailed route (run
+  record *Release 1.3*).
+* The shortcut step made setup and hold worse on the release 1.3 database
+  (-19.74 to -56.74 ps setup, +4.35 to -51.70 ps hold), and the repair step
+  and the second swap pass won it back.
+* The second swap pass closes the last map paths with SLVT cells, which
+  leak about six times their LVT flavour at SS. On release 1.3 the nine SLVT
+  cells left empty crossings 0.03 points inside their 15% bar.

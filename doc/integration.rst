@@ -14,23 +14,19 @@ the chip that you cannot read from its views. The ports and their behaviour
 are specified in the Tau slice interface document, and the design in the Tau
 slice specification.
 
-These notes are release 1.2's, the last database that passes the sign-off
-command. The RTL of release 1.3 mends the status counters' path across a
-reset of one domain (Tau slice design review, rows 42 and 43), and its
-database misses setup by 47.1 ps and is not released (run record *Release
-1.3*), so no view of it is given here.
+These notes are release 1.3's. Its RTL mends the status counters' path
+across a reset of one domain (Tau slice design review, rows 42 and 43), and
+release 1.2, which lacks the mend, is replaced by it.
 
-The database of release 1.2 passes the sign-off command: it reads
-``SIGNOFF PASS`` for ``tau_slice`` after one ``make signoff NUM_CORES=6``
-from an empty build folder in a fresh clone at commit ``498d5da`` (run record
-*Release 1.2*). A release run of the command (``signoff run --release``) on
-the same database also reads ``SIGNOFF PASS``, with 29 checks passed.
-Every target that the block's own scripts measure is met as well, among
-them standard-cell power in empty crossings at 14.41% of full load against
-15% (see `Power and IR drop`_).
+The database of release 1.3, built with the flow of commit ``afaf23e`` (run
+record *Release 1.3*), passes the sign-off command: a release run of the
+command (``signoff run --release``) on it reads ``SIGNOFF PASS`` for
+``tau_slice`` with 28 checks passed. Every target that the block's own scripts
+measure is met as well, among them standard-cell power in empty crossings
+at 14.97% of full load against 15% (see `Power and IR drop`_).
 Unless a figure names another source, it comes from the routed database of
-the ``make signoff`` run, its sign-off report and the block's own scripts in
-that run, and from ``make views`` and ``make power-reports`` on the same
+release 1.3, the sign-off report and the block's own scripts in the ``make
+signoff`` run that finished it, and from ``make views`` and ``make power-reports`` on the same
 database. Every timing and power figure rests on the SRAM's typical-only view
 and is an estimate (see `SRAM view`_).
 
@@ -121,9 +117,9 @@ line at (121.3, 64.0) um, in the logic south of the SRAM block.
 ``reg_clk`` enters on the south edge as well and has its root
 (``clkbuf_0_reg_clk``) at (73.1, 8.1) um. The tree buffers are RVT,
 ``BUFx12f_ASAP7_75t_R`` and ``BUFx6f_ASAP7_75t_R``, with wires on M5 and
-above. The buffers below the clock gates whose enables come from the ``trk_``
-and ``map_`` pins, and below port register gates that the ECO could not
-clock early enough, are LVT.
+above. The clock gates whose enables come from the ``trk_`` and ``map_``
+pins are LVT, and so are the buffers below port register gates that lagged
+the mean after the route.
 
 ``clk`` is gated at two levels (specification, *Clock gating and power*).
 The root drives 19 pins, all within 4.5 um of it: the eight unit gates
@@ -136,25 +132,25 @@ stops. The always-running branch clocks crossing control, the
 synchronizers, the settings handshake, the track port register and the map
 port and write registers, most of them behind group gates of their own. The
 block has 484 clock gates in all. The SRAM clock pins lead the mean register
-arrival by 65 to 85 ps at the fast corner and 153 to 194 ps at the slow one.
+arrival by 71 to 83 ps at the fast corner and 167 to 195 ps at the slow one.
 
 The insertion delays below are measured from each clock's pin to the clock
 pins of the block's registers, SRAMs left out, with the constraints' derates
-(clock report of the release 1.2 run). The earliest ``clk`` registers are the
+(clock report of the release 1.3 run). The earliest ``clk`` registers are the
 unit gate enable registers at the root.
 
 ===========  ==========  =========  ======  ======  ======  ======
 Clock        Corner      Registers  Min     Mean    Max     Skew
 ===========  ==========  =========  ======  ======  ======  ======
-``clk``      SS, late    9,643      93.1    470.4   570.1   477.0
-``clk``      FF, early   9,643      43.5    216.3   260.1   216.7
-``reg_clk``  SS, late    202        169.6   181.6   192.1   22.5
-``reg_clk``  FF, early   202        72.7    79.2    85.5    12.8
+``clk``      SS, late    9,643      90.2    459.7   671.9   581.7
+``clk``      FF, early   9,643      42.0    215.7   350.2   308.1
+``reg_clk``  SS, late    203        219.4   227.9   235.5   16.0
+``reg_clk``  FF, early   203        96.6    101.0   104.7   8.1
 ===========  ==========  =========  ======  ======  ======  ======
 
 All figures are in ps. The port budgets count from the mean arrival midway
-between the early and late arrivals, which the release 1.2 sign-off read as
-432 ps at SS for ``clk`` and 165 ps for ``reg_clk``. Balance the chip's tree
+between the early and late arrivals, which the release 1.3 sign-off read as
+423 ps at SS for ``clk`` and 209 ps for ``reg_clk``. Balance the chip's tree
 so that the registers that drive or capture the block's ports are clocked at
 that mean, and the budgets below are what your logic and wires may use.
 
@@ -205,18 +201,18 @@ a limit for each mode. The ``func`` figures are in the table.
 ===========  ======  ========  ========  =============================
 Clock        Corner  Offset    Limit     Farthest register
 ===========  ======  ========  ========  =============================
-``clk``      SS      33.7 ps   49.9 ps   ``map_`` write register
-``clk``      TT      35.7 ps   49.9 ps   ``map_`` write register
-``clk``      FF      40.6 ps   49.9 ps   ``map_`` write register
-``reg_clk``  SS      10.8 ps   400 ps    register port settings register
-``reg_clk``  TT      8.6 ps    400 ps    register port settings register
-``reg_clk``  FF      7.2 ps    400 ps    register port settings register
+``clk``      SS      39.6 ps   49.9 ps   ``map_`` port register
+``clk``      TT      35.0 ps   49.9 ps   ``map_`` write register
+``clk``      FF      38.6 ps   49.9 ps   ``map_`` write register
+``reg_clk``  SS      6.4 ps    400 ps    ``reg_ack`` register
+``reg_clk``  TT      4.7 ps    400 ps    register port settings register
+``reg_clk``  FF      4.4 ps    400 ps    register port settings register
 ===========  ======  ========  ========  =============================
 
-The report's ``port_skew_ns`` of 0.344 is the worst over both modes. It comes
+The report's ``port_skew_ns`` of 0.340 is the worst over both modes. It comes
 from ``port_skew/shift/SS/clk``, the sorter's unit gate enable register at
 the root (``u_crossing_control.unit_enable_sorter``), the last flop of
-chain 4, which drives ``scan_out[4]`` in ``shift`` and is checked there
+chain 5, which drives ``scan_out[5]`` in ``shift`` and is checked there
 against 0.5 ns.
 
 Resets
@@ -242,10 +238,10 @@ Scan
 Full scan uses nine chains that never mix clocks. ``scan_en`` drives every
 scan flop's enable and every clock gate's test enable through a buffer tree
 by region, each leaf buffer driving at most 16 pins within 30 um, and shift
-runs at 100 MHz on both clocks. In the release 1.2 sign-off the worst slew at
+runs at 100 MHz on both clocks. In the release 1.3 sign-off the worst slew at
 every corner is on a pin other than a scan enable. The ASAP7 scan flop has only an inverted output, so a
 chain with an odd number of flops inverts its data. The chain figures below
-come from the scan shift simulation of the release 1.2 run, on the simulation
+come from the scan shift simulation of the release 1.3 run, on the simulation
 netlist of its database. It shifted 96 bits through every chain and read them
 out as they went in.
 
@@ -254,7 +250,7 @@ Chain    Ports                       Clock      Flops    Inverts
 =======  ==========================  =========  =======  ==============
 0 to 7   ``scan_in[i]``,             clk        1,205    yes
          ``scan_out[i]``
-8        ``scan_in[8]``,             reg_clk    200      no
+8        ``scan_in[8]``,             reg_clk    201      yes
          ``scan_out[8]``
 =======  ==========================  =========  =======  ==============
 
@@ -276,16 +272,16 @@ comparison shows three limits that you must allow for.
 
 * The setup and hold checks at the inputs carry no on-chip variation. They
   equal flat timing without derates to within 0.01 ps, while flat timing with
-  the block's 5% derates needs 10 to 34 ps more at SS and 5 to 17 ps more at
+  the block's 5% derates needs 12 to 32 ps more at SS and 7 to 23 ps more at
   FF on the sampled ports. Derates that you set at the chip do not reach
   inside these checks.
 * The clock-to-output arcs lie between flat timing without derates and flat
-  timing with the block's derates. They are 6 to 25 ps earlier than flat
-  timing with derates at SS and 4 to 14 ps earlier at FF, so allow that much
+  timing with the block's derates. They are 10 to 21 ps earlier than flat
+  timing with derates at SS and 6 to 12 ps earlier at FF, so allow that much
   for setup at the chip register that captures an output.
 * Each output has one clock-to-output table, the late one. Hold at the chip
-  that reads it, even from the FF model, sees an output 42 to 79 ps (SS) or
-  19 to 38 ps (FF) later than flat timing's early arrival.
+  that reads it, even from the FF model, sees an output 48 to 79 ps (SS) or
+  23 to 38 ps (FF) later than flat timing's early arrival.
 
 Time the models with propagated clocks at the chip. With an ideal clock,
 OpenSTA takes the model's clock tree delay out of every arc, as though the
@@ -305,7 +301,7 @@ both corners. Its constraints derate the SRAM's cell delays by 10% early and
 late instead of the 5% used elsewhere. Every timing figure that passes
 through an SRAM rests on that view. These are the map write from the channel
 registers into the SRAMs, the gather's read, and the SRAM input hold, which
-the release database meets at every corner with the SRAM clocks 65 to 85 ps
+the release database meets at every corner with the SRAM clocks 71 to 83 ps
 ahead of the mean at FF. The timing models' arcs end and
 start at registers and do not pass through an SRAM. The IR analysis takes
 2 mW for each SRAM at full access rate (specification, *Power grid*) instead
@@ -326,15 +322,15 @@ gate-level simulation of the testbench workloads. The SRAMs are not included.
 ==================================  ========  ================
 Workload                            Power     Clock network
 ==================================  ========  ================
-Full load                           11.54 mW  4.15 mW
-Mean pileup (8 tracks, 2 seeds)     4.66 mW   2.16 mW
-Empty crossings                     1.66 mW   1.00 mW
+Full load                           11.66 mW  4.21 mW
+Mean pileup (8 tracks, 2 seeds)     4.72 mW   2.17 mW
+Empty crossings                     1.75 mW   1.06 mW
 ==================================  ========  ================
 
 The same reports give the eight SRAMs 22.64 mW at full load from their
-typical-only view. Mean pileup takes 40.40% of the full-load standard-cell
-power, within the block's target of 45%, and empty crossings 14.41%, within
-the target of 15%. Leakage is 0.146, 0.165 and 0.185 mW of these figures,
+typical-only view. Mean pileup takes 40.49% of the full-load standard-cell
+power, within the block's target of 45%, and empty crossings 14.97%, within
+the target of 15%. Leakage is 0.155, 0.174 and 0.193 mW of these figures,
 rising as more clocks stand still, since a stopped gated clock holds its
 buffers' inputs low. In an empty
 crossing the unit gates stop every unit's subtree, and what still runs is the
@@ -343,13 +339,13 @@ a map arrives in every crossing.
 
 The static IR drop at SS, with 2 mW for each SRAM and the supplies ideal at
 the bump pads given above, is within the block's limit of 3% of the supply on
-each rail in the release 1.2 sign-off.
+each rail in the release 1.3 sign-off.
 
 ======  ===============  ============================================================
 Rail    Drop             Worst point
 ======  ===============  ============================================================
 VDD     2.07% (13.0 mV)  An SRAM clock tap buffer (``sram_clock_tap_1``) at (85.6, 161.7) um
-VSS     2.56% (16.1 mV)  A clock delay buffer (``delaybuf_149_clk``) at (86.0, 113.9) um
+VSS     2.38% (15.0 mV)  An SRAM (``u_neutral_gather.gen_bank[2].u_map_sram.u_ram``) at (138.4, 138.3) um
 ======  ===============  ============================================================
 
 The block is flat and took the whole limit for itself, so the chip's drop
@@ -404,9 +400,8 @@ once its check passes. Their logs are kept in ``build/views/work``.
 * ``scripts/compare_timing_model.py`` compares each model's arcs on a few
   ports of each interface with flat timing, as described in `Timing models`_.
 
-On the release database, ``make views VIEWS_THREADS=4`` took about 4
+On the release database, ``make views VIEWS_THREADS=4`` took about 8
 minutes, one session at a time, beside the release run's sign-off command on
-6 threads and the power reports on 4. The extraction took 24 s, the timing
-models 42 s (SS) and 48 s (FF), and the ``func`` and ``shift`` constraints
-49 s and 40 s. The largest session, the ``func`` constraints, peaked at
-2.1 GiB (2,169,600 KB).
+6 threads and the power reports on 3. The extraction took 54 s, each timing
+model 95 s, and the two modes' constraints 93 s and 103 s. The largest
+session, one of the constraints sessions, peaked at 2.3 GiB (2,361,428 KB).

@@ -110,6 +110,17 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
                       ``5eef186``, after
                       the swaps, stopped
                       on DRT-1231
+`Release 1.3`_        mended ECO at          -14.5   \-       +5.1    \-        \-     \-
+                      ``52e9aad``, after
+                      the SLVT swaps
+`Release 1.3`_        mended ECO at          -7.3    \-       +3.3    \-        \-     \-
+                      ``fb36c04``, no setup
+                      repair after the
+                      shortcut step
+`Release 1.3`_        sign-off, flow of      +3.2    0        +3.3    0         0      8,811
+                      ``afaf23e``,
+                      SIGNOFF PASS at
+                      release
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
