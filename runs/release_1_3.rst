@@ -64,7 +64,7 @@ The tests
 
 The new generated test reset_status (7,768 cycles) runs on the locked
 testbench as a second bench, because the bench holds twelve runs (test
-cases, *Runs of the status test*). Its register resets fall 1 to 40 ns after
+cases, *Tests*). Its register resets fall 1 to 40 ns after
 ``IGNORED_STARTS`` changes and are held for 2 to 100 register cycles, with
 reads in register cycles 2, 5 and 8 after each release, which must return
 0, and one once the count has been quiet for 200 compute cycles. Its compute
