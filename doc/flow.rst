@@ -328,7 +328,13 @@ equal logs and an equal detailed route after it. The three global route
 databases of the runs at ``18846c7`` and ``1b4b2cc`` differ in this way, and
 the two compared byte by byte differ in 25 bytes at two places (run record
 *Release 1.1*). The fifth closure run's global route difference is not
-explained either (run record *Fifth closure run*). The run records list the
+explained either (run record *Fifth closure run*). In the run from an empty
+folder at ``7823091``, every ``.odb`` from global route on differed from the
+release 1.3 folder's by a few hundred bytes, while the DEFs written from
+them, ``final.def``, ``final.v`` and the GDS, but for its date fields, were
+equal (run record *Release 1.3*). Compare DEFs, not ``.odb`` files, from
+global route on. The tree stage's repair can take one of two branches from
+identical inputs (run record *Fourth closure run*). The run records list the
 checksums of the stage databases, so you can compare a rebuild with them.
 
 Known weaknesses

@@ -285,9 +285,9 @@ clone at the content of ``afaf23e``, whose patch script differs from
 was written again for that script by hand, since the shortcut step had run
 the same code, and ``make signoff NUM_CORES=6`` ran the repair step and every
 stage after it. Every stage's content stamp in that folder now matches
-``afaf23e``, so ``make`` there at ``afaf23e`` redoes nothing. One ``make
-signoff`` from an empty folder at ``afaf23e`` was not made, because it takes
-about 150 minutes.
+``afaf23e``, so ``make`` there at ``afaf23e`` redoes nothing. A later run
+from an empty folder with the same flow gave the same database (see *The
+run from an empty folder at 7823091*).
 
 The flow's own readings, setup at SS and hold at FF in ps:
 
@@ -397,15 +397,64 @@ clone, and ``signoff lock`` passes in the repository. No stage was rebuilt
 by ``make views`` or ``make power-reports``, so every stage's content stamp
 in the folder matched the flow of ``afaf23e``. The three ran side by side.
 
+The run from an empty folder at 7823091
+---------------------------------------
+
+One ``make signoff NUM_CORES=6`` in an empty build folder of a fresh clone at
+``7823091``, whose flow, constraints, RTL and scripts equal ``afaf23e``'s
+(the commits between change only documents, records and ``signoff/pending``),
+ran every stage in one make: 145 minutes to the GDS and 170 to the end of
+the project's own scripts, with a peak of 14.4 GB in one stage. Neither
+patch step met ``DRT-1231`` or ``RSZ-0074``. Its results were compared with
+the release database's folder:
+
+* The databases of the floorplan, taps, grid, scan, both placement stages
+  and the three tree stages are equal byte for byte (MD5), the tree stage's
+  repair among them (``4_1_cts.odb``, ``578ad8fe`` in both).
+* From global route on, the ``.odb`` files differ by a few hundred bytes
+  (the detailed route's 102,983,639 against 102,983,351), while the DEFs
+  written from the detailed route and from the first swap stage are equal
+  byte for byte, and so are the stage logs with their times left out.
+* ``final.def`` and ``final.v`` are equal byte for byte. ``final.gds`` differs
+  only in the date fields of its library and structure headers: read record
+  by record with those fields left out, the two are equal.
+* Its sign-off run (``signoff run --record``, within ``make signoff``) read
+  ``SIGNOFF PASS tau_slice: 27 passed``, with ``record`` and ``lock`` not
+  applicable, and the figures of its report equal the release run's (setup
+  +3.235 ps, hold +3.262 ps, cell area 8,810.9 um2). The ``runs/signoff.csv``
+  that it wrote equals the committed one byte for byte. The four-state run,
+  scan shift, netlist shares, workload power and clock report passed.
+* ``make views VIEWS_THREADS=4`` in the same clone passed both abstract
+  checks and both timing model comparisons (36 of 36 items each), and gave
+  views equal byte for byte to the release's, but for the GDS's date fields
+  and the ``*DATE`` line of the two SPEF files.
+* ``make power-reports`` in the same clone read ``POWER PASS``, with a power
+  report that equals the release's but for its paths (empty / full 14.97%,
+  mean pileup / full 40.49%).
+* Last, ``signoff run signoff/tau_slice.toml --release -j 6 --out
+  build/signoff/release`` in the same clone, with the ``runs/signoff.csv``
+  that the run wrote beside it, read, in 18 minutes::
+
+      SIGNOFF PASS tau_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+  with its ``record`` check comparing 17 of 17 figures, and the figures of
+  its report equal to the release run's.
+* The stage's layout picture, ``final_layout.png``, equals the release's
+  (``release_1_3_layout.png``) byte for byte.
+
+So the release database is rebuilt from an empty folder by one ``make
+signoff NUM_CORES=6`` at the flow of ``afaf23e``. Run record *Fourth closure
+run* found that the tree stage's repair can take one of two branches from
+identical inputs; this run took the release database's branch, and one run
+does not show that every run will.
+
 What stays open
 ---------------
 
-* No single ``make signoff`` from an empty folder was run at ``afaf23e``. The
-  release database was built in two folders, as described above, and every
-  stage's content stamp in the second matches ``afaf23e``. Since the flow
-  repeats exactly at a fixed thread count, a run from an empty folder at
-  ``afaf23e`` with ``NUM_CORES=6`` should give the same database, but that
-  was not tried.
+* The tree stage's repair can take one of two branches from identical
+  inputs (run record *Fourth closure run*). The run from an empty folder at
+  ``7823091`` took the release database's branch; another run may not, and
+  with margins of about 3 ps the other branch's result is not known.
 * The margins are thin: setup +3.2 ps, hold +3.3 ps, empty crossings 0.03
   points inside 15% and the worst slew 2.9 ps inside its bar. The nine SLVT
   cells are the last resort on the ``map_row[1]`` paths, and each leaks about

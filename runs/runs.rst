@@ -121,6 +121,12 @@ Run                   Stage reached          WNS     TNS      Hold    Overflow  
                       ``afaf23e``,
                       SIGNOFF PASS at
                       release
+`Release 1.3`_        make signoff from      +3.2    0        +3.3    0         0      8,811
+                      empty, ``7823091``
+                      (flow of
+                      ``afaf23e``), same
+                      final DEF, SIGNOFF
+                      PASS
 ====================  =====================  ======  =======  ======  ========  =====  ==========
 
 .. _Trial synthesis: trial_synthesis.rst
