@@ -439,7 +439,7 @@ the release database's folder:
 
   with its ``record`` check comparing 17 of 17 figures, and the figures of
   its report equal to the release run's.
-* The stage's layout picture, ``final_layout.png``, equals the release's
+* The run's layout picture, ``final_layout.png``, equals the release's
   (``release_1_3_layout.png``) byte for byte.
 
 So the release database is rebuilt from an empty folder by one ``make
